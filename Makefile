@@ -1,0 +1,170 @@
+# Machakos-COR build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+export FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+THREADS := 4
+TIME := /usr/bin/time
+
+TILE := correlator_tile
+TOP := correlator
+STAGES := 2_floorplan 3_pdn 4_place 5_groute
+
+# Tile database that the abstract is written from
+ABSTRACT_SOURCE ?= 5_groute
+
+# Top database for the early check: synth or 4_place
+TOP_EARLY_SOURCE ?= synth
+
+.PHONY: all tile top synth-tile synth-top abstract early early-tile early-top \
+	check check-tile check-top check-negative clean-tile clean-top FORCE
+
+all: tile abstract top
+
+# Content stamps
+# A stamp holds the hash of its prerequisites and is rewritten only when that
+# hash changes, so stages follow the content of their inputs, not their dates.
+define write_stamp
+	@mkdir -p $(@D)
+	@hash=$$(sha256sum /dev/null $(sort $(filter-out FORCE,$^)) | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then \
+	  echo "$$hash" > $@; echo "stamp: $(@F) changed"; fi
+endef
+
+# Run one stage with its log and resource record
+# $(1) block, $(2) stage
+define run_stage
+	@mkdir -p build/$(1)/logs build/$(1)/reports
+	@echo "stage: $(1) $(2)"
+	@BLOCK=$(1) BUILD_DIR=build/$(1) $(TIME) -f "$(1) $(2) wall %e s peak %M kB" \
+	  -o build/$(1)/reports/$(2).resources \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init flow/$(1)/$(2).tcl \
+	  > build/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 build/$(1)/logs/$(2).log; exit 1; }
+	@cat build/$(1)/reports/$(2).resources
+endef
+
+COMMON_TCL := $(wildcard flow/common/*.tcl)
+SCAN_TCL := $(wildcard flow/scan/*.tcl)
+RTL := $(sort $(wildcard rtl/*.v rtl/*.sv rtl/*.vh rtl/*.svh))
+SYNTH_SCRIPTS := $(sort $(wildcard flow/synth/*))
+TILE_ABSTRACT := build/$(TILE)/abstract/$(TILE).lef \
+	build/$(TILE)/abstract/$(TILE)_slow.lib build/$(TILE)/abstract/$(TILE)_fast.lib
+
+# Helper scripts of a block: every Tcl file that is not a stage
+helpers = $(filter-out $(foreach s,$(STAGES) abstract,flow/$(1)/$(s).tcl),$(wildcard flow/$(1)/*.tcl))
+
+# Synthesis
+# $(1) block, $(2) level
+define synth_rules
+build/$(1)/stamps/1_synth.hash: $(RTL) $(SYNTH_SCRIPTS) FORCE
+	$$(write_stamp)
+
+build/$(1)/synth/synth.v: build/$(1)/stamps/1_synth.hash
+	@mkdir -p build/$(1)/logs build/$(1)/reports build/$(1)/synth
+	@echo "stage: $(1) 1_synth"
+	@BLOCK=$(1) OUT_DIR=build/$(1)/synth $(TIME) -f "$(1) 1_synth wall %e s peak %M kB" \
+	  -o build/$(1)/reports/1_synth.resources \
+	  $(YOSYS) -c flow/synth/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 \
+	  || { tail -n 40 build/$(1)/logs/1_synth.log; exit 1; }
+	@cat build/$(1)/reports/1_synth.resources
+
+synth-$(2): build/$(1)/synth/synth.v
+endef
+
+# Place and route stages
+# $(1) block, $(2) level, $(3) stage, $(4) previous database, $(5) extra inputs
+define stage_rules
+build/$(1)/stamps/$(3).hash: $(4) $(5) flow/$(1)/$(3).tcl $(COMMON_TCL) $(SCAN_TCL) \
+		$$(call helpers,$(1)) $(wildcard constraints/$(1).*.sdc) FORCE
+	$$(write_stamp)
+
+build/$(1)/$(3).odb: build/$(1)/stamps/$(3).hash
+	$$(call run_stage,$(1),$(3))
+
+$(2)-$(word 2,$(subst _, ,$(3))): build/$(1)/$(3).odb
+endef
+
+$(eval $(call synth_rules,$(TILE),tile))
+$(eval $(call synth_rules,$(TOP),top))
+
+$(eval $(call stage_rules,$(TILE),tile,2_floorplan,build/$(TILE)/synth/synth.v))
+$(eval $(call stage_rules,$(TILE),tile,3_pdn,build/$(TILE)/2_floorplan.odb))
+$(eval $(call stage_rules,$(TILE),tile,4_place,build/$(TILE)/3_pdn.odb))
+$(eval $(call stage_rules,$(TILE),tile,5_groute,build/$(TILE)/4_place.odb))
+
+$(eval $(call stage_rules,$(TOP),top,2_floorplan,build/$(TOP)/synth/synth.v,$(TILE_ABSTRACT)))
+$(eval $(call stage_rules,$(TOP),top,3_pdn,build/$(TOP)/2_floorplan.odb,$(TILE_ABSTRACT)))
+$(eval $(call stage_rules,$(TOP),top,4_place,build/$(TOP)/3_pdn.odb,$(TILE_ABSTRACT)))
+$(eval $(call stage_rules,$(TOP),top,5_groute,build/$(TOP)/4_place.odb,$(TILE_ABSTRACT)))
+
+tile: tile-groute
+top: top-groute
+
+# Tile abstract
+# Each Liberty view is written in a session with only its own corner loaded.
+build/$(TILE)/stamps/abstract.hash: build/$(TILE)/$(ABSTRACT_SOURCE).odb flow/$(TILE)/abstract.tcl \
+		$(COMMON_TCL) $(wildcard constraints/$(TILE).func.sdc) FORCE
+	$(write_stamp)
+
+$(TILE_ABSTRACT) &: build/$(TILE)/stamps/abstract.hash
+	@mkdir -p build/$(TILE)/abstract build/$(TILE)/logs build/$(TILE)/reports
+	@for corner in slow fast; do \
+	  echo "stage: $(TILE) abstract $$corner"; \
+	  BLOCK=$(TILE) BUILD_DIR=build/$(TILE) CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+	    $(TIME) -f "$(TILE) abstract_$$corner wall %e s peak %M kB" \
+	    -o build/$(TILE)/reports/abstract_$$corner.resources \
+	    $(OPENROAD) -threads $(THREADS) -exit -no_init flow/$(TILE)/abstract.tcl \
+	    > build/$(TILE)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -n 40 build/$(TILE)/logs/abstract_$$corner.log; exit 1; }; \
+	  cat build/$(TILE)/reports/abstract_$$corner.resources; \
+	done
+
+abstract: $(TILE_ABSTRACT)
+
+# Early sign-off on each level
+early: early-tile early-top
+
+early-tile: build/$(TILE)/4_place.odb
+	$(SIGNOFF) run signoff/$(TILE).toml --early $<
+
+ifeq ($(TOP_EARLY_SOURCE),synth)
+early-top: build/$(TOP)/synth/synth.v
+else
+early-top: build/$(TOP)/$(TOP_EARLY_SOURCE).odb
+endif
+	$(SIGNOFF) run signoff/$(TOP).toml --early $<
+
+# Floorplan and scan check
+CHECK := $(OPENROAD) -threads $(THREADS) -exit -no_init scripts/check_floorplan.tcl
+
+check: check-tile check-top
+
+check-tile: build/$(TILE)/4_place.odb
+	BLOCK=$(TILE) DATABASE=$< $(CHECK)
+
+check-top: build/$(TOP)/4_place.odb
+	BLOCK=$(TOP) DATABASE=$< $(CHECK)
+
+# The check must reject a tile database with one history pin moved to the west edge.
+check-negative: build/$(TILE)/4_place.odb
+	@mkdir -p build/flowcheck
+	BLOCK=$(TILE) DATABASE=$< BAD_DATABASE=build/flowcheck/moved_pin.odb \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init tests/cases/floorplan_move_pin.tcl
+	@if BLOCK=$(TILE) DATABASE=build/flowcheck/moved_pin.odb $(CHECK); then \
+	  echo "check-negative: FAIL, the check passed a moved pin"; exit 1; \
+	else echo "check-negative: PASS, the check rejected the moved pin"; fi
+
+clean-tile:
+	rm -rf build/$(TILE)
+
+clean-top:
+	rm -rf build/$(TOP)
+
+FORCE:

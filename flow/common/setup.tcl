@@ -1,0 +1,65 @@
+# Common stage setup
+
+set block $::env(BLOCK)
+set build_dir $::env(BUILD_DIR)
+set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+set tile_abstract_dir build/correlator_tile/abstract
+
+set_thread_count 4
+file mkdir $build_dir/reports
+
+# Read technology and cell LEFs
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $lef_dir/fakeram7_256x256.lef
+if {$block eq "correlator"} {
+  read_lef $tile_abstract_dir/correlator_tile.lef
+}
+
+# Read Liberty at SS and FF
+# The SRAM ships one typical view, so both corners read it.
+define_corners slow fast
+foreach {corner process} {slow SS fast FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  read_liberty -corner $corner $lib_dir/fakeram7_256x256.lib
+  if {$block eq "correlator"} {
+    read_liberty -corner $corner $tile_abstract_dir/correlator_tile_${corner}.lib
+  }
+}
+
+# Cells kept from synthesis and repair
+# DFFHQx4 has no scan twin, and the scan and gate cells are placed by the project's own scripts.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+# Layer parasitics and routing layers
+proc set_parasitics {} {
+  source $::platform_dir/setRC.tcl
+}
+set_parasitics
+
+if {$block eq "correlator"} {
+  set top_routing_layer M7
+} else {
+  set top_routing_layer M6
+}
+
+# Open and save stage databases
+proc open_stage {name} {
+  read_db $::build_dir/$name.odb
+  set_parasitics
+  read_sdc constraints/$::block.func.sdc
+}
+
+proc save_stage {name} {
+  write_db $::build_dir/$name.odb
+}
