@@ -1,0 +1,45 @@
+{
+  "top": "correlator",
+  "files": [
+    "rtl/sync_cell.v",
+    "rtl/reset_sync.v",
+    "rtl/clock_gate.v",
+    "rtl/history_shift.v",
+    "rtl/tap_product.v",
+    "rtl/tap_accumulator.v",
+    "rtl/column_node.v",
+    "rtl/correlator_tile.v",
+    "rtl/history_sram.v",
+    "rtl/history_bank.v",
+    "rtl/sensor_feeder.v",
+    "rtl/history_sequencer.v",
+    "rtl/window_control.v",
+    "rtl/readout_fifo.v",
+    "rtl/readout_sequencer.v",
+    "rtl/config_sync.v",
+    "rtl/ring_node.v",
+    "rtl/correlator.v"
+  ],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "correlator_tb",
+    "files": ["sim/fakeram7_256x256.v", "tb/correlator_tb.sv"],
+    "inc": ["rtl", "tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/correlator_model.py",
+  "macros": ["fakeram7_256x256"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/correlator.func.sdc"]},
+  "goal": {"figure": "bench_frame_rate_khz", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
