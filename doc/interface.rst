@@ -162,7 +162,9 @@ in this order within one edge:
    frame set, a start becomes pending. Otherwise it has no effect.
 
 A pending start begins an acquisition at the first frame start sampled at a
-later edge, provided the core holds a configuration (see Resets). Until the
+later edge, provided the core holds a configuration (see Resets). That frame
+start takes effect before a ``window_stop`` sampled at the same edge, so such a
+stop makes the new acquisition one frame long. Until the
 first configuration transfer after a core reset has arrived, the start stays
 pending and frame starts pass. With a last frame set and a start pending, the
 new acquisition begins with the frame that follows the last frame, so you can
@@ -177,7 +179,9 @@ When a framing error hits a running acquisition, the window in progress is
 discarded. It is not read out and takes no sequence number. The acquisition
 restarts with frame 0 at the row 0 that resynchronizes the block, unless its
 last frame was set, in which case it ends. A pending start then begins at that
-same row 0.
+same row 0, and its first header has bit 61 clear, because bit 61 marks only
+the restart of a running acquisition. While the block waits for that row 0 the
+acquisition counts as running, so a ``window_stop`` ends it.
 
 Correlation
 -----------
@@ -276,7 +280,8 @@ window is 249 words.
    * - 20 to 0
      - frame count: frames in the window, 1 to 2^20
 
-The sequence number counts every window that ended since the core reset,
+The header's fields are taken when the window ends. The sequence number
+counts every window that ended since the core reset,
 starting at 0. Skipped windows take a number, discarded ones do not. With the
 frame count and the first frame you can work out how many frames each tap
 added, so windows that follow a restart or end early can be normalized.
@@ -541,8 +546,10 @@ Accesses that meet
      - the frame start passes and the start stays pending
    * - a window end while the previous window is still being read
      - overrun, as under Readout
-   * - a framing error in the last frame of a window
+   * - an early frame start in the last frame of a window
      - the window is discarded
+   * - a missing frame start after row 511 of a window's last frame
+     - the window is complete and is read out
    * - a read and a write of one SRAM bank in one cycle
      - never happens: reads and writes alternate between the two banks of a
        tile, and a framing error drops the writes in flight
