@@ -1,0 +1,149 @@
+Machakos-COR design review
+==========================
+
+The plan of Machakos-COR (its specification and interface) was checked before
+design work by working concrete cases through it: areas and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's hazards. Each fault that a case could show is
+listed with that case, the fix or the reason for none, and the test or run
+that covers it. R1 to R10 come from the first reading and S1 to S3 from a
+second one. Each S case is now settled by a rule of Machakos-COR interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 8 28 27 18
+
+   * - id
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - lag table not fixed
+     - serious
+     - A grid-aligned coarsening of this word stops at lag 44 and counts lag
+       16 twice, and the wording allowed it as well as other off-grid rules.
+     - The rule is stated (level 1 takes level-0 entries 14 and 15 as read on
+       odd frames, level 2 level-1 entries 6 and 7 on frames 3 mod 4), with
+       lags 1 to 16, 17 to 31 odd and 33 to 45 in steps of 4.
+     - model test of each tap's lag with single-frame impulses, bench run
+       ``test=r1_impulse``
+   * - R2
+     - kit SRAM model ORs writes
+     - serious
+     - A lag-1 entry holds 5 and the next count is 2. The kit's model stores
+       7, so later lag-1 products are wrong and unknown memory never clears.
+     - The project's own model of ``fakeram7_256x256`` (a write replaces the
+       word) is the macro's model in every simulation.
+     - bench run ``test=r2_falling`` (falling counts on one pixel)
+   * - R3
+     - FIFO credit off by one
+     - moderate
+     - With 8 slots, a 12-cycle round trip and ``readout_ready`` low, a free
+       slot per word in flight lets a ninth word reach the full FIFO.
+     - Requests issue only while free slots exceed the words in flight,
+       counting the header and the request being issued. The FIFO holds 16
+       words against a 13-cycle slot loop.
+     - bench run ``test=r3_readout`` (ready low from the first word, then
+       released, and 249 cycles per window when always ready)
+   * - R4
+     - toggle handshakes fail on a reset of one side
+     - serious
+     - After one ring write both toggles rest at 1. A ring reset returns the
+       request to 0, which the core takes for a transfer of the defaults.
+       After two writes it starts nothing. A core reset fails by parity too.
+     - Four-phase handshakes, idle low in reset on both sides. The ring
+       resends its configuration after either reset, and status repeats.
+     - bench run ``test=r4_handshake`` (each reset alone, after one write and
+       after two, checking the core's configuration and the ring's status)
+   * - R5
+     - clock gates hide clears
+     - serious
+     - With a one-frame window the level-1 gate is shut in frame 2, so window
+       2 reports frame 1's level-1 sums. A core reset in a frame with level 2
+       idle gives its accumulators no edge.
+     - A coarse-level gate also opens on every restart (window end,
+       acquisition or framing restart) and in reset, a shadow gate on a copy
+       and in reset.
+     - bench run ``test=r5_gates`` (window lengths 1 and 2, a core reset with
+       level 2 idle) and the netlist runs from random starts
+   * - R6
+     - readout cannot realign after a core reset
+     - moderate
+     - After a core reset at word 100 of 248, a receiver counting 249 words
+       per window is 149 words off in every later window.
+     - Bit 63 is set in each header and clear in each result word. A core
+       reset cuts the window short, and the next word is a header.
+     - bench run ``test=r6_midreadout``
+   * - R7
+     - die cannot clear the keep-out
+     - serious
+     - On 484 x 306 um the south bank of tile 7 lies 25 to 35 um inside the
+       40 x 40 um keep-out. Clearing it needs 494 um across or 316 um up.
+     - A 40 um east margin and a 30 um south band give about 510 x 336 um
+       (1.52:1), with the nearest bank 5 um west of the keep-out.
+     - floorplan check in CI (keep-out, pin sides, macro orientation) on the
+       first placed database
+   * - R8
+     - cell ceiling allows three times the estimate
+     - moderate
+     - The locked 46,000 cells per tile, with a size check at 1.5 times that,
+       let 69,000 pass.
+     - None to the ceiling, twice each level's estimate, because synthesis
+       settings alone move the count by half. The first synthesis count is
+       tracked, and ``TAPS_PER_COLUMN`` set to come nearest 23,000 per tile.
+     - cell counts of the first synthesis of both levels, in runs/
+   * - R9
+     - resetting every register inflates the top
+     - moderate
+     - A reset gate on each of the 8,192 read-data and write-back bits adds
+       16,384 cells, 91% of the top's 18,000.
+     - Only control state is reset. Data registers have no reset.
+     - the top's first synthesis count, netlist runs from random starts
+   * - R10
+     - throughput goal has no headroom
+     - minor
+     - Over 100 frames, 7 cycles of pipeline latency or a 0.95 ns bench clock
+       bring the figure below 2,075 kHz.
+     - The bench runs ``clk`` at exactly 0.941 ns and counts frames in steady
+       state, from the first checked frame start to the last.
+     - ``FIGURE frame_rate_khz`` of the workload run
+   * - S1
+     - windows after a restart or closed early cannot be normalized
+     - serious
+     - The header held only bit 63 and a sequence number. A 64-frame window
+       after a framing restart adds the lag-45 tap on frames 51, 55, 59 and
+       63 only, four frames where a steady window adds sixteen.
+     - The header carries the frame count and the first frame (48 + n mod 4
+       above 51).
+     - model tests of the masking and the header fields, bench runs
+       ``test=windows`` and ``test=framing``
+   * - S2
+     - a ring reset in mid-packet makes later flits look like writes
+     - serious
+     - Packets were parsed by length with no framing, so after a ring reset
+       in a packet the nodes take later flits for register writes.
+     - Packets are framed by ``ring_in_valid`` low. A node acts only on a
+       complete five-flit request, and after a reset ignores flits until
+       ``ring_in_valid`` has been low.
+     - bench runs ``test=ring`` and ``test=resets``
+   * - S3
+     - first window after a core reset can take the wrong length
+     - moderate
+     - The configuration arrives 35 to 45 ``clk`` cycles after the reset ends
+       (two to three ``ring_clk`` cycles to see the end, then the transfer),
+       and a ``window_start`` and a frame start can come sooner.
+     - A ``window_start`` stays pending until the core holds a configuration.
+     - bench run ``test=resets`` (``window_start`` in the first cycle after a
+       core reset) and ``test=r4_handshake``
+   * - held
+     - checked and found sound
+     - none
+     - None found for the bank alternation at L = 5, the 44-bit width, the
+       249-word count, framing through S0 to E5, the reset length against the
+       handshake round trip, pin capacity on M3 and M5, the SRAM read path
+       and the early SRAM clock at FF.
+     - None needed. The FF hold margin at the SRAM inputs (about 7 ps) is an
+       estimate.
+     - hold at FF on every SRAM input at the first clock tree of the top
