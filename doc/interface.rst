@@ -386,7 +386,7 @@ configuration transfer. A transfer starts after a write to either register,
 after a ring reset, and whenever the status shows that the core holds no
 configuration. The core's status passes to the ring continuously, so the
 status register is at most about 10 ``ring_clk`` cycles old. A write packet
-that ends 8 or more ``ring_clk`` cycles before a window's first frame start
+that ends 16 or more ``ring_clk`` cycles before a window's first frame start
 applies to that window. One that ends later applies to that window or the
 next one.
 
