@@ -52,7 +52,7 @@ endef
 
 COMMON_TCL := $(wildcard flow/common/*.tcl)
 SCAN_TCL := $(wildcard flow/scan/*.tcl)
-RTL := $(sort $(wildcard rtl/*.v rtl/*.sv rtl/*.vh rtl/*.svh))
+HEADERS := $(sort $(wildcard rtl/*.vh rtl/*.svh))
 SYNTH_SCRIPTS := $(sort $(wildcard flow/synth/*))
 TILE_ABSTRACT := build/$(TILE)/abstract/$(TILE).lef \
 	build/$(TILE)/abstract/$(TILE)_slow.lib build/$(TILE)/abstract/$(TILE)_fast.lib
@@ -60,10 +60,13 @@ TILE_ABSTRACT := build/$(TILE)/abstract/$(TILE).lef \
 # Helper scripts of a block: every Tcl file that is not a stage
 helpers = $(filter-out $(foreach s,$(STAGES) abstract,flow/$(1)/$(s).tcl),$(wildcard flow/$(1)/*.tcl))
 
+# RTL files of a block, from its design description
+design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))' 2>/dev/null)
+
 # Synthesis
 # $(1) block, $(2) level
 define synth_rules
-build/$(1)/stamps/1_synth.hash: $(RTL) $(SYNTH_SCRIPTS) FORCE
+build/$(1)/stamps/1_synth.hash: designs/$(1).json $$(call design_files,$(1)) $(HEADERS) $(SYNTH_SCRIPTS) FORCE
 	$$(write_stamp)
 
 build/$(1)/synth/synth.v: build/$(1)/stamps/1_synth.hash

@@ -6,6 +6,10 @@ set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/o
 set lef_dir $platform_dir/lef
 set lib_dir $platform_dir/lib/NLDM
 set tile_abstract_dir build/correlator_tile/abstract
+set func_sdc constraints/$block.func.sdc
+if {[info exists ::env(FUNC_SDC)]} {
+  set func_sdc $::env(FUNC_SDC)
+}
 
 set_thread_count 4
 file mkdir $build_dir/reports
@@ -21,9 +25,13 @@ if {$block eq "correlator"} {
 }
 
 # Read Liberty at SS and FF
-# The SRAM ships one typical view, so both corners read it.
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+source $platform_dir/liberty_suppressions.tcl
+# The SRAM ships one typical view, so both corners read it. A session that
+# writes timing views sets CORNERS to a single corner.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+define_corners {*}$corners
+foreach corner $corners {
+  set process [dict get {slow SS fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach group {AO OA SIMPLE} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
@@ -37,27 +45,30 @@ foreach {corner process} {slow SS fast FF} {
   }
 }
 
+source flow/common/settings.tcl
+source flow/common/report.tcl
+
 # Cells kept from synthesis and repair
 # DFFHQx4 has no scan twin, and the scan and gate cells are placed by the project's own scripts.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
-# Layer parasitics and routing layers
+# Layer parasitics, once a netlist is linked
 proc set_parasitics {} {
   source $::platform_dir/setRC.tcl
 }
-set_parasitics
 
-if {$block eq "correlator"} {
-  set top_routing_layer M7
-} else {
-  set top_routing_layer M6
+# Routing layers of the block
+proc set_layers {} {
+  set top [setting top_layer]
+  set_routing_layers -signal [setting bottom_layer]-$top -clock M4-$top
 }
 
 # Open and save stage databases
 proc open_stage {name} {
   read_db $::build_dir/$name.odb
   set_parasitics
-  read_sdc constraints/$::block.func.sdc
+  set_layers
+  read_sdc $::func_sdc
 }
 
 proc save_stage {name} {

@@ -1,0 +1,37 @@
+# Floorplan and layer settings
+
+# Tile
+dict set flow_settings correlator_tile {
+  utilization 0.58
+  utilization_tolerance 0.03
+  bottom_layer M2
+  top_layer M6
+  supply_layer M6
+  pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+  pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+  pin_edges {
+    history_even_ north  history_odd_ south
+    count north  control_ north  clk north  rst_n north  scan_ north
+    column_in_ west  column_out_ east
+  }
+}
+
+# Top
+# The keep-out sits in the south-east corner of the die.
+dict set flow_settings correlator {
+  bottom_layer M2
+  top_layer M7
+  supply_layer M9
+  keepout {40 40}
+  channel_max 10
+  pin_edges {
+    clk north  rst_n north  sensor_ north
+    window_ south  readout_ south
+    ring_clk west  ring_rst_n west  ring_in_ west  scan_en west  scan_in west
+    ring_out_ east  scan_out east
+  }
+}
+
+proc setting {name} {
+  return [dict get $::flow_settings $::block $name]
+}

@@ -1,0 +1,67 @@
+# Tile global route
+
+source flow/common/setup.tcl
+open_stage 4_place
+
+# Route globally
+# The router reports overflow instead of stopping on it, so that the
+# congestion report can show where the buses crowd.
+set congestion_file $build_dir/reports/5_groute_congestion.rpt
+file delete $congestion_file
+set_global_routing_layer_adjustment [setting bottom_layer]-[setting top_layer] 0.25
+pin_access
+utl::teeStringBegin
+global_route -congestion_report_file $congestion_file -allow_congestion -verbose
+set route_log [utl::teeStringEnd]
+
+# Read the overflow from the router's table
+set total_overflow ""
+foreach line [split $route_log \n] {
+  if {[regexp {^Total\s+(\d+)\s+(\d+)\s+\S+\s+\S+\s+\S+\s+(\d+)} $line -> resource demand overflow]} {
+    set total_overflow $overflow
+  }
+}
+if {$total_overflow eq ""} {
+  utl::error FLW 930 "groute: no total overflow in the router's table"
+}
+
+# Count congested cells near the bus edges
+# A marker of the congestion report whose box lies within 5 um of the north
+# or south die edge counts for that edge.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set die_height [expr {[[[ord::get_db_block] getDieArea] dy] / double($dbu)}]
+set edge_band 5.0
+set markers [dict create north 0 south 0 inside 0]
+if {[file exists $congestion_file]} {
+  set channel [open $congestion_file]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\)\s*-\s*\(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      if {$y1 >= $die_height - $edge_band} {
+        dict incr markers north
+      } elseif {$y0 <= $edge_band} {
+        dict incr markers south
+      } else {
+        dict incr markers inside
+      }
+    }
+  }
+  close $channel
+}
+
+# Report timing on the routes
+estimate_parasitics -global_routing
+report_stage 5_groute
+
+set summary [open $build_dir/reports/5_groute_summary.rpt a]
+foreach {label value} [list overflow $total_overflow \
+    congested_north [dict get $markers north] congested_south [dict get $markers south] \
+    congested_inside [dict get $markers inside]] {
+  puts $summary "$label $value"
+  puts "report: 5_groute $label $value"
+}
+close $summary
+
+# Draw the placed tile
+write_layout_picture 5_groute 6
+
+save_stage 5_groute
