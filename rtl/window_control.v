@@ -134,6 +134,7 @@ module window_control (
             if (~running_next & pending & config_valid) begin
                 running_next = 1'b1;
                 pending_next = 1'b0;
+                closed_next = 1'b0;
                 restart_row = 1'b1;
                 restarted_next = 1'b0;
                 frame_next = 6'd0;
