@@ -5,14 +5,20 @@ set database $::env(DATABASE)
 source flow/common/settings.tcl
 
 set failures 0
+set failed_checks [list]
 
 proc fail {check reason} {
   puts "check: FAIL $check: $reason"
   incr ::failures
+  lappend ::failed_checks $check
 }
 
 proc pass {check detail} {
-  puts "check: pass $check: $detail"
+  if {$check in $::failed_checks} {
+    puts "check: $check: $detail"
+  } else {
+    puts "check: pass $check: $detail"
+  }
 }
 
 proc um {value} {

@@ -26,8 +26,8 @@ proc snap {value grid} {
 }
 
 # Measure the netlist
-# Every flop grows into its scan twin and gets an SI tie cell, so both are
-# counted here, before the core is sized.
+# Every flop grows into its scan twin, and every eight flops get an SI tie
+# cell, so both are counted here, before the core is sized.
 set cell_area 0.0
 set cell_count 0
 set flop_count 0
@@ -43,7 +43,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(R|L|SL)$} [$master getName] -> drive vt]} {
     incr flop_count
     set scan_growth [expr {$scan_growth + [master_area SDFHx${drive}_ASAP7_75t_$vt] - $area \
-      + [master_area TIELOx1_ASAP7_75t_R]}]
+      + [master_area TIELOx1_ASAP7_75t_R] / 8}]
   }
 }
 set scan_area [expr {$cell_area + $scan_growth}]
@@ -51,9 +51,10 @@ puts [format "floorplan: netlist %d cells, %d flops, %.1f um2" $cell_count $flop
 puts [format "floorplan: with scan flops and SI ties %.1f um2" $scan_area]
 
 # Allow for repair buffers and resizing at placement
-# Timing-driven placement, repair_design and repair_timing grew this tile's
-# cell area by about 8% in its first runs.
-set repair_growth 0.08
+# Timing-driven placement, repair_design and repair_timing changed this
+# tile's cell area by -0.2% to +2.4% on netlists that met timing, and by 8%
+# on one that missed it by 400 ps.
+set repair_growth 0.01
 set utilization [setting utilization]
 
 # Derive the width from the SRAM bank above the tile

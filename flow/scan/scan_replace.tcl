@@ -2,8 +2,10 @@
 
 # OpenROAD's scan_replace fails on ASAP7, so every DFFHQNx<n> is replaced here
 # by SDFHx<n> of the same drive and threshold voltage. SE goes to the scan_en
-# net and SI to a tie-low cell of its own until the chains are stitched by
-# location after placement. Clock gates and other cells are left alone.
+# net and SI to a tie-low cell until the chains are stitched by location
+# after placement. Flops share a tie in groups of eight in name order, so that
+# a group mostly holds bits of one register and the ties add little area.
+# Clock gates and other cells are left alone.
 
 set scan_block [ord::get_db_block]
 set scan_db [ord::get_db]
@@ -55,22 +57,25 @@ if {$tie_master eq ""} {
 
 # Swap each flop and keep its name, placement and nets
 set swapped 0
+set ties 0
+set tie_group 8
 set flops [list]
 foreach inst [$scan_block getInsts] {
   if {[regexp {^DFFHQNx([0-9]+)_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> drive vt]} {
-    lappend flops [list $inst $drive $vt]
+    lappend flops [list [$inst getName] $drive $vt]
   }
 }
+set flops [lsort -dictionary -index 0 $flops]
 
 foreach flop $flops {
-  lassign $flop inst drive vt
+  lassign $flop name drive vt
+  set inst [$scan_block findInst $name]
   set scan_name SDFHx${drive}_ASAP7_75t_$vt
   set scan_master [$scan_db findMaster $scan_name]
   if {$scan_master eq "NULL"} {
     utl::error FLW 903 "scan: no $scan_name for [$inst getName]"
   }
 
-  set name [$inst getName]
   set nets [dict create]
   foreach pin {D CLK QN} {
     set iterm [$inst findITerm $pin]
@@ -97,16 +102,19 @@ foreach flop $flops {
   }
   [$scan_inst findITerm SE] connect $scan_enable_net
 
-  set tie_inst [odb::dbInst_create $scan_block $tie_master scan_tie_$swapped]
-  set tie_net [odb::dbNet_create $scan_block scan_tie_net_$swapped]
-  [$tie_inst findITerm L] connect $tie_net
+  if {$swapped % $tie_group == 0} {
+    set tie_inst [odb::dbInst_create $scan_block $tie_master scan_tie_$ties]
+    set tie_net [odb::dbNet_create $scan_block scan_tie_net_$ties]
+    [$tie_inst findITerm L] connect $tie_net
+    incr ties
+  }
   [$scan_inst findITerm SI] connect $tie_net
   incr swapped
 }
 
 set counts_after [count_flops $scan_block]
 print_flop_counts after $counts_after
-puts "scan: swapped $swapped flops, $swapped SI tie cells"
+puts "scan: swapped $swapped flops, $ties SI tie cells"
 
 # Fail on any flop left without scan
 set plain 0
