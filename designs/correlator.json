@@ -20,26 +20,81 @@
     "rtl/ring_node.v",
     "rtl/correlator.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  "inc": [
+    "rtl"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "correlator_tb",
-    "files": ["sim/fakeram7_256x256.v", "tb/correlator_tb.sv"],
-    "inc": ["rtl", "tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "sim/fakeram7_256x256.v",
+      "tb/correlator_tb.sv"
+    ],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=r1_impulse +seed=1",
+      "+test=r2_falling +seed=1",
+      "+test=resets +seed=2",
+      "+test=framing +seed=3",
+      "+test=overrun +seed=4",
+      "+test=windows +seed=5",
+      "+test=ring +seed=6",
+      "+test=r3 +seed=7",
+      "+test=r4 +seed=8",
+      "+test=r5 +seed=9",
+      "+test=r6 +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/correlator_model.py",
-  "macros": ["fakeram7_256x256"],
+  "macros": [
+    "fakeram7_256x256",
+    "correlator_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/correlator.func.sdc"]},
-  "goal": {"figure": "bench_frame_rate_khz", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/correlator.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_rate_khz",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -8,9 +8,21 @@
     "rtl/column_node.v",
     "rtl/correlator_tile.v"
   ],
-  "inc": ["rtl"],
-  "clocks": [{"port": "clk", "period_ns": 0.941, "target_ns": 0.941}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "correlator_tb",
     "files": [
@@ -29,17 +41,46 @@
       "sim/fakeram7_256x256.v",
       "tb/correlator_tb.sv"
     ],
-    "inc": ["rtl", "tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "rtl",
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "instance": "dut.u_tile_0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=r1_impulse +seed=1",
+      "+test=r2_falling +seed=1",
+      "+test=resets +seed=2",
+      "+test=framing +seed=3",
+      "+test=overrun +seed=4",
+      "+test=windows +seed=5",
+      "+test=ring +seed=6",
+      "+test=r3 +seed=7",
+      "+test=r4 +seed=8",
+      "+test=r5 +seed=9",
+      "+test=r6 +seed=10"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/correlator_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/correlator_tile.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/correlator_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

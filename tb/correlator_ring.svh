@@ -365,7 +365,7 @@
 
     // Flits
     in_valid = 0;
-    in_data = next_random(random_ring) % 256;
+    in_data = next_ring_random() % 256;
     if (!tx_active && tx_gap == 0 && ring_queue.size() > 0 && ring_queue[0].start_edge <= 64'(next_edge)) begin
       tx_packet = ring_queue.pop_front();
       tx_active = 1;
@@ -468,7 +468,7 @@
   task automatic ring_read(input int register, output logic [23:0] data);
     int earlier;
     earlier = reads_done;
-    ring_transact(make_packet(5, 8'h00, 8'(register & 15), 24'(next_random(random_test))));
+    ring_transact(make_packet(5, 8'h00, 8'(register & 15), 24'(next_test_random())));
     if (reads_done == earlier)
       fail($sformatf("no read response for register %0d", register));
     data = last_read_data;

@@ -139,11 +139,27 @@ module correlator_tb;
   logic [31:0] random_ring;
   logic [31:0] random_test;
 
-  function automatic logic [31:0] next_random(inout logic [31:0] state);
+  function automatic logic [31:0] step_random(input logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
     return state;
+  endfunction
+
+  // Advance each generator in place, since Verilator can lose the copy-out of an inout argument
+  function automatic logic [31:0] next_core_random();
+    random_core = step_random(random_core);
+    return random_core;
+  endfunction
+
+  function automatic logic [31:0] next_ring_random();
+    random_ring = step_random(random_ring);
+    return random_ring;
+  endfunction
+
+  function automatic logic [31:0] next_test_random();
+    random_test = step_random(random_test);
+    return random_test;
   endfunction
 
   function automatic logic [31:0] mix(input logic [31:0] value);
@@ -251,8 +267,8 @@ module correlator_tb;
           ready_low_run--;
           return 0;
         end
-        if (next_random(random_core) % 100 < ready_low_percent) begin
-          ready_low_run = next_random(random_core) % 12;
+        if (next_core_random() % 100 < ready_low_percent) begin
+          ready_low_run = next_core_random() % 12;
           return 0;
         end
         return 1;
@@ -360,7 +376,7 @@ module correlator_tb;
     if (stream_on)
       counts = pattern_row(stream_frame, stream_row);
     else
-      counts = {next_random(random_core), next_random(random_core)};
+      counts = {next_core_random(), next_core_random()};
 
     start_pulse |= start_request;
     stop_pulse = stop_request;

@@ -15,7 +15,7 @@
   endtask
 
   function automatic int pick(input int low, input int high);
-    return low + int'(next_random(random_test) % (high - low + 1));
+    return low + int'(next_test_random() % (high - low + 1));
   endfunction
 
   task automatic wait_until_core_edge(input longint edge_number);
@@ -676,12 +676,12 @@
     ring_read(1, value);
     ring_write(1, 24'h000003);
     ring_read(1, value);
-    ring_write(0, 24'(next_random(random_test)));
+    ring_write(0, 24'(next_test_random()));
     ring_read(0, value);
-    ring_write(3, 24'(next_random(random_test)));
+    ring_write(3, 24'(next_test_random()));
     ring_read(3, value);
     for (int r = 4; r < 16; r++) begin
-      ring_write(r, 24'(next_random(random_test)));
+      ring_write(r, 24'(next_test_random()));
       ring_read(r, value);
     end
     ring_write(2, 24'h000000);
@@ -697,23 +697,23 @@
 
     phase("hop counts above 0");
     for (int hop = 1; hop < 128; hop = hop * 2 + 1) begin
-      ring_transact(make_packet(5, 8'(hop), 8'h81, 24'(next_random(random_test))));
-      ring_transact(make_packet(5, 8'(hop), 8'h03, 24'(next_random(random_test))));
+      ring_transact(make_packet(5, 8'(hop), 8'h81, 24'(next_test_random())));
+      ring_transact(make_packet(5, 8'(hop), 8'h03, 24'(next_test_random())));
     end
     ring_read(1, value);
 
     phase("responses of other nodes");
     for (int i = 0; i < 6; i++)
-      ring_transact(make_packet(5, 8'h80 | 8'(next_random(random_test)), 8'(next_random(random_test)),
-                                24'(next_random(random_test))));
+      ring_transact(make_packet(5, 8'h80 | 8'(next_test_random()), 8'(next_test_random()),
+                                24'(next_test_random())));
     ring_read(1, value);
 
     phase("packets shorter and longer than five flits");
     lengths = '{1, 2, 3, 4, 6, 7, 12};
     foreach (lengths[i]) begin
       ring_transact(make_packet(lengths[i], 8'h00, 8'h81, 24'h000009));
-      ring_transact(make_packet(lengths[i], 8'h00, 8'h00, 24'(next_random(random_test))));
-      ring_transact(make_packet(lengths[i], 8'h00, 8'h03, 24'(next_random(random_test))));
+      ring_transact(make_packet(lengths[i], 8'h00, 8'h00, 24'(next_test_random())));
+      ring_transact(make_packet(lengths[i], 8'h00, 8'h03, 24'(next_test_random())));
       ring_transact(make_packet(lengths[i], 8'h02, 8'h81, 24'h000009));
       ring_transact(make_packet(lengths[i], 8'h85, 8'h81, 24'h000009));
     end
@@ -721,7 +721,7 @@
 
     phase("packets back to back");
     for (int i = 0; i < 8; i++) begin
-      data = 24'(next_random(random_test));
+      data = 24'(next_test_random());
       case (i % 4)
         0: packet = make_packet(5, 8'h00, 8'h00, data);
         1: packet = make_packet(5, 8'h01, 8'h81, data);
