@@ -45,7 +45,7 @@ second one. Each S case is now settled by a rule of Machakos-COR interface.
      - Requests issue only while free slots exceed the words in flight,
        counting the header and the request being issued. The FIFO holds 16
        words against a 13-cycle slot loop.
-     - bench run ``test=r3_readout`` (ready low from the first word, then
+     - bench run ``test=r3`` (ready low from the first word, then
        released, and 249 cycles per window when always ready)
    * - R4
      - toggle handshakes fail on a reset of one side
@@ -55,7 +55,7 @@ second one. Each S case is now settled by a rule of Machakos-COR interface.
        After two writes it starts nothing. A core reset fails by parity too.
      - Four-phase handshakes, idle low in reset on both sides. The ring
        resends its configuration after either reset, and status repeats.
-     - bench run ``test=r4_handshake`` (each reset alone, after one write and
+     - bench run ``test=r4`` (each reset alone, after one write and
        after two, checking the core's configuration and the ring's status)
    * - R5
      - clock gates hide clears
@@ -66,7 +66,7 @@ second one. Each S case is now settled by a rule of Machakos-COR interface.
      - A coarse-level gate also opens on every restart (window end,
        acquisition or framing restart) and in reset, a shadow gate on a copy
        and in reset.
-     - bench run ``test=r5_gates`` (window lengths 1 and 2, a core reset with
+     - bench run ``test=r5`` (window lengths 1 and 2, a core reset with
        level 2 idle) and the netlist runs from random starts
    * - R6
      - readout cannot realign after a core reset
@@ -75,7 +75,7 @@ second one. Each S case is now settled by a rule of Machakos-COR interface.
        per window is 149 words off in every later window.
      - Bit 63 is set in each header and clear in each result word. A core
        reset cuts the window short, and the next word is a header.
-     - bench run ``test=r6_midreadout``
+     - bench run ``test=r6``
    * - R7
      - die cannot clear the keep-out
      - serious
@@ -136,7 +136,7 @@ second one. Each S case is now settled by a rule of Machakos-COR interface.
        and a ``window_start`` and a frame start can come sooner.
      - A ``window_start`` stays pending until the core holds a configuration.
      - bench run ``test=resets`` (``window_start`` in the first cycle after a
-       core reset) and ``test=r4_handshake``
+       core reset) and ``test=r4``
    * - held
      - checked and found sound
      - none
