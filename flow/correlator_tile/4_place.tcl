@@ -15,8 +15,9 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Legalize
+# optimize_mirroring is left out: it flipped one cell differently from run to
+# run at 4 threads, so the database and every later stage changed with it.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
