@@ -171,3 +171,8 @@ clean-top:
 	rm -rf build/$(TOP)
 
 FORCE:
+
+# Continuous integration: the README's test command
+.PHONY: ci
+ci:
+	scripts/run_ci.sh

@@ -8,6 +8,13 @@ synth = "build/correlator/synth/synth.v"
 odb = "build/correlator/6_final.odb"
 gds = "build/correlator/6_final.gds"
 
+# Scan ports in functional mode: a fifth of the chain clock's period outside the block
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/correlator.func.sdc"]

@@ -8,6 +8,48 @@ synth = "build/correlator_tile/synth/synth.v"
 odb = "build/correlator_tile/6_final.odb"
 gds = "build/correlator_tile/6_final.gds"
 
+# Port budgets: the top's share of each register-to-register path across the tile edge
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["history_even_rd*", "history_odd_rd*", "count*", "control_*", "rst_n"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["history_even_wr*", "history_odd_wr*"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = ["column_in_*"]
+input_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = ["column_out_*"]
+output_ns = [0.0, 0.670]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.488]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.488]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.3]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/correlator_tile.func.sdc"]
