@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run that decided something is listed here, with its record beside it.
+Slack is at the SS corner (setup) and FF (hold) with the SDC's OCV and
+uncertainty. Before the clock tree, clocks are ideal. Area is the standard-cell
+area without taps and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - synth-first
+     - 6bfb8ad
+     - tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,865
+   * - synth-first
+     - 6bfb8ad
+     - top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,873
+   * - synth-first
+     - 09fc291
+     - tile
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,827
+   * - synth-first
+     - 09fc291
+     - top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not recorded
+   * - tile-place-first
+     - e5721b0
+     - tile
+     - placement
+     - +6.5
+     - 0
+     - -2.8
+     - n/a
+     - not run
+     - 3,138
+   * - tile-place-first
+     - e5721b0
+     - tile
+     - global route
+     - -13.0
+     - -80.2
+     - -2.9
+     - 0
+     - not run
+     - 3,138
+
+Function runs are recorded in bench-first and mutants-first.
