@@ -43,7 +43,7 @@ bench() {
 
 # Flow of the tile through global placement, then its checks
 flow() {
-    make tile-place abstract ABSTRACT_SOURCE=4_place &&
+    make tile-place &&
     signoff_step build/ci/early_tile.out signoff run signoff/correlator_tile.toml -j 4 \
         --early build/correlator_tile/4_place.odb --out build/signoff/early_tile &&
     make synth-top &&

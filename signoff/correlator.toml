@@ -28,7 +28,7 @@ sdc = ["constraints/correlator.shift.sdc"]
 name = "correlator_tile"
 lef = "build/correlator_tile/abstract/correlator_tile.lef"
 gds = "build/correlator_tile/6_final.gds"
-lib = { slow = "build/correlator_tile/abstract/correlator_tile_slow.lib", fast = "build/correlator_tile/abstract/correlator_tile_fast.lib" }
+lib = { slow = "build/correlator_tile/abstract/correlator_tile_slow.lib", typical = "build/correlator_tile/abstract/correlator_tile_typical.lib", fast = "build/correlator_tile/abstract/correlator_tile_fast.lib" }
 
 # History SRAM, with the project's own model because the kit's ORs writes
 [[macro]]

@@ -31,7 +31,7 @@ source $platform_dir/liberty_suppressions.tcl
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
 define_corners {*}$corners
 foreach corner $corners {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   foreach vt {RVT LVT SLVT} {
     foreach group {AO OA SIMPLE} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${process}_nldm_211120.lib.gz
