@@ -6,6 +6,15 @@ set_dont_use $dont_use_cells
 
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.65
+
+# Stitch the scan chains
+# Chains are stitched here, on the global placement and before repair and
+# legalization, so that repair sizes the chain nets and detailed placement
+# fills the room that the dropped SI ties leave.
+source flow/scan/scan_stitch.tcl
+
+# Buffer the ports
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
