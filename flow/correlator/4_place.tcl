@@ -1,0 +1,251 @@
+# Top placement
+
+source flow/common/setup.tcl
+source flow/correlator/banks.tcl
+set stage_start [clock milliseconds]
+open_stage 3_pdn
+
+set top [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set reports $build_dir/reports
+set_dont_use $dont_use_cells
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+proc dbu_of {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# Find the banks and their strips
+# A bank's strip runs from its pin edge to the middle of the shared strip,
+# where the partner bank's strip begins, and down or up to its tile's edge.
+set banks [dict create]
+dict for {bank sram} [find_banks $top] {
+  regexp {u_bank_(even|odd)_([0-9]+)} $bank -> side column
+  dict set banks $bank [list $sram $side $column]
+}
+set strips [dict create]
+dict for {bank entry} $banks {
+  lassign $entry inst side column
+  set partner [dict get $banks u_bank_${side}_[expr {$column ^ 1}]]
+  set box [$inst getBBox]
+  set partner_box [[lindex $partner 0] getBBox]
+  set tile_box [[$top findInst u_tile_$column] getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x0 [$box xMax]
+    set x1 [expr {([$box xMax] + [$partner_box xMin]) / 2}]
+  } else {
+    set x0 [expr {([$partner_box xMax] + [$box xMin]) / 2}]
+    set x1 [$box xMin]
+  }
+  if {$side eq "even"} {
+    set y0 [$tile_box yMax]
+    set y1 [$box yMax]
+  } else {
+    set y0 [$box yMin]
+    set y1 [$tile_box yMin]
+  }
+  dict set strips $bank [list $x0 $y0 $x1 $y1]
+}
+
+# Collect each bank's registers
+# This is done before any buffering, while each register still sits next to
+# its SRAM pin in the netlist.
+set registers [dict create]
+dict for {bank entry} $banks {
+  dict set registers $bank [bank_registers [lindex $entry 0]]
+}
+
+# Report how far each bank's registers lie from its strip
+# Legalisation may shift a register about its own width across the strip's
+# edge where the rows end at a macro halo, so only those more than 2 um
+# outside count.
+set strip_tolerance 2.0
+proc report_strips {label} {
+  set worst_um 0.0
+  set total 0
+  set outside 0
+  dict for {bank entry} $::banks {
+    lassign [dict get $::strips $bank] x0 y0 x1 y1
+    set bank_outside 0
+    set bank_worst 0.0
+    set members [dict get $::registers $bank]
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set dx [expr {max(0, $x0 - $x, $x - $x1)}]
+      set dy [expr {max(0, $y0 - $y, $y - $y1)}]
+      set distance [microns [expr {max($dx, $dy)}]]
+      if {$distance > $::strip_tolerance} {
+        incr bank_outside
+        set bank_worst [expr {max($bank_worst, $distance)}]
+      }
+    }
+    incr total [llength $members]
+    incr outside $bank_outside
+    set worst_um [expr {max($worst_um, $bank_worst)}]
+    puts [format "place: %-8s %-14s %4d registers, %4d outside the strip, worst %.1f um" \
+      $label $bank [llength $members] $bank_outside $bank_worst]
+  }
+  puts [format "place: %-8s all banks %d registers, %d outside their strips, worst %.1f um" \
+    $label $total $outside $worst_um]
+  return $outside
+}
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Place globally
+set density 0.60
+global_placement -density $density -timing_driven -routability_driven
+puts [format "place: global placement done at %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+report_strips global
+
+# Pull stray bank registers into their strips
+# The global placer leaves a few registers between their bank and the
+# sequencer or the next tile, chiefly the address and enable registers that
+# share one driver. Each one outside its strip is moved to the nearest point
+# inside it before repair and legalisation. The placer's region support was
+# tried for this and diverged, and legalising into regions failed.
+set pulled 0
+dict for {bank entry} $banks {
+  lassign [dict get $strips $bank] x0 y0 x1 y1
+  foreach inst [dict get $registers $bank] {
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set new_x [expr {min(max($x, $x0), $x1 - [$box getDX])}]
+    set new_y [expr {min(max($y, $y0), $y1 - [$box getDY])}]
+    if {$new_x != $x || $new_y != $y} {
+      $inst setLocation $new_x $new_y
+      incr pulled
+    }
+  }
+}
+puts "place: pulled $pulled bank registers into their strips"
+
+# Move the readout FIFO and the ring node to their areas
+# The global placer puts the FIFO between the readout pins and the column
+# bus return from the last tile, inside a bank strip, and the ring node near
+# the core side of its synchronizers. Each group keeps its placed shape and
+# is shifted, and shrunk where it is larger, into its planned area: the FIFO
+# into the south-west band, the ring node into the west margin.
+proc place_group {pattern area} {
+  lassign $area x0 y0 x1 y1
+  set members {}
+  foreach inst [$::top getInsts] {
+    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 982 "place: no cells match $pattern"
+  }
+  set bx0 1e12
+  set by0 1e12
+  set bx1 -1e12
+  set by1 -1e12
+  foreach inst $members {
+    set box [$inst getBBox]
+    set bx0 [expr {min($bx0, [$box xMin])}]
+    set by0 [expr {min($by0, [$box yMin])}]
+    set bx1 [expr {max($bx1, [$box xMax])}]
+    set by1 [expr {max($by1, [$box yMax])}]
+  }
+  set sx [expr {min(1.0, ($x1 - $x0) / double(max($bx1 - $bx0, 1)))}]
+  set sy [expr {min(1.0, ($y1 - $y0) / double(max($by1 - $by0, 1)))}]
+  set nx0 [expr {min(max($bx0, $x0), $x1 - $sx * ($bx1 - $bx0))}]
+  set ny0 [expr {min(max($by0, $y0), $y1 - $sy * ($by1 - $by0))}]
+  foreach inst $members {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {round($nx0 + $sx * ($x - $bx0))}] [expr {round($ny0 + $sy * ($y - $by0))}]
+  }
+  puts [format "place: moved %d cells of %s from x %.1f to %.1f, y %.1f to %.1f by a scale of %.2f x %.2f" \
+    [llength $members] $pattern [microns $bx0] [microns $bx1] [microns $by0] [microns $by1] $sx $sy]
+}
+
+set core [$top getCoreArea]
+set tile_boxes [lmap column {0 1} {[$top findInst u_tile_$column] getBBox}]
+set south_band_top [expr {[[[lindex [dict get $banks u_bank_odd_0] 0] getBBox] yMin] - [dbu_of 2.0]}]
+place_group u_readout_fifo.* [list [$core xMin] [$core yMin] [[lindex $tile_boxes 1] xMax] $south_band_top]
+set tile_box [lindex $tile_boxes 0]
+place_group u_ring_node.* [list [$core xMin] [$tile_box yMin] [expr {[$tile_box xMin] - [dbu_of 1.0]}] [$tile_box yMax]]
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Place in rows
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+set outside [report_strips detailed]
+
+# Hold the bank registers to their strips
+if {$outside > 0} {
+  utl::error FLW 980 "place: $outside bank registers lie outside their strips"
+}
+
+# Report timing and area
+report_stage 4_place
+puts [format "place: reports written at %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+
+# Analyse the static drop
+# The platform gives M8 and M9 no resistance, so the extraction rules'
+# values are set here. Cells draw their slow-corner power at the default
+# activity, each SRAM 6 mW, and each tile an estimate until its own power
+# run gives a figure. The grid is fed over its M9 pins, and the top's share
+# of the drop is 2% of the supply.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set supply_volts 0.63
+set sram_mw 6.0
+set tile_mw 30.0
+foreach inst [$top getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set mw [expr {[$master getName] eq "correlator_tile" ? $tile_mw : $sram_mw}]
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$mw * 1e-3}] -corner slow
+  }
+}
+set drop_limit_pct 2.0
+set drop_report [open $reports/4_place.ir.rpt w]
+set drop_failures 0
+foreach net {VDD VSS} {
+  set net_volts [expr {$net eq "VDD" ? $supply_volts : 0.0}]
+  set_pdnsim_net_voltage -net $net -voltage $net_volts -corner slow
+  set voltage_file $reports/4_place.$net.voltage.csv
+  analyze_power_grid -net $net -corner slow -voltage_file $voltage_file
+
+  # Find the worst node
+  set worst_drop 0.0
+  set worst_node ""
+  set channel [open $voltage_file]
+  gets $channel
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] inst terminal layer x y volts
+    set drop [expr {abs($volts - $net_volts)}]
+    if {$drop > $worst_drop} {
+      set worst_drop $drop
+      set worst_node "$inst $terminal $layer ($x, $y)"
+    }
+  }
+  close $channel
+  if {$worst_node eq ""} {
+    utl::error FLW 981 "place: no nodes in $voltage_file"
+  }
+  set drop_pct [expr {100.0 * $worst_drop / $supply_volts}]
+  set verdict [expr {$drop_pct <= $drop_limit_pct ? "pass" : "FAIL"}]
+  if {$verdict ne "pass"} {
+    incr drop_failures
+  }
+  set line [format "%s worst drop %.2f mV (%.2f%% of %.2f V, limit %.1f%%) %s at %s" \
+    $net [expr {1000 * $worst_drop}] $drop_pct $supply_volts $drop_limit_pct $verdict $worst_node]
+  puts $drop_report $line
+  puts "place: $line"
+}
+close $drop_report
+
+save_stage 4_place
+puts [format "place: done in %.0f s, %d drop failures" \
+  [expr {([clock milliseconds] - $stage_start) / 1000.0}] $drop_failures]
