@@ -846,6 +846,22 @@
     earlier = windows_checked;
     acquisition(3);
     expect_checked(earlier, 2, "core reset after two writes");
+
+    // The first write's transfer waits for the core's acknowledge until the
+    // reset ends, so the second write arrives while that transfer is open.
+    phase("core reset held across two writes");
+    core_reset_hold = 1;
+    while (!core_effect_last)
+      @(posedge clk);
+    ring_write(1, 24'd3);
+    ring_write(1, 24'd1);
+    wait_ns(100.0);
+    core_reset_hold = 0;
+    wait_ns(CONFIG_NS + 100.0);
+    check_status("after the held core reset", 24'h000004, 24'hFFFFFF);
+    earlier = windows_checked;
+    acquisition(3);
+    expect_checked(earlier, 2, "core reset held across two writes");
   endtask
 
   // R5: short windows and a core reset in a frame where level 2 is idle
