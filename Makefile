@@ -176,3 +176,37 @@ FORCE:
 .PHONY: ci
 ci:
 	scripts/run_ci.sh
+
+# Four-state simulation of the top from power-up
+# Give FOUR_STATE_NETLIST (the top's netlist and the tile's) to run it on gates.
+.PHONY: four-state four-state-negative scan-shift-tile scan-shift-top scan-shift-negative
+FOUR_STATE_NETLIST ?=
+
+four-state:
+	NETLIST="$(FOUR_STATE_NETLIST)" tests/four_state/run_four_state.sh
+
+# The check must reject a copy of the readout FIFO whose valid flag has no reset.
+four-state-negative:
+	@if BAD_RESET=1 BUILD=build/verif/four_state_negative tests/four_state/run_four_state.sh; then \
+	  echo "four-state-negative: FAIL, the check passed a missing reset"; exit 1; \
+	else echo "four-state-negative: PASS, the check rejected the missing reset"; fi
+
+# Scan shift through every chain of a stitched database
+SCAN_TILE_DATABASE ?= build/$(TILE)/6_final.odb
+SCAN_TOP_DATABASE ?= build/$(TOP)/6_final.odb
+
+scan-shift-tile: $(SCAN_TILE_DATABASE)
+	BLOCK=$(TILE) DATABASE=$< BUILD=build/verif/scan_shift/$(TILE) tests/scan_shift/run_scan_shift.sh
+
+scan-shift-top: $(SCAN_TOP_DATABASE) $(SCAN_TILE_DATABASE)
+	BLOCK=$(TOP) DATABASE=$(SCAN_TOP_DATABASE) EXTRA_DATABASE=$(SCAN_TILE_DATABASE) \
+	  BUILD=build/verif/scan_shift/$(TOP) tests/scan_shift/run_scan_shift.sh
+
+# The check must reject a tile chain with one flop's SI or SE tied low.
+scan-shift-negative: $(SCAN_TILE_DATABASE)
+	@for pin in si se; do \
+	  if BLOCK=$(TILE) DATABASE=$< BREAK=$$pin BUILD=build/verif/scan_shift/negative_$$pin \
+	    tests/scan_shift/run_scan_shift.sh; then \
+	    echo "scan-shift-negative: FAIL, the check passed a chain with $$pin tied low"; exit 1; \
+	  else echo "scan-shift-negative: PASS, the check rejected a chain with $$pin tied low"; fi; \
+	done
