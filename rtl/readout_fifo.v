@@ -12,44 +12,60 @@ module readout_fifo (
 );
 
     reg [63:0] entry [0:15];
-    reg [4:0]  write_pointer;
-    reg [4:0]  read_pointer;
+    reg [3:0]  write_pointer;
+    reg [15:0] read_select;
+    reg [4:0]  count;
 
-    wire empty = (write_pointer == read_pointer);
-
-    // Keep readout_ready to one gate in front of the output register
+    // Keep readout_ready off every adder and wide mux: it only enables the
+    // port register, the one-hot read select and the count, because its
+    // input budget leaves less than half the period.
     wire load = ~readout_valid | readout_ready;
+    wire empty = (count == 5'd0);
+    wire pop = load & ~empty;
 
-    assign occupancy = write_pointer - read_pointer;
+    assign occupancy = count;
+
+    // Select the oldest word by the one-hot read select
+    reg [63:0] head;
+    integer slot;
+
+    always @(*) begin
+        head = 64'd0;
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+            head = head | (entry[slot] & {64{read_select[slot]}});
+        end
+    end
 
     // Store a word
     always @(posedge clk) begin
         if (push) begin
-            entry[write_pointer[3:0]] <= push_data;
+            entry[write_pointer] <= push_data;
         end
     end
 
     // Move the oldest word to the port register
     always @(posedge clk) begin
         if (load) begin
-            readout_data <= entry[read_pointer[3:0]];
+            readout_data <= head;
         end
     end
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            write_pointer <= 5'd0;
-            read_pointer <= 5'd0;
+            write_pointer <= 4'd0;
+            read_select <= 16'd1;
+            count <= 5'd0;
             readout_valid <= 1'b0;
         end else begin
             if (push) begin
-                write_pointer <= write_pointer + 5'd1;
+                write_pointer <= write_pointer + 4'd1;
             end
+            if (pop) begin
+                read_select <= {read_select[14:0], read_select[15]};
+            end
+            count <= count + {4'd0, push} - {4'd0, pop};
             if (load) begin
                 readout_valid <= ~empty;
-            end
-            if (load & ~empty) begin
-                read_pointer <= read_pointer + 5'd1;
             end
         end
     end
