@@ -17,7 +17,7 @@ TOP := correlator
 STAGES := 2_floorplan 3_pdn 4_place 5_groute
 
 # Tile database that the abstract is written from
-ABSTRACT_SOURCE ?= 5_groute
+ABSTRACT_SOURCE ?= 6_final
 
 # Top database for the early check: synth or 4_place
 TOP_EARLY_SOURCE ?= synth
@@ -55,7 +55,8 @@ SCAN_TCL := $(wildcard flow/scan/*.tcl)
 HEADERS := $(sort $(wildcard rtl/*.vh rtl/*.svh))
 SYNTH_SCRIPTS := $(sort $(wildcard flow/synth/*))
 TILE_ABSTRACT := build/$(TILE)/abstract/$(TILE).lef \
-	build/$(TILE)/abstract/$(TILE)_slow.lib build/$(TILE)/abstract/$(TILE)_fast.lib
+	build/$(TILE)/abstract/$(TILE)_slow.lib build/$(TILE)/abstract/$(TILE)_typical.lib \
+	build/$(TILE)/abstract/$(TILE)_fast.lib
 
 # Helper scripts of a block: every Tcl file that is not a stage
 helpers = $(filter-out $(foreach s,$(STAGES) abstract,flow/$(1)/$(s).tcl),$(wildcard flow/$(1)/*.tcl))
@@ -94,20 +95,27 @@ build/$(1)/$(3).odb: build/$(1)/stamps/$(3).hash
 $(2)-$(word 2,$(subst _, ,$(3))): build/$(1)/$(3).odb
 endef
 
+# Tile stages after placement
+STAGES += 4_cts 5_route 5_eco 6_final
+
 $(eval $(call synth_rules,$(TILE),tile))
 $(eval $(call synth_rules,$(TOP),top))
 
 $(eval $(call stage_rules,$(TILE),tile,2_floorplan,build/$(TILE)/synth/synth.v))
 $(eval $(call stage_rules,$(TILE),tile,3_pdn,build/$(TILE)/2_floorplan.odb))
 $(eval $(call stage_rules,$(TILE),tile,4_place,build/$(TILE)/3_pdn.odb))
-$(eval $(call stage_rules,$(TILE),tile,5_groute,build/$(TILE)/4_place.odb))
+$(eval $(call stage_rules,$(TILE),tile,4_cts,build/$(TILE)/4_place.odb))
+$(eval $(call stage_rules,$(TILE),tile,5_groute,build/$(TILE)/4_cts.odb))
+$(eval $(call stage_rules,$(TILE),tile,5_route,build/$(TILE)/5_groute.odb))
+$(eval $(call stage_rules,$(TILE),tile,5_eco,build/$(TILE)/5_route.odb))
+$(eval $(call stage_rules,$(TILE),tile,6_final,build/$(TILE)/5_eco.odb,flow/$(TILE)/stream_gds.py))
 
 $(eval $(call stage_rules,$(TOP),top,2_floorplan,build/$(TOP)/synth/synth.v,$(TILE_ABSTRACT)))
 $(eval $(call stage_rules,$(TOP),top,3_pdn,build/$(TOP)/2_floorplan.odb,$(TILE_ABSTRACT)))
 $(eval $(call stage_rules,$(TOP),top,4_place,build/$(TOP)/3_pdn.odb,$(TILE_ABSTRACT)))
 $(eval $(call stage_rules,$(TOP),top,5_groute,build/$(TOP)/4_place.odb,$(TILE_ABSTRACT)))
 
-tile: tile-groute
+tile: tile-final
 top: top-groute
 
 # Tile abstract
@@ -118,7 +126,7 @@ build/$(TILE)/stamps/abstract.hash: build/$(TILE)/$(ABSTRACT_SOURCE).odb flow/$(
 
 $(TILE_ABSTRACT) &: build/$(TILE)/stamps/abstract.hash
 	@mkdir -p build/$(TILE)/abstract build/$(TILE)/logs build/$(TILE)/reports
-	@for corner in slow fast; do \
+	@for corner in slow typical fast; do \
 	  echo "stage: $(TILE) abstract $$corner"; \
 	  BLOCK=$(TILE) BUILD_DIR=build/$(TILE) CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
 	    $(TIME) -f "$(TILE) abstract_$$corner wall %e s peak %M kB" \

@@ -4,6 +4,12 @@ source flow/common/setup.tcl
 open_stage 3_pdn
 set_dont_use $dont_use_cells
 
+# Leave the scan enable free
+# The SDC holds scan_en at 0, which hides its net from repair_design: its
+# 3,727 SE and clock gate pins were then driven by one port buffer at 78 ns
+# of slew. Free, it gets a buffer tree like any other net.
+unset_case_analysis [get_ports scan_en]
+
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.65
 

@@ -1,7 +1,15 @@
 # Tile global route
 
 source flow/common/setup.tcl
-open_stage 4_place
+set ::clock_tree_built 1
+open_stage 4_cts
+set_dont_use $dont_use_cells
+
+# Leave the scan enable free
+# The SDC holds scan_en at 0, which hides its net from repair_design: its
+# 3,727 SE and clock gate pins were then driven by one port buffer at 78 ns
+# of slew. Free, it gets a buffer tree like any other net.
+unset_case_analysis [get_ports scan_en]
 
 # Route globally
 # The router reports overflow instead of stopping on it, so that the
@@ -46,6 +54,30 @@ if {[file exists $congestion_file]} {
     }
   }
   close $channel
+}
+
+# Repair on the global routes
+# Slew and timing are repaired again on the routed wire lengths, and each
+# repair is legalized and rerouted incrementally.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_placement -verbose
+
+# Check antennas on the guides
+# The ASAP7 technology LEF has no antenna rules, so this finds nothing to
+# repair, and a nonzero count stops the stage.
+set antenna_nets [check_antennas -report_file $build_dir/reports/5_groute_antenna.rpt]
+if {$antenna_nets > 0} {
+  utl::error FLW 931 "groute: $antenna_nets nets break antenna rules"
 }
 
 # Report timing on the routes
