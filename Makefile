@@ -110,10 +110,23 @@ $(eval $(call stage_rules,$(TILE),tile,5_route,build/$(TILE)/5_groute.odb))
 $(eval $(call stage_rules,$(TILE),tile,5_eco,build/$(TILE)/5_route.odb))
 $(eval $(call stage_rules,$(TILE),tile,6_final,build/$(TILE)/5_eco.odb,flow/$(TILE)/stream_gds.py))
 
-$(eval $(call stage_rules,$(TOP),top,2_floorplan,build/$(TOP)/synth/synth.v,$(TILE_ABSTRACT)))
-$(eval $(call stage_rules,$(TOP),top,3_pdn,build/$(TOP)/2_floorplan.odb,$(TILE_ABSTRACT)))
-$(eval $(call stage_rules,$(TOP),top,4_place,build/$(TOP)/3_pdn.odb,$(TILE_ABSTRACT)))
-$(eval $(call stage_rules,$(TOP),top,5_groute,build/$(TOP)/4_place.odb,$(TILE_ABSTRACT)))
+# Tile abstract as the top reads it
+# The top follows the content of the abstract that is there and never builds
+# it, so that a top run cannot start the tile's stages.
+TOP_ABSTRACT := build/$(TILE)/abstract/$(TILE).lef \
+	build/$(TILE)/abstract/$(TILE)_slow.lib build/$(TILE)/abstract/$(TILE)_fast.lib
+
+build/$(TOP)/stamps/tile_abstract.hash: FORCE
+	@mkdir -p $(@D)
+	@for file in $(TOP_ABSTRACT); do [ -f $$file ] || { echo "top: $$file is missing"; exit 1; }; done
+	@hash=$$(sha256sum $(TOP_ABSTRACT) | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then \
+	  echo "$$hash" > $@; echo "stamp: $(@F) changed"; fi
+
+$(eval $(call stage_rules,$(TOP),top,2_floorplan,build/$(TOP)/synth/synth.v,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,3_pdn,build/$(TOP)/2_floorplan.odb,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,4_place,build/$(TOP)/3_pdn.odb,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,5_groute,build/$(TOP)/4_place.odb,build/$(TOP)/stamps/tile_abstract.hash))
 
 tile: tile-final
 top: top-groute

@@ -143,6 +143,55 @@ set strip_need [expr {$strip_cells / $strip_density / $sram_height}]
 puts [format "floorplan: a bank has up to %d flops, %.0f um2 with hold buffers, %.2f um of strip at %.0f%%" \
   $most_flops $strip_cells $strip_need [expr {100 * $strip_density}]]
 
+# Measure the load of the south band
+# The band holds the readout FIFO, the sequencer and the port registers of
+# readout_data and readout_ready, under the south pins of the first two
+# columns. Their flops count as scan twins, and the logic in front of their
+# D pins back to the next register counts as it is.
+proc is_flop {inst} {
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
+}
+proc cone_cells {net seen_name} {
+  upvar $seen_name seen
+  set cells [list]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $seen [$inst getName]] || [is_flop $inst] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    lappend cells $inst
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend cells {*}[cone_cells [$input getNet] seen]
+      }
+    }
+  }
+  return $cells
+}
+set readout_flops 0
+set readout_logic_um2 0.0
+set seen [dict create]
+foreach inst [$top getInsts] {
+  if {![is_flop $inst] ||
+      ![regexp {^(u_readout_fifo\.|u_readout_sequencer\.|readout_data\[|readout_valid|fifo_occupancy)} [$inst getName]]} {
+    continue
+  }
+  incr readout_flops
+  set d_net [[$inst findITerm D] getNet]
+  if {$d_net ne "NULL"} {
+    foreach cell [cone_cells $d_net seen] {
+      set master [$cell getMaster]
+      set readout_logic_um2 [expr {$readout_logic_um2 + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+}
+set band_density 0.5
+set readout_um2 [expr {$readout_flops * [master_area SDFHx1_ASAP7_75t_R] + $readout_logic_um2}]
+
 # Derive the column pitch
 # A tile and one channel make the column pitch, and the bank above or below
 # leaves the rest of the pitch as its strip. The pitch is snapped down to the
@@ -186,13 +235,23 @@ if {$strip_width < $strip_need} {
 # the sensor pins.
 lassign [setting keepout] keepout_width keepout_height
 set west_margin 16.0
-set south_band 30.0
-set north_band 10.0
 set macro_halo 2.0
 set core_margin 1.08
+set north_band 10.0
 
 set row_x [snap_up $west_margin $tile_x_grid]
 set row_width [expr {$tile_count * $tile_width + ($tile_count - 1) * $channel}]
+
+# Size the south band
+# The readout cells spread over the span of the south pins, two column
+# pitches, and the band also keeps one macro halo under the banks and the
+# core margin. 30 um is the least, because the keep-out must stand east of
+# the last south bank.
+set readout_span [expr {$row_x + 2 * $column_pitch}]
+set band_need [expr {$readout_um2 / $band_density / $readout_span + $macro_halo + $core_margin}]
+set south_band [expr {max(30.0, $band_need)}]
+puts [format "floorplan: readout has %d flops and %.0f um2 of logic, %.0f um2 in all, %.1f um of band at %.0f%%, band %.1f um" \
+  $readout_flops $readout_logic_um2 $readout_um2 $band_need [expr {100 * $band_density}] $south_band]
 set overhang [expr {$channel / 2.0}]
 set die_width [snap_up [expr {$row_x + $row_width + $overhang + $macro_halo + $keepout_width}] \
   [expr {2 * $site_width}]]

@@ -93,13 +93,70 @@ proc report_strips {label} {
   return $outside
 }
 
-# Buffer the ports
-buffer_ports -inputs -outputs
+# Seed the readout FIFO under its pins
+# Each data bit's 16 entry flops and its port register stand in a column over
+# that bit's readout_data pin, one flop in every other row from the core's
+# south edge, and are held FIRM through global placement. The placer then
+# puts the select, enable and port logic beside them. Moving the FIFO after
+# global placement instead left its unnamed logic behind in a bank strip,
+# and its 960 entry wires then crowded the strip.
+set core [$top getCoreArea]
+set row_height [dbu_of 0.27]
+set seeded [list]
+foreach inst [$top getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_readout_fifo\.entry\\?\[([0-9]+)\\?\]\\?\[([0-9]+)\\?\]} $name -> slot bit]} {
+    set level [expr {$slot + 1}]
+  } elseif {[regexp {^readout_data\\?\[([0-9]+)\\?\]\$} $name -> bit]} {
+    set level 0
+  } else {
+    continue
+  }
+  set pin_box [[$top findBTerm "readout_data\[$bit\]"] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax] - [[$inst getMaster] getWidth]) / 2}]
+  set y [expr {[$core yMin] + (2 * $level + 1) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend seeded $inst
+}
+puts "place: seeded [llength $seeded] FIFO flops in columns over their readout_data pins"
+if {[llength $seeded] < 16 * 60} {
+  utl::error FLW 983 "place: found only [llength $seeded] FIFO entry and port flops"
+}
+
+# Seed the ring node in the west margin
+# Its flops are set in lines beside the ring_in pins, and its logic follows
+# them in global placement.
+set tile_box [[$top findInst u_tile_0] getBBox]
+set margin_x0 [expr {[$core xMin] + [dbu_of 0.5]}]
+set margin_x1 [expr {[$tile_box xMin] - [dbu_of 1.5]}]
+set x $margin_x0
+set y [expr {([$tile_box yMin] + [$tile_box yMax]) / 2 - 8 * $row_height}]
+set ring_count 0
+foreach inst [$top getInsts] {
+  if {![string match u_ring_node.* [$inst getName]] || ![is_register $inst]} {
+    continue
+  }
+  set width [[$inst getMaster] getWidth]
+  if {$x + $width > $margin_x1} {
+    set x $margin_x0
+    set y [expr {$y + 2 * $row_height}]
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  lappend seeded $inst
+  set x [expr {$x + $width + [dbu_of 0.3]}]
+  incr ring_count
+}
+puts "place: seeded $ring_count ring node flops in the west margin"
 
 # Place globally
 set density 0.60
 global_placement -density $density -timing_driven -routability_driven
 puts [format "place: global placement done at %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
 report_strips global
 
 # Pull stray bank registers into their strips
@@ -124,56 +181,25 @@ dict for {bank entry} $banks {
 }
 puts "place: pulled $pulled bank registers into their strips"
 
-# Move the readout FIFO and the ring node to their areas
-# The global placer puts the FIFO between the readout pins and the column
-# bus return from the last tile, inside a bank strip, and the ring node near
-# the core side of its synchronizers. Each group keeps its placed shape and
-# is shifted, and shrunk where it is larger, into its planned area: the FIFO
-# into the south-west band, the ring node into the west margin.
-proc place_group {pattern area} {
-  lassign $area x0 y0 x1 y1
-  set members {}
-  foreach inst [$::top getInsts] {
-    if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      lappend members $inst
-    }
-  }
-  if {[llength $members] == 0} {
-    utl::error FLW 982 "place: no cells match $pattern"
-  }
-  set bx0 1e12
-  set by0 1e12
-  set bx1 -1e12
-  set by1 -1e12
-  foreach inst $members {
-    set box [$inst getBBox]
-    set bx0 [expr {min($bx0, [$box xMin])}]
-    set by0 [expr {min($by0, [$box yMin])}]
-    set bx1 [expr {max($bx1, [$box xMax])}]
-    set by1 [expr {max($by1, [$box yMax])}]
-  }
-  set sx [expr {min(1.0, ($x1 - $x0) / double(max($bx1 - $bx0, 1)))}]
-  set sy [expr {min(1.0, ($y1 - $y0) / double(max($by1 - $by0, 1)))}]
-  set nx0 [expr {min(max($bx0, $x0), $x1 - $sx * ($bx1 - $bx0))}]
-  set ny0 [expr {min(max($by0, $y0), $y1 - $sy * ($by1 - $by0))}]
-  foreach inst $members {
-    lassign [$inst getLocation] x y
-    $inst setLocation [expr {round($nx0 + $sx * ($x - $bx0))}] [expr {round($ny0 + $sy * ($y - $by0))}]
-  }
-  puts [format "place: moved %d cells of %s from x %.1f to %.1f, y %.1f to %.1f by a scale of %.2f x %.2f" \
-    [llength $members] $pattern [microns $bx0] [microns $bx1] [microns $by0] [microns $by1] $sx $sy]
-}
+# Stitch the scan chains
+# Chains are stitched on the global placement, before the ports are buffered
+# and repaired, so that the scan ports get buffers and repair sizes the chain
+# nets.
+source flow/correlator/scan_stitch.tcl
 
-set core [$top getCoreArea]
-set tile_boxes [lmap column {0 1} {[$top findInst u_tile_$column] getBBox}]
-set south_band_top [expr {[[[lindex [dict get $banks u_bank_odd_0] 0] getBBox] yMin] - [dbu_of 2.0]}]
-place_group u_readout_fifo.* [list [$core xMin] [$core yMin] [[lindex $tile_boxes 1] xMax] $south_band_top]
-set tile_box [lindex $tile_boxes 0]
-place_group u_ring_node.* [list [$core xMin] [$tile_box yMin] [expr {[$tile_box xMin] - [dbu_of 1.0]}] [$tile_box yMax]]
+# Buffer the ports
+buffer_ports -inputs -outputs
 
 # Repair slew, capacitance and fanout
+# The SDC holds scan_en at 0, and the repair skips a constant net, so the
+# case is lifted while the repair buffers the enable of every flop.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# Repair setup
+repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Place in rows
 detailed_placement
