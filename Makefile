@@ -108,7 +108,7 @@ $(eval $(call stage_rules,$(TILE),tile,4_cts,build/$(TILE)/4_place.odb))
 $(eval $(call stage_rules,$(TILE),tile,5_groute,build/$(TILE)/4_cts.odb))
 $(eval $(call stage_rules,$(TILE),tile,5_route,build/$(TILE)/5_groute.odb))
 $(eval $(call stage_rules,$(TILE),tile,5_eco,build/$(TILE)/5_route.odb))
-$(eval $(call stage_rules,$(TILE),tile,6_final,build/$(TILE)/5_eco.odb,flow/$(TILE)/stream_gds.py))
+$(eval $(call stage_rules,$(TILE),tile,6_final,build/$(TILE)/5_eco.odb,flow/$(TILE)/stream_gds.py flow/$(TILE)/draw_gds.py))
 
 # Tile abstract as the top reads it
 # The top follows the content of the abstract that is there and never builds

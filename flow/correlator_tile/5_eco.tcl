@@ -4,10 +4,9 @@ source flow/common/setup.tcl
 set ::clock_tree_built 1
 open_stage 5_route
 set_dont_use $dont_use_cells
-unset_case_analysis [get_ports scan_en]
 
 # Time the routed wires
-set spef_file $build_dir/5_eco_before.spef
+set spef_file $build_dir/5_eco.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef_file
 foreach corner $corners {
@@ -35,82 +34,86 @@ foreach net [$eco_block getNets] {
   }
 }
 
-# Repair on the extracted wires
+# Repair setup by threshold voltage alone
+# The three flavours of a cell share its layout but for the implant, so a
+# swap keeps every pin and wire in place and needs no routing. A swap on a
+# routed database crashes in the global router's callback unless an
+# incremental global route is open.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 3 -repair_tns 100
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 3 -sequence vt_swap
 
-# Legalize only new and resized cells
-# Unchanged cells are locked, so that their wires stay as routed.
-set locked [list]
-foreach inst [$eco_block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Find the nets whose pins changed or moved
-set touched [dict create]
-foreach inst [$eco_block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+# Speed up the drivers of nets over the slew limit
+# The far pins of long broadcast nets can end a fraction of a picosecond over
+# the limit once the wires are extracted. Their driver takes the SLVT flavour,
+# which keeps its layout.
+utl::teeStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::teeStringEnd]
+set drivers [dict create]
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] {
+      regsub {/[^/]+$} [get_full_name $driver] {} driver_name
+      dict set drivers $driver_name 1
     }
   }
 }
-foreach net [$eco_block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial]} {
-    continue
-  }
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set new_cells [expr {[llength [$eco_block getInsts]] - [dict size $cells_before]}]
-puts "eco: [dict size $touched] nets touched, $new_cells cells added"
-
-# Reroute the touched nets
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+foreach name [dict keys $drivers] {
+  set inst [$eco_block findInst $name]
+  set master [[$inst getMaster] getName]
+  if {[regsub {_(R|L)$} $master {_SL} faster]} {
+    $inst swapMaster [[ord::get_db] findMaster $faster]
+    puts "eco: slew driver $name $master to $faster"
   }
 }
 global_route -end_incremental
-set drc_file $build_dir/reports/5_eco_drc.rpt
-file delete $drc_file
-if {[dict size $touched] > 0} {
-  set_thread_count 8
-  detailed_route -output_drc $drc_file -drc_report_iter_step 5 -save_guide_updates -verbose 1
-  set_thread_count 4
+
+# Stop where hold or slew would need new cells
+# Buffers on a routed tile need a new detailed route, which the ECO does not
+# run. Such a miss goes back to the stages before routing.
+set hold_wns [sta::worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts [format "eco: hold %.1f ps, %d slew and %d capacitance misses" $hold_wns $slew_misses $capacitance_misses]
+if {$hold_wns < 0 || $slew_misses > 0 || $capacitance_misses > 0} {
+  utl::error FLW 950 "eco: hold, slew or capacitance needs new cells and a new route"
 }
 
-# Count what the router left
-set violations 0
-if {[file exists $drc_file]} {
-  set channel [open $drc_file]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
+# Check that only threshold voltages changed
+set swaps 0
+set moved 0
+foreach inst [$eco_block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr moved
+    continue
+  }
+  lassign [dict get $cells_before $name] master location orient
+  set now [[$inst getMaster] getName]
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+  } elseif {$now ne $master} {
+    regsub {_(R|L|SL)$} $now {} now_base
+    regsub {_(R|L|SL)$} $master {} base
+    if {$now_base ne $base} {
+      incr moved
+    } else {
+      incr swaps
+      puts "eco: $name $master to $now"
     }
   }
-  close $channel
 }
-puts "report: 5_eco router_violations $violations"
-puts "report: 5_eco nets_touched [dict size $touched]"
+set rewired 0
+foreach net [$eco_block getNets] {
+  if {![$net isSpecial] && (![dict exists $nets_before [$net getName]] ||
+      [dict get $nets_before [$net getName]] ne [net_pins $net])} {
+    incr rewired
+  }
+}
+if {$moved > 0 || $rewired > 0 || [llength [$eco_block getInsts]] != [dict size $cells_before]} {
+  utl::error FLW 951 "eco: $moved cells added, moved or resized and $rewired nets rewired"
+}
+puts "report: 5_eco vt_swaps $swaps"
 
+report_stage 5_eco
 save_stage 5_eco

@@ -43,4 +43,5 @@ report_stage 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_final_electrical.rpt
 
 # Draw the routed tile
-write_layout_picture 6_final 4
+puts [exec $python flow/correlator_tile/draw_gds.py $build_dir/6_final.gds \
+  $build_dir/reports/6_final_layout.png 400 960]
