@@ -126,10 +126,14 @@ build/$(TOP)/stamps/tile_abstract.hash: FORCE
 $(eval $(call stage_rules,$(TOP),top,2_floorplan,build/$(TOP)/synth/synth.v,build/$(TOP)/stamps/tile_abstract.hash))
 $(eval $(call stage_rules,$(TOP),top,3_pdn,build/$(TOP)/2_floorplan.odb,build/$(TOP)/stamps/tile_abstract.hash))
 $(eval $(call stage_rules,$(TOP),top,4_place,build/$(TOP)/3_pdn.odb,build/$(TOP)/stamps/tile_abstract.hash))
-$(eval $(call stage_rules,$(TOP),top,5_groute,build/$(TOP)/4_place.odb,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,4_cts,build/$(TOP)/4_place.odb,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,5_groute,build/$(TOP)/4_cts.odb,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,5_route,build/$(TOP)/5_groute.odb,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,6_final,build/$(TOP)/5_route.odb,build/$(TOP)/stamps/tile_abstract.hash \
+	flow/$(TOP)/stream_gds.py $(wildcard build/$(TILE)/6_final.gds)))
 
 tile: tile-final
-top: top-groute
+top: top-final
 
 # Tile abstract
 # Each Liberty view is written in a session with only its own corner loaded.

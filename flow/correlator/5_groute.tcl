@@ -2,7 +2,9 @@
 
 source flow/common/setup.tcl
 set stage_start [clock milliseconds]
-open_stage 4_place
+set ::clock_tree_built 1
+open_stage 4_cts
+set_dont_use $dont_use_cells
 
 set top [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -185,6 +187,17 @@ set line "total overflow $overflow_total in $overflow_cells gcells, $congested_g
 puts $table $line
 puts "groute: $line"
 close $table
+
+# Repair on the global routes
+# Each repair is legalized and rerouted incrementally.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+check_placement -verbose
 
 # Report timing on the routes
 estimate_parasitics -global_routing

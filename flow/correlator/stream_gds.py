@@ -1,0 +1,58 @@
+"""Top GDS stream"""
+
+import sys
+
+import klayout.db as db
+
+
+def main(tech_path, def_path, top_name, gds_path, *views):
+    # Take the platform's layer map and DEF options, with the LEFs by full path
+    # The .lyt names its LEFs relative to the DEF's folder, and a DEF read from
+    # another folder then loses its vias with only a warning.
+    tech = db.Technology()
+    tech.load(tech_path)
+    options = tech.load_layout_options
+    options.lefdef_config.lef_files = [view for view in views if view.endswith(".lef")]
+    layouts = [view for view in views if view.endswith(".gds")]
+
+    # Read the DEF, then put each cell's own layout in place of its abstract
+    # A macro that no GDS holds keeps the pins and obstructions of its LEF.
+    layout = db.Layout()
+    layout.read(def_path, options)
+    top = layout.cell(top_name)
+    if top is None:
+        sys.exit(f"stream: no cell {top_name} in {def_path}")
+    held = set()
+    for path in layouts:
+        source = db.Layout()
+        source.read(path)
+        held.update(cell.name for cell in source.each_cell())
+    kept = []
+    for cell in layout.each_cell():
+        if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
+            continue
+        if cell.name in held:
+            cell.clear()
+        else:
+            kept.append(cell.name)
+    for path in layouts:
+        layout.read(path)
+    print(f"stream: LEF views kept for {sorted(set(kept))}")
+
+    # Copy the top cell's tree and check that every cell has a layout
+    final = db.Layout()
+    final.dbu = layout.dbu
+    final_top = final.create_cell(top_name)
+    final_top.copy_tree(top)
+    empty = [cell.name for cell in final.each_cell() if cell.is_empty()]
+    orphans = [cell.name for cell in final.each_cell()
+               if cell.name != top_name and cell.parent_cells() == 0]
+    if empty or orphans:
+        sys.exit(f"stream: cells without layout {empty[:10]}, orphan cells {orphans[:10]}")
+    final.write(gds_path)
+    print(f"stream: wrote {gds_path}, {sum(1 for _ in final.each_cell())} cells, "
+          f"{final_top.child_instances()} instances in {top_name}")
+
+
+if __name__ == "__main__":
+    main(*sys.argv[1:])
