@@ -1,6 +1,23 @@
 # Tile ECO on the routed database
 
 source flow/common/setup.tcl
+
+# Apply the swaps to the routed database
+# extract_parasitics drops the router's patches from the wires in memory, so
+# the swaps are found in one session and saved from another that only reads
+# the database and swaps the masters.
+if {[info exists ::env(ECO_SWAPS)]} {
+  read_db $build_dir/5_route.odb
+  set channel [open $::env(ECO_SWAPS)]
+  foreach {name master} [read $channel] {
+    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    puts "eco: applied $name $master"
+  }
+  close $channel
+  save_stage 5_eco
+  exit
+}
+
 set ::clock_tree_built 1
 open_stage 5_route
 set_dont_use $dont_use_cells
@@ -27,10 +44,14 @@ set cells_before [dict create]
 foreach inst [$eco_block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+proc net_wire {net} {
+  set wire [$net getWire]
+  return [expr {$wire eq "NULL" ? 0 : [$wire length]}]
+}
 set nets_before [dict create]
 foreach net [$eco_block getNets] {
   if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
+    dict set nets_before [$net getName] [list [net_pins $net] [net_wire $net]]
   }
 }
 
@@ -38,7 +59,8 @@ foreach net [$eco_block getNets] {
 # The three flavours of a cell share its layout but for the implant, so a
 # swap keeps every pin and wire in place and needs no routing. A swap on a
 # routed database crashes in the global router's callback unless an
-# incremental global route is open.
+# incremental global route is open, and closing it strips the detailed wires
+# of every net on a swapped cell, so it is left open.
 global_route -start_incremental
 repair_timing -setup -setup_margin 3 -sequence vt_swap
 
@@ -66,7 +88,6 @@ foreach name [dict keys $drivers] {
     puts "eco: slew driver $name $master to $faster"
   }
 }
-global_route -end_incremental
 
 # Stop where hold or slew would need new cells
 # Buffers on a routed tile need a new detailed route, which the ECO does not
@@ -81,6 +102,7 @@ if {$hold_wns < 0 || $slew_misses > 0 || $capacitance_misses > 0} {
 
 # Check that only threshold voltages changed
 set swaps 0
+set swap_list [list]
 set moved 0
 foreach inst [$eco_block getInsts] {
   set name [$inst getName]
@@ -99,6 +121,7 @@ foreach inst [$eco_block getInsts] {
       incr moved
     } else {
       incr swaps
+      lappend swap_list $name $now
       puts "eco: $name $master to $now"
     }
   }
@@ -106,14 +129,27 @@ foreach inst [$eco_block getInsts] {
 set rewired 0
 foreach net [$eco_block getNets] {
   if {![$net isSpecial] && (![dict exists $nets_before [$net getName]] ||
-      [dict get $nets_before [$net getName]] ne [net_pins $net])} {
+      [dict get $nets_before [$net getName]] ne [list [net_pins $net] [net_wire $net]])} {
     incr rewired
   }
 }
 if {$moved > 0 || $rewired > 0 || [llength [$eco_block getInsts]] != [dict size $cells_before]} {
-  utl::error FLW 951 "eco: $moved cells added, moved or resized and $rewired nets rewired"
+  utl::error FLW 951 "eco: $moved cells added, moved or resized and $rewired nets rewired or unrouted"
 }
 puts "report: 5_eco vt_swaps $swaps"
-
 report_stage 5_eco
-save_stage 5_eco
+
+# Save the swapped database from a fresh session
+set swap_file $build_dir/reports/5_eco_swaps.txt
+set channel [open $swap_file w]
+puts $channel $swap_list
+close $channel
+set apply_log [exec env ECO_SWAPS=$swap_file openroad -threads 4 -exit -no_init flow/correlator_tile/5_eco.tcl 2>@1]
+foreach line [split $apply_log \n] {
+  if {[string match eco:* $line]} {
+    puts $line
+  }
+}
+if {![file exists $build_dir/5_eco.odb] || [file mtime $build_dir/5_eco.odb] < [file mtime $swap_file]} {
+  utl::error FLW 952 "eco: the swapped database was not saved"
+}
