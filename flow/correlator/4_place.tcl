@@ -165,20 +165,27 @@ report_strips global
 # share one driver. Each one outside its strip is moved to the nearest point
 # inside it before repair and legalisation. The placer's region support was
 # tried for this and diverged, and legalising into regions failed.
-set pulled 0
-dict for {bank entry} $banks {
-  lassign [dict get $strips $bank] x0 y0 x1 y1
-  foreach inst [dict get $registers $bank] {
-    set box [$inst getBBox]
-    lassign [$inst getLocation] x y
-    set new_x [expr {min(max($x, $x0), $x1 - [$box getDX])}]
-    set new_y [expr {min(max($y, $y0), $y1 - [$box getDY])}]
-    if {$new_x != $x || $new_y != $y} {
+proc pull_registers {tolerance inset} {
+  set pulled 0
+  set margin [dbu_of $inset]
+  dict for {bank entry} $::banks {
+    lassign [dict get $::strips $bank] x0 y0 x1 y1
+    foreach inst [dict get $::registers $bank] {
+      set box [$inst getBBox]
+      lassign [$inst getLocation] x y
+      set outside [expr {max(0, $x0 - $x, $x + [$box getDX] - $x1, $y0 - $y, $y + [$box getDY] - $y1)}]
+      if {$outside <= [dbu_of $tolerance]} {
+        continue
+      }
+      set new_x [expr {min(max($x, $x0 + $margin), $x1 - [$box getDX] - $margin)}]
+      set new_y [expr {min(max($y, $y0 + $margin), $y1 - [$box getDY] - $margin)}]
       $inst setLocation $new_x $new_y
       incr pulled
     }
   }
+  return $pulled
 }
+set pulled [pull_registers 0.0 0.0]
 puts "place: pulled $pulled bank registers into their strips"
 
 # Stitch the scan chains
@@ -202,7 +209,15 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Place in rows
+# Legalization can push a register at a strip's edge out by more than its
+# width where repair buffers crowd the edge, so such registers are set back
+# 1 um inside and legalized once more.
 detailed_placement
+set pulled [pull_registers $strip_tolerance 1.0]
+puts "place: pulled $pulled bank registers back after legalization"
+if {$pulled > 0} {
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 set outside [report_strips detailed]

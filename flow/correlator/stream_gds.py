@@ -13,6 +13,8 @@ def main(tech_path, def_path, top_name, gds_path, *views):
     tech.load(tech_path)
     options = tech.load_layout_options
     options.lefdef_config.lef_files = [view for view in views if view.endswith(".lef")]
+    # Draw every macro from its LEF, whatever its FOREIGN says
+    options.lefdef_config.macro_resolution_mode = 1
     layouts = [view for view in views if view.endswith(".gds")]
 
     # Read the DEF, then put each cell's own layout in place of its abstract
