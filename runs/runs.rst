@@ -79,5 +79,45 @@ area without taps and fill.
      - 0
      - not run
      - 3,138
+   * - tile-route-first
+     - b3bfd33
+     - tile
+     - whole sign-off, FAIL
+     - -4.5
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+   * - tile-route-second
+     - 289a94d
+     - tile
+     - whole sign-off, PASS
+     - +10.3
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 3,430
+   * - top-place-seeded
+     - cc596d8
+     - top
+     - placement
+     - +1.4
+     - 0
+     - -17.8
+     - n/a
+     - not run
+     - not recorded
+   * - top-place-seeded
+     - cc596d8
+     - top
+     - global route
+     - -59.5
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
 
-Function runs are recorded in bench-first and mutants-first.
+Function runs are recorded in bench-first, mutants-first and mutants-second.
