@@ -89,3 +89,20 @@ Open
   here.
 - The register tree's port skew (36 ps from the mean at SS) is within
   sign-off's 5% of the period (47 ps).
+
+Global route
+------------
+
+The global route on the tree converged with no overflow, and the repair on
+its wires kept setup::
+
+    groute: total overflow 0 in 0 gcells, 0 congested guides of 298763
+    report: 5_groute setup_wns_ps 2.6
+    report: 5_groute setup_tns_ps 0.0
+    report: 5_groute hold_wns_ps -7.1
+
+The busiest regions are the bus gaps under the banks (M4 42.2% in the south
+gap, 37.6% in the north gap). The worst hold path at FF, -7.1 ps, runs from
+``scan_in[0]`` to the write enable register of bank even 0, which the
+incremental reroute after the hold repair left short. The routed slack is
+open until detailed routing ends.
