@@ -119,5 +119,25 @@ area without taps and fill.
      - 0
      - not run
      - not recorded
+   * - top-cts-routed-abstract
+     - 8295ddb
+     - top
+     - placement
+     - +39.8
+     - 0
+     - -17.9
+     - n/a
+     - not run
+     - not recorded
+   * - top-cts-routed-abstract
+     - 0ec7783
+     - top
+     - clock trees and global route
+     - +2.6
+     - 0
+     - -7.1
+     - 0
+     - not run
+     - not recorded
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

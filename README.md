@@ -31,7 +31,7 @@ made yet.
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | core clock, tile, routed | 0.941 ns at SS, hold at FF | setup +10.3 ps (SS), hold +2.9 ps (FF), shift +5.5 ns | be3ef5f, tile-route-second |
-| core clock, top, placed | within about 5% of the period | setup +1.4 ps, TNS 0 (SS, ideal clocks) | cc596d8, top-place-seeded |
+| core clock, top, placed | within about 5% of the period | setup +39.8 ps, TNS 0 (SS, ideal clocks, on the routed tile's views) | 8295ddb, top-cts-routed-abstract |
 | core clock, top, clock trees and global route | 0.941 ns at SS, hold at FF | setup +2.6 ps (SS), hold -7.1 ps (FF) | 0ec7783, top-cts-routed-abstract |
 | throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) | be3ef5f, tile-route-second |
 | window readout | 249 cycles with ready held high | 249 cycles | be3ef5f, tile-route-second |
@@ -41,7 +41,7 @@ made yet.
 | die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1), keep-out empty | cc596d8, top-place-seeded |
 | channels between tiles | at most 10 um | 9.864 um | cc596d8, top-place-seeded |
 | global route overflow at the bus edges | none | tile 0, top 0 in every region | be3ef5f and 0ec7783 |
-| SLVT share | at most 25% of cells | tile 9.2% placed, top 5.1% placed | e5721b0 and cc596d8 |
+| SLVT share | at most 25% of cells | tile 9.2% placed, top 5.5% placed | e5721b0 and 8295ddb |
 | static IR drop | tile 1%, top 2% | tile 0.52% (sign-off); top 0.56% VDD, 1.00% VSS, estimate fed over all M9 pins | be3ef5f, b6f7800 |
 | tile clock | built tree, slew at most 60 ps | insertion 212.9 ps, skew 24.7 ps, port skew 5.3 ps, slew 34 ps | be3ef5f, tile-route-second |
 | top clock | SRAM clock pins about 50 ps early, hold at every SRAM input at FF | insertion 508.8 ps at SS; SRAM input hold +4.1 ps at FF after repair | 0bf59ae, top-cts-routed-abstract |
