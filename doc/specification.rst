@@ -421,6 +421,15 @@ pins and their buffers (Machakos-COR design review, R7). The floorplan script
 places a hard blockage over the keep-out, and the floorplan check in CI holds
 the placed database to it.
 
+The floorplan scripts repeat this derivation from the synthesized netlist and
+the views they read. With the first synthesis (2,827 um2 of cells, 3,115.8 um2
+after the scan swap) the tile came out 49.032 x 119.34 um (434 rows). Its
+width is the larger of the bank and its register strip (41.95 um) and the
+width that gives the die its 3:2 aspect (49.01 um). The die came out
+524.448 x 347.220 um (1.51:1), with channels of 9.864 um between tiles and a
+strip of 25.65 um for each bank, against 6.84 um needed at 50% density
+(runs tile-place-first and top-place-seeded).
+
 ====== ================================================= ===== ===== =========== =========
 edge   top pins                                          count layer span needed edge free
 ====== ================================================= ===== ===== =========== =========
