@@ -38,8 +38,9 @@ made yet.
 | tile cells | about 23,000 (ceiling 46,000) | 21,603 at synthesis, 28 taps per column; 24,560 placed with tree and hold buffers | be3ef5f, tile-route-second |
 | top cells, tiles excluded | about 18,000 (ceiling 36,000) | 16,865 at synthesis | 09fc291, synth-first |
 | tile outline and utilization | 58% | 49.032 x 119.34 um; 59.4% placed, 63.0% final (open) | be3ef5f, tile-route-second |
-| die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1), keep-out empty | cc596d8, top-place-seeded |
-| channels between tiles | at most 10 um | 9.864 um | cc596d8, top-place-seeded |
+| die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1), keep-out clear by the floorplan check | 8295ddb, floorplan check on the placed top |
+| channels between tiles | at most 10 um | 9.86 um by the floorplan check | 8295ddb, floorplan check on the placed top |
+| constraints | the specification's budgets, every exception with a reason | `signoff run --early` passes lock, placement, sdc, constrained and exceptions on the placed top and the placed tile | 8295ddb, early run on the placed top |
 | global route overflow at the bus edges | none | tile 0, top 0 in every region | be3ef5f and 0ec7783 |
 | SLVT share | at most 25% of cells | tile 9.2% placed, top 5.5% placed | e5721b0 and 8295ddb |
 | static IR drop | tile 1%, top 2% | tile 0.52% (sign-off); top 0.56% VDD, 1.00% VSS, estimate fed over all M9 pins | be3ef5f, b6f7800 |
