@@ -6,7 +6,12 @@ set ::clock_tree_built 1
 open_stage 5_route
 
 # Fill the rows and connect the supplies
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold voltage has its own implant, so every flavour needs fillers.
+set fillers [list]
+foreach vt {R L SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
 
@@ -14,7 +19,7 @@ global_connect
 save_stage 6_final
 set def_file $build_dir/6_final.def
 write_def $def_file
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $build_dir/6_final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $build_dir/6_final.v
 
 # Stream the GDS with the cells, the tile and the banks as instances
 # The kit has no GDS of fakeram7_256x256, so the banks keep their LEF pins
