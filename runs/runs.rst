@@ -139,5 +139,15 @@ area without taps and fill.
      - 0
      - not run
      - not recorded
+   * - top-route-first
+     - 8295ddb
+     - top
+     - detailed route and GDS
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 router markers
+     - not recorded
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

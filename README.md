@@ -25,7 +25,8 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off. The tile
 `correlator_tile` is signed off: a whole `signoff run` gave SIGNOFF PASS on its
 GDS (run `tile_full4`, commit be3ef5f, record `runs/tile-route-second.rst`).
 The top `correlator` is not signed off: it has been placed, stitched, given
-its clock trees and globally routed, and no whole sign-off run of it has been
+its clock trees and routed with no router markers, and its GDS is written
+(record `runs/top-route-first.rst`), but no whole sign-off run of it has been
 made yet.
 
 | target | specification | measured | commit, run |
@@ -42,6 +43,7 @@ made yet.
 | channels between tiles | at most 10 um | 9.86 um by the floorplan check | 8295ddb, floorplan check on the placed top |
 | constraints | the specification's budgets, every exception with a reason | `signoff run --early` passes lock, placement, sdc, constrained and exceptions on the placed top and the placed tile | 8295ddb, early run on the placed top |
 | global route overflow at the bus edges | none | tile 0, top 0 in every region | be3ef5f and 0ec7783 |
+| routing | no router markers, no antenna violations | tile 0 and 0 (sign-off); top 0 and 0 (router) | be3ef5f; top-route-first |
 | SLVT share | at most 25% of cells | tile 9.2% placed, top 5.5% placed | e5721b0 and 8295ddb |
 | static IR drop | tile 1%, top 2% | tile 0.52% (sign-off); top 0.56% VDD, 1.00% VSS, estimate fed over all M9 pins | be3ef5f, b6f7800 |
 | tile clock | built tree, slew at most 60 ps | insertion 212.9 ps, skew 24.7 ps, port skew 5.3 ps, slew 34 ps | be3ef5f, tile-route-second |
@@ -62,10 +64,12 @@ its scan shift simulation passes on the routed tile and the stitched top.
 
 Open:
 
-- The top's detailed route, GDS and whole `signoff run`, and flat timing
-  across the hierarchy.
-- The top's hold at FF after global route (-7.1 ps), to be repaired after
-  detailed routing.
+- The top's routed slack, its whole `signoff run`, and flat timing across
+  the hierarchy. The top's hold at FF was -7.1 ps after global route and has
+  not been measured since.
+- The top's clock trees: the tile and SRAM clock pins miss their planned
+  leads by up to 106 ps and 81 ps, and the tree pins' slew reaches 138 ps at
+  SS. A trunk of its own along the tile row is the planned remedy.
 - The tile's final utilization of 63.0% against 58% (listed in
   `signoff/pending`), which comes from the hold buffers on the scan links.
 - The tile's hold margin is +2.9 ps, short of the 5 ps planned for the gap
