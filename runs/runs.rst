@@ -140,12 +140,12 @@ area without taps and fill.
      - not run
      - not recorded
    * - top-route-first
-     - 8295ddb
+     - d1e9134
      - top
      - detailed route and GDS
-     - not measured
-     - not measured
-     - not measured
+     - +37.0
+     - not recorded
+     - -10.9
      - 0
      - 0 router markers
      - not recorded

@@ -36,7 +36,19 @@ The GDS takes the tile from its own routed GDS. The kit has no GDS of
 ``fakeram7_256x256``, so the banks are streamed from their LEF pins and
 obstructions.
 
-Not run: the routed slack at SS and FF (a timing-only sign-off run was
-started on this database when the session's time ran short), the whole
-sign-off run of the top, flat timing across the hierarchy, and the own checks
-on the final database.
+A timing-only sign-off run (``signoff run signoff/correlator.toml --only
+timing``, out folder ``top_timing``) extracted the routed top and timed the
+``func`` corners before the session ended::
+
+    func/SS/setup.rpt  worst of 15 paths   +0.0370 ns  readout_ready to fifo_occupancy[4]
+    func/FF/hold.rpt   scan_in[0] to u_bank_even_0.sram_write      -0.0109 ns
+    func/FF/hold.rpt   u_bank_even_7.sram_enable to the SRAM       -0.0036 ns
+    func/FF/hold.rpt   sensor_count[47] to its port register       -0.0016 ns
+
+The hold misses are at ports and SRAM inputs, where the tree's leads missed
+their targets (record ``top-cts-routed-abstract``), and need an ECO round on
+the routed database. The run had not reached the ``shift`` corners or its
+verdict when it was stopped.
+
+Not run: the whole sign-off run of the top, flat timing across the hierarchy,
+and the own checks on the final database.

@@ -34,6 +34,7 @@ made yet.
 | core clock, tile, routed | 0.941 ns at SS, hold at FF | setup +10.3 ps (SS), hold +2.9 ps (FF), shift +5.5 ns | be3ef5f, tile-route-second |
 | core clock, top, placed | within about 5% of the period | setup +39.8 ps, TNS 0 (SS, ideal clocks, on the routed tile's views) | 8295ddb, top-cts-routed-abstract |
 | core clock, top, clock trees and global route | 0.941 ns at SS, hold at FF | setup +2.6 ps (SS), hold -7.1 ps (FF) | 0ec7783, top-cts-routed-abstract |
+| core clock, top, routed (signoff's own extraction, func mode only) | 0.941 ns at SS, hold at FF | setup +37.0 ps (SS); hold -10.9 ps (FF), worst from `scan_in[0]`, then -3.6 ps at an SRAM input and -1.6 ps at a sensor input | d1e9134, top-route-first |
 | throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) | be3ef5f, tile-route-second |
 | window readout | 249 cycles with ready held high | 249 cycles | be3ef5f, tile-route-second |
 | tile cells | about 23,000 (ceiling 46,000) | 21,603 at synthesis, 28 taps per column; 24,560 placed with tree and hold buffers | be3ef5f, tile-route-second |
@@ -64,9 +65,10 @@ its scan shift simulation passes on the routed tile and the stitched top.
 
 Open:
 
-- The top's routed slack, its whole `signoff run`, and flat timing across
-  the hierarchy. The top's hold at FF was -7.1 ps after global route and has
-  not been measured since.
+- The top's whole `signoff run`, and flat timing across the hierarchy. A
+  timing-only sign-off run on the routed top gave setup +37.0 ps at SS and
+  hold -10.9 ps at FF in `func` before the session ended; the `shift` corners
+  had not finished. The hold misses need an ECO round on the routed top.
 - The top's clock trees: the tile and SRAM clock pins miss their planned
   leads by up to 106 ps and 81 ps, and the tree pins' slew reaches 138 ps at
   SS. A trunk of its own along the tile row is the planned remedy.
