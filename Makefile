@@ -235,3 +235,6 @@ scan-shift-negative: $(SCAN_TILE_DATABASE)
 	    echo "scan-shift-negative: FAIL, the check passed a chain with $$pin tied low"; exit 1; \
 	  else echo "scan-shift-negative: PASS, the check rejected a chain with $$pin tied low"; fi; \
 	done
+
+# Own checks and views, one fragment each
+include $(sort $(wildcard mk/*.mk))
