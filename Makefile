@@ -38,13 +38,16 @@ define write_stamp
 endef
 
 # Run one stage with its log and resource record
+# OpenROAD reads its script as it goes, so the stage runs a copy that an
+# edit of the script cannot change.
 # $(1) block, $(2) stage
 define run_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@echo "stage: $(1) $(2)"
+	@cp flow/$(1)/$(2).tcl build/$(1)/logs/$(2).tcl
 	@BLOCK=$(1) BUILD_DIR=build/$(1) $(TIME) -f "$(1) $(2) wall %e s peak %M kB" \
 	  -o build/$(1)/reports/$(2).resources \
-	  $(OPENROAD) -threads $(THREADS) -exit -no_init flow/$(1)/$(2).tcl \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init build/$(1)/logs/$(2).tcl \
 	  > build/$(1)/logs/$(2).log 2>&1 \
 	  || { tail -n 40 build/$(1)/logs/$(2).log; exit 1; }
 	@cat build/$(1)/reports/$(2).resources
@@ -129,7 +132,8 @@ $(eval $(call stage_rules,$(TOP),top,4_place,build/$(TOP)/3_pdn.odb,build/$(TOP)
 $(eval $(call stage_rules,$(TOP),top,4_cts,build/$(TOP)/4_place.odb,build/$(TOP)/stamps/tile_abstract.hash))
 $(eval $(call stage_rules,$(TOP),top,5_groute,build/$(TOP)/4_cts.odb,build/$(TOP)/stamps/tile_abstract.hash))
 $(eval $(call stage_rules,$(TOP),top,5_route,build/$(TOP)/5_groute.odb,build/$(TOP)/stamps/tile_abstract.hash))
-$(eval $(call stage_rules,$(TOP),top,6_final,build/$(TOP)/5_route.odb,build/$(TOP)/stamps/tile_abstract.hash \
+$(eval $(call stage_rules,$(TOP),top,5_eco,build/$(TOP)/5_route.odb,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,6_final,build/$(TOP)/5_eco.odb,build/$(TOP)/stamps/tile_abstract.hash \
 	flow/$(TOP)/stream_gds.py $(wildcard build/$(TILE)/6_final.gds)))
 
 tile: tile-final

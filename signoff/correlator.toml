@@ -3,10 +3,14 @@
 include = "signoff/correlator.limits.toml"
 design = "designs/correlator.json"
 
+# Folder of the routed top, so that a saved database can be judged
+[vars]
+top_build = "build/correlator"
+
 [files]
 synth = "build/correlator/synth/synth.v"
-odb = "build/correlator/6_final.odb"
-gds = "build/correlator/6_final.gds"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 # Scan ports in functional mode: a fifth of the chain clock's period outside the block
 [[timing.port]]

@@ -9,18 +9,24 @@ set_dont_use $dont_use_cells
 set top [ord::get_db_block]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
-# Read the tile's insertion delay from its slow view
-# The abstract gives it as the max_clock_tree_path arc of the clk pin, in ps.
-proc tile_insertion_ps {} {
+# Read the tile's mean insertion from its slow view
+# The view gives the earliest and latest register as the min and max
+# clock_tree_path arcs of clk. Their middle lies within 1 ps of the mean
+# over the tile's registers.
+proc tile_mean_insertion_ps {} {
   set path $::tile_abstract_dir/correlator_tile_slow.lib
   set channel [open $path]
   set text [read $channel]
   close $channel
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
-      $text -> insertion]} {
-    utl::error FLW 940 "clock: no max_clock_tree_path on the clk pin in $path"
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] \
+      {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 943 "clock: no ${kind}_clock_tree_path on the clk pin in $path"
+    }
+    set insertion($kind) $value
   }
-  return $insertion
+  return [expr {($insertion(min) + $insertion(max)) / 2.0}]
 }
 
 # Find the arrival of a rising clock at a pin, in ps by corner
@@ -91,7 +97,7 @@ proc report_top_clocks {stage} {
   }
 
   # Compare the tiles and banks with the registers
-  set insertion [tile_insertion_ps]
+  set insertion [tile_mean_insertion_ps]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} {
@@ -267,93 +273,174 @@ foreach item [tree_nets [[$top findBTerm clk] getNet]] {
 }
 puts "cts: [llength $taps] clk tree nets to tap"
 
-# Hang the macros on the register tree
-# A tile's clock pin must lead the register mean by the tile's own insertion
-# delay, and an SRAM's by about 50 ps, which carries the hold of its inputs.
-# Each macro gets its own buffer beside its clock pin (BUFx12 for a tile,
-# whose pin drives its own tree, BUFx4 for an SRAM), on the tree net whose
-# arrival is nearest that lead plus the buffer's own 15 ps. Nets that pass
-# within 60 um of the pin, at their driver or a load, count first, because a
-# long tap wire adds its own delay.
-proc nearest_tap {pin_x pin_y target} {
+# Drive each macro's clock pin from a buffer chain
+# A tile's clock pin must lead the register mean by the tile's own mean
+# insertion delay, and an SRAM's by 50 ps, which carries the hold of its
+# inputs. Each macro gets a chain fed from the nearest tree net that
+# arrives at least 100 ps before its target, and 0.4 ps more for each um
+# of the way to the pin. The chain's first buffer sits
+# at that net's nearest pin, so that the long wire to the macro loads the
+# chain and not the tree, and repeaters split that wire. The other buffers
+# stand beside the macro's pin,
+# and the chain is rebuilt with one stage more or less per 30 ps of error
+# until the pin is within 10 ps of its target. The chains load the tree, so
+# the register mean and every target are measured again in each round, on
+# legal placements.
+proc nearest_source {pin_x pin_y target} {
   set best ""
-  set best_cost 1e12
+  set best_distance 1e12
   foreach tap $::taps {
     lassign $tap net arrival points
-    set distance 1e12
     foreach point $points {
       lassign $point x y
-      set distance [expr {min($distance, (abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu))}]
-    }
-    set cost [expr {abs($arrival - $target) + ($distance > 60.0 ? 1000.0 + $distance : 0.0)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
+      if {$arrival <= $target - 100.0 - 0.4 * $distance && $distance < $best_distance} {
+        set best_distance $distance
+        set best [list $net $arrival $x $y]
+      }
     }
   }
   return $best
 }
 
-set tile_lead [tile_insertion_ps]
-set hung [dict create]
-set sram_lead 50.0
-set tap_buffer 15.0
-set sram_tap [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set tile_tap [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-dict for {macro_name old_net} $macro_clocks {
+proc remove_chain {macro_name} {
+  foreach inst [dict get $::chains $macro_name instances] {
+    odb::dbInst_destroy $inst
+  }
+  foreach net [dict get $::chains $macro_name nets] {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc build_chain {macro_name source stages} {
+  lassign $source source_net arrival source_x source_y
+  set top [ord::get_db_block]
   set macro [$top findInst $macro_name]
   set tile [expr {[[$macro getMaster] getName] eq "correlator_tile"}]
-  set target [expr {[dict get $::clock_means clk slow] - ($tile ? $tile_lead : $sram_lead) - $tap_buffer}]
   set iterm [$macro findITerm clk]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best [nearest_tap $pin_x $pin_y $target]
-  lassign $best net arrival
-
-  # Put the buffer outside the macro, next to its pin
-  if {$tile} {
-    set buffer_x $pin_x
-    set buffer_y [expr {$pin_y + $dbu}]
-  } else {
-    set buffer_x [expr {$pin_x + ([$macro getOrient] eq "MY" ? 1 : -2) * $dbu}]
-    set buffer_y [expr {$pin_y - $dbu}]
-  }
   set base [string map {. _} $macro_name]
-  set buffer [odb::dbInst_create $top [expr {$tile ? $tile_tap : $sram_tap}] ${base}_clock_tap]
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
-  set tap_net [odb::dbNet_create $top ${base}_clock]
-  $tap_net setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $tap_net
-  $iterm connect $tap_net
-  dict set hung $macro_name [list $buffer $arrival $pin_x $pin_y [expr {$target + $tap_buffer}]]
-  puts [format "cts: %s clk on %s, %.1f ps at the tap for a target of %.1f ps" \
-    $macro_name [$net getName] $arrival $target]
+  set strong [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set weak [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+  # Repeat the long wire every 80 um along the line to the pin
+  set distance [expr {(abs($pin_x - $source_x) + abs($pin_y - $source_y)) / double($::dbu)}]
+  set repeaters [expr {int($distance / 80.0)}]
+  set points [list [list $source_x $source_y $strong]]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {$index / double($repeaters + 1)}]
+    lappend points [list [expr {round($source_x + $fraction * ($pin_x - $source_x))}] \
+      [expr {round($source_y + $fraction * ($pin_y - $source_y))}] $strong]
+  }
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set last [expr {$stage == $stages - 1}]
+    if {$tile} {
+      set x [expr {$pin_x + (($stage - 1) % 4 - 2) * 2 * $::dbu}]
+      set y [expr {$pin_y + (1 + ($stage - 1) / 4) * $::dbu}]
+    } else {
+      set x [expr {$pin_x + ([$macro getOrient] eq "MY" ? 1 + 2 * (($stage - 1) / 4) : -3 - 2 * (($stage - 1) / 4)) * $::dbu}]
+      set y [expr {$pin_y + (($stage - 1) % 4 - 2) * $::dbu}]
+    }
+    lappend points [list $x $y [expr {$last && $tile ? $strong : $weak}]]
+  }
+
+  set instances [list]
+  set nets [list]
+  set driver_net $source_net
+  set index 0
+  foreach point $points {
+    lassign $point x y master
+    set buffer [odb::dbInst_create $top $master ${base}_clock_chain_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $top ${base}_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    lappend instances $buffer
+    lappend nets $net
+    set driver_net $net
+    incr index
+  }
+  $iterm connect $driver_net
+  dict set ::chains $macro_name [dict create instances $instances nets $nets source $source stages $stages]
 }
 
-# Move each tap by the error that it shows
-# The tap buffer and its wire take more than the 15 ps allowed for them, so
-# every macro whose clock pin misses its lead by more than 10 ps is moved
-# once to the net that makes up the difference.
-estimate_parasitics -placement
-sta::worst_slack -max
-set moved 0
-dict for {macro_name entry} $hung {
-  lassign $entry buffer tap_arrival pin_x pin_y wanted
-  set error [expr {[dict get [pin_arrival $macro_name/clk clk] slow] - $wanted}]
-  if {abs($error) <= 10.0} {
-    continue
+set tile_lead [tile_mean_insertion_ps]
+set sram_lead 50.0
+set stage_delay 30.0
+set chains [dict create]
+set leads [dict create]
+dict for {macro_name old_net} $macro_clocks {
+  set macro [$top findInst $macro_name]
+  set tile [expr {[[$macro getMaster] getName] eq "correlator_tile"}]
+  set target [expr {[dict get $::clock_means clk slow] - ($tile ? $tile_lead : $sram_lead)}]
+  dict set leads $macro_name [expr {$tile ? $tile_lead : $sram_lead}]
+  set pin_box [[$macro findITerm clk] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set source [nearest_source $pin_x $pin_y $target]
+  if {$source eq ""} {
+    utl::error FLW 944 "cts: no tree net arrives early enough for $macro_name"
   }
-  lassign [nearest_tap $pin_x $pin_y [expr {$tap_arrival - $error}]] net arrival
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  incr moved
-  puts [format "cts: %s clk %+.1f ps off its lead, moved to %s at %.1f ps" $macro_name $error [$net getName] $arrival]
+  lassign $source net arrival
+  set stages [expr {max(2, round(($target - $arrival) / $stage_delay) - 1)}]
+  build_chain $macro_name $source $stages
+  puts [format "cts: %s target %.1f ps, fed from %s at %.1f ps through %d buffers" \
+    $macro_name $target [$net getName] $arrival $stages]
 }
-puts "cts: moved $moved macro taps"
+
+# Tune each chain by its measured error
+proc register_mean_slow {} {
+  set latency [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times [list]
+  dict for {pin corners} [dict get $latency clk] {
+    lappend times [expr {[dict get $corners slow] * 1e12}]
+  }
+  return [mean $times]
+}
+
+for {set round 1} {$round <= 5} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set register_mean [register_mean_slow]
+  set changed 0
+  set worst 0.0
+  dict for {macro_name lead} $leads {
+    set arrival [pin_arrival $macro_name/clk clk]
+    if {$arrival eq ""} {
+      utl::error FLW 945 "cts: clk does not reach $macro_name/clk through its chain"
+    }
+    set error [expr {[dict get $arrival slow] - ($register_mean - $lead)}]
+    set worst [expr {max($worst, abs($error))}]
+    if {abs($error) <= 10.0} {
+      continue
+    }
+    set stages [dict get $chains $macro_name stages]
+    set step [expr {round(-$error / $stage_delay)}]
+    if {$step == 0} {
+      set step [expr {$error > 0 ? -1 : 1}]
+    }
+    set new_stages [expr {max(2, $stages + $step)}]
+    if {$new_stages == $stages} {
+      continue
+    }
+    set source [dict get $chains $macro_name source]
+    remove_chain $macro_name
+    build_chain $macro_name $source $new_stages
+    incr changed
+    puts [format "cts: round %d %s %+.1f ps off, %d buffers instead of %d" \
+      $round $macro_name $error $new_stages $stages]
+  }
+  puts [format "cts: round %d register mean %.1f ps, worst macro clock error %.1f ps, %d chains rebuilt" \
+    $round $register_mean $worst $changed]
+  if {$changed == 0} {
+    break
+  }
+}
 
 # Legalize the tree buffers
 global_connect

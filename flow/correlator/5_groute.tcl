@@ -188,19 +188,27 @@ puts $table $line
 puts "groute: $line"
 close $table
 
-# Repair on the global routes
-# Each repair is legalized and rerouted incrementally.
-estimate_parasitics -global_routing
+# Repair with placement parasitics
+# Timed on the global routes, the register tree arrives 112 ps later than
+# on placement estimates, while the macros' clock chains move by 2 ps, so
+# every tile input would show a false setup and hold miss. The routed top's
+# extracted tree agreed with placement within 16 ps, so the repairs here
+# use placement parasitics. Each repair is legalized and rerouted
+# incrementally. The hold margin of 10 ps covers the step to extracted
+# wires, which cost the scan and SRAM inputs up to 13 ps on the first
+# routed top. Clock wires are estimated on M5, as at the tree.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-global_route -start_incremental
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-# Report timing on the routes
-estimate_parasitics -global_routing
+# Report timing on placement parasitics
+estimate_parasitics -placement
 report_stage 5_groute
 
 # Draw the placed top

@@ -3,7 +3,7 @@
 source flow/common/setup.tcl
 set stage_start [clock milliseconds]
 set ::clock_tree_built 1
-open_stage 5_route
+open_stage 5_eco
 
 # Fill the rows and connect the supplies
 # Each threshold voltage has its own implant, so every flavour needs fillers.
