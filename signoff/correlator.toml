@@ -45,3 +45,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after placement"
+
+# Readout bits that both word formats hold at zero
+[[allow]]
+what = "constant_output"
+names = ["readout_data[56]", "readout_data[57]", "readout_data[58]", "readout_data[59]"]
+reason = "bits 59 to 56 are zero in the header word and in the result word"
+
+# Clock-domain crossings between clk and ring_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_request", "u_config_sync.config_acknowledge", "u_config_sync.status_request", "u_config_sync.status_acknowledge"]
+reason = "four-phase handshake between the ring node and the core, each level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.config_length_held", "u_config_sync.config_clear_held"]
+to = ["config_length", "status_clear"]
+reason = "configuration held on the ring side while the request is raised and taken by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_held"]
+to = ["ring_status"]
+reason = "status held on the core side while the request is raised and taken by the ring only after the synchronized request"
+
+# Reset inputs, asynchronous by the interface specification
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.u_sync.stage_first"]
+modes = ["func"]
+reason = "core reset, asserted and released through its synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ring.u_sync.stage_first"]
+modes = ["func"]
+reason = "ring reset, asserted and released through its synchronizer on ring_clk"
