@@ -197,6 +197,13 @@ proc report_sram_hold {stage} {
   close $report
 }
 
+# Give every constant input its own tie cell
+# Synthesis leaves one TIELO for the readout's zero bits and the tiles'
+# unused column inputs, and its net reached a 3 ns slew on the first routed
+# top.
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
 # Take the macro clock pins off the tree
 # The builder puts the tiles and SRAMs on a macro tree of their own and
 # balances it against the registers with chains of delay buffers, which
@@ -229,6 +236,67 @@ puts [format "cts: trees built at %.0f s" [expr {([clock milliseconds] - $stage_
 # Read the budgets again on the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
+estimate_parasitics -placement
+
+# Move registers off the tree's inner nets
+# The builder left a few registers on nets that also drive tree buffers,
+# and one readout FIFO register saw 107 ps of clock slew at TT on the first
+# routed top against the limit of 60. Each moves to the nearest leaf net.
+set leaf_nets [list]
+foreach net [$top getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]]} {
+    lappend leaf_nets [list $net [$driver getInst]]
+  }
+}
+set moved_sinks 0
+foreach net [$top getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers [list]
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^(SDF|DFF)} [$master getName]]} {
+      lappend registers $iterm
+    } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        incr buffers
+      }
+    }
+  }
+  if {$buffers == 0 || [llength $registers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaf_nets {
+      lassign $leaf leaf_net leaf_buffer
+      lassign [$leaf_buffer getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $leaf_net
+      }
+    }
+    $iterm disconnect
+    $iterm connect $best
+    incr moved_sinks
+    puts [format "cts: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  }
+}
+puts "cts: moved $moved_sinks registers off inner tree nets"
 estimate_parasitics -placement
 report_top_clocks 4_cts_built
 
@@ -368,7 +436,12 @@ proc build_chain {macro_name source stages} {
   dict set ::chains $macro_name [dict create instances $instances nets $nets source $source stages $stages]
 }
 
-set tile_lead [tile_mean_insertion_ps]
+# Aim the tile chains 38 ps late on placement estimates
+# Their long wires are estimated on M5 and routed higher. On the first top
+# routed with chains, the tile pins came out 21 to 39 ps early at SS and 37
+# to 54 ps early at FF on extracted wires, and the SRAM pins within 22 ps
+# either way.
+set tile_lead [expr {[tile_mean_insertion_ps] - 38.0}]
 set sram_lead 50.0
 set stage_delay 30.0
 set chains [dict create]

@@ -44,12 +44,121 @@ foreach net [$top getNets] {
   }
 }
 
-# Repair hold on the extracted wires
+# Find the arrival of a rising clock at a pin, in ps by corner
+proc pin_arrival {pin_name} {
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  if {![dict exists $times clk]} {
+    utl::error FLW 962 "eco: clk does not reach $pin_name"
+  }
+  return [dict map {corner seconds} [dict get $times clk] {expr {$seconds * 1e12}}]
+}
+
+# Read the tile's mean insertion from its view of a corner
+proc tile_mean_insertion_ps {corner} {
+  set channel [open $::tile_abstract_dir/correlator_tile_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set total 0.0
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] \
+      {timing_type\s*:\s*KIND_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 963 "eco: no ${kind}_clock_tree_path in the tile's $corner view"
+    }
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / 2.0}]
+}
+
+# Retune the macro clock chains on the extracted wires
+# The chains were tuned on placement estimates with clock wires on M5, and
+# their long wires were routed higher and came out up to 35 ps faster. Each
+# chain gains or loses a BUFx4 ahead of its last buffer for every 17 ps of
+# error, taken as the mean of its errors at SS and FF.
+set latency [::clock_arrival::latencies [::clock_arrival::macros]]
+foreach corner $corners {
+  set times [list]
+  dict for {pin by_corner} [dict get $latency clk] {
+    lappend times [expr {[dict get $by_corner $corner] * 1e12}]
+  }
+  set register_mean($corner) [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+global_route -start_incremental
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set chain_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set retuned 0
+foreach macro [$top getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set tile [expr {[[$macro getMaster] getName] eq "correlator_tile"}]
+  set arrival [pin_arrival [$macro getName]/clk]
+  set errors [list]
+  foreach corner $corners {
+    if {$tile} {
+      set lead [tile_mean_insertion_ps $corner]
+    } else {
+      set lead [expr {50.0 * $register_mean($corner) / $register_mean(slow)}]
+    }
+    lappend errors [expr {[dict get $arrival $corner] - ($register_mean($corner) - $lead)}]
+  }
+  set error [expr {[tcl::mathop::+ {*}$errors] / double([llength $errors])}]
+  set steps [expr {max(-4, min(4, round(-$error / 17.0)))}]
+  set last [[[$macro findITerm clk] getNet] getFirstOutput]
+  if {$steps == 0 || $last eq "NULL"} {
+    continue
+  }
+  set last_inst [$last getInst]
+  set base [string map {. _} [$macro getName]]
+  for {set step 0} {$step < abs($steps)} {incr step} {
+    set input [$last_inst findITerm A]
+    set input_net [$input getNet]
+    if {$steps > 0} {
+
+      # Insert a buffer ahead of the last one
+      set buffer [odb::dbInst_create $top $chain_buffer ${base}_clock_trim_$step]
+      lassign [$last_inst getLocation] x y
+      $buffer setLocation $x [expr {$y + ($step + 1) * $dbu}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $top ${base}_clock_trim_$step]
+      $net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $net
+      $input connect $net
+    } else {
+
+      # Remove the BUFx4 stage ahead of the last buffer
+      set previous [$input_net getFirstOutput]
+      if {$previous eq "NULL"} {
+        break
+      }
+      set previous_inst [$previous getInst]
+      if {[[$previous_inst getMaster] getName] ne "BUFx4_ASAP7_75t_L" ||
+          ![string match *_clock_* [$previous_inst getName]] ||
+          [llength [$input_net getITerms]] != 2} {
+        break
+      }
+      set upstream [[$previous_inst findITerm A] getNet]
+      $input disconnect
+      odb::dbInst_destroy $previous_inst
+      odb::dbNet_destroy $input_net
+      $input connect $upstream
+    }
+  }
+  incr retuned
+  puts [format "eco: %s clock %+.1f ps off (%s), %+d chain buffers" [$macro getName] $error \
+    [join [lmap value $errors {format %+.1f $value}] " "] $steps]
+}
+puts "report: 5_eco chains_retuned $retuned"
+
+# Repair slew, setup and hold on the extracted wires
 # The margin of 10 ps covers the step from this session's timing to the
 # sign-off timer's. Port paths differ most, by about 5 ps, because with two
 # corners loaded the mean clock arrival picks another reference register.
 # Setup keeps 5 ps, as at the earlier stages.
-global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 5
 
 # Place the new cells without moving the routed ones

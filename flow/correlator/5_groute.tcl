@@ -188,20 +188,25 @@ puts $table $line
 puts "groute: $line"
 close $table
 
-# Repair with placement parasitics
+# Repair setup and slew on the global routes
+# Each repair is legalized and rerouted incrementally. The slew margin of
+# 20% covers the scan links between bank registers, which reached 0.44 ns
+# at SS on the first routed top against the 0.32 ns limit.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# Repair hold with placement parasitics
 # Timed on the global routes, the register tree arrives 112 ps later than
 # on placement estimates, while the macros' clock chains move by 2 ps, so
-# every tile input would show a false setup and hold miss. The routed top's
-# extracted tree agreed with placement within 16 ps, so the repairs here
-# use placement parasitics. Each repair is legalized and rerouted
-# incrementally. The hold margin of 10 ps covers the step to extracted
-# wires, which cost the scan and SRAM inputs up to 13 ps on the first
-# routed top. Clock wires are estimated on M5, as at the tree.
+# every tile output would show a false hold miss. The routed top's
+# extracted tree agreed with placement within 16 ps. Clock wires are
+# estimated on M5, as at the tree. The margin of 10 ps covers the step to
+# extracted wires, which cost the scan and SRAM inputs up to 13 ps on the
+# first routed top.
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental -allow_congestion

@@ -22,8 +22,9 @@ write_def $def_file
 write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $build_dir/6_final.v
 
 # Stream the GDS with the cells, the tile and the banks as instances
-# The kit has no GDS of fakeram7_256x256, so the banks keep their LEF pins
-# and obstructions. A missing tile GDS leaves the tile as its LEF too.
+# The kit has no GDS of fakeram7_256x256, so the banks are streamed as
+# outlines, black boxes to the sign-off decks. A missing tile GDS leaves the
+# tile as its LEF outline too.
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
 set views [list [file normalize $lef_dir/asap7_tech_1x_201209.lef]]
 foreach vt {R L SL} {

@@ -15,10 +15,14 @@ def main(tech_path, def_path, top_name, gds_path, *views):
     options.lefdef_config.lef_files = [view for view in views if view.endswith(".lef")]
     # Draw every macro from its LEF, whatever its FOREIGN says
     options.lefdef_config.macro_resolution_mode = 1
+    # Leave out LEF pins, so that an SRAM without GDS is an outline only
+    # The fakeram LEF puts its signal pins 24 nm from its supply rails on M4,
+    # which breaks M4.S.2 in the GDS. A black box is checked against its LEF.
+    options.lefdef_config.produce_lef_pins = False
     layouts = [view for view in views if view.endswith(".gds")]
 
     # Read the DEF, then put each cell's own layout in place of its abstract
-    # A macro that no GDS holds keeps the pins and obstructions of its LEF.
+    # A macro that no GDS holds keeps only its outline.
     layout = db.Layout()
     layout.read(def_path, options)
     top = layout.cell(top_name)
