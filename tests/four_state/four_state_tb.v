@@ -132,6 +132,12 @@ module four_state_tb;
         checked_cycles = 0;
     end
 
+    // Stitched chains drive scan_out from the last flop of each chain, a data
+    // register without reset, so scan_out is checked only where it is tied low.
+    reg check_scan_out;
+
+    initial check_scan_out = !$test$plusargs("stitched");
+
     always @(negedge clk) begin
         if (core_acted_edge >= 0 && clk_edge >= core_acted_edge) begin
             checked_cycles = checked_cycles + 1;
@@ -139,7 +145,7 @@ module four_state_tb;
                 report_unknown("readout_valid");
             else if (readout_valid && ^readout_data === 1'bx)
                 report_unknown("readout_data");
-            if (^scan_out === 1'bx)
+            if (check_scan_out && ^scan_out === 1'bx)
                 report_unknown("scan_out");
         end
         if (ring_acted_edge >= 0 && ring_edge >= ring_acted_edge) begin
@@ -308,6 +314,8 @@ module four_state_tb;
 
         // Wait for both resets and the first configuration transfer
         $display("four-state: both resets at their minimum length, %0d clk and %0d ring_clk cycles", CORE_RESET_CYCLES, RING_RESET_CYCLES);
+        if (!check_scan_out)
+            $display("four-state: scan chains are stitched, scan_out is not checked");
         repeat (40) @(negedge ring_clk);
         $display("four-state: core reset acted at clk edge %0d, ring reset at ring_clk edge %0d", core_acted_edge, ring_acted_edge);
 

@@ -4,12 +4,20 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-BUILD=${BUILD:-build/verif/four_state}
 NETLIST=${NETLIST:-}
 BAD_RESET=${BAD_RESET:-0}
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 KIT=$FLOW_HOME/platforms/asap7/verilog/stdcell
-TIME_LIMIT=${TIME_LIMIT:-900}
+
+# Keep netlist runs apart from the RTL run, and give them a longer limit
+# because a gate-level run can take 25 minutes on a loaded machine
+if [ -z "$NETLIST" ]; then
+    BUILD=${BUILD:-build/verif/four_state}
+    TIME_LIMIT=${TIME_LIMIT:-900}
+else
+    BUILD=${BUILD:-build/verif/four_state_netlist}
+    TIME_LIMIT=${TIME_LIMIT:-3600}
+fi
 
 fail() {
     echo "four-state: FAIL, $*"
@@ -17,7 +25,7 @@ fail() {
 }
 
 # Check the tools and inputs
-for tool in iverilog vvp python3 timeout; do
+for tool in iverilog vvp python3 timeout stdbuf; do
     command -v $tool > /dev/null || fail "$tool is not installed"
 done
 for file in tests/four_state/four_state_tb.v sim/fakeram7_256x256.v $KIT/asap7sc7p5t_SEQ_RVT_TT_220101.v; do
@@ -26,6 +34,7 @@ done
 mkdir -p $BUILD
 
 # Collect the design: the RTL, or netlists with the kit's cell models
+plusargs=""
 if [ -z "$NETLIST" ]; then
     sources=$(python3 -c 'import json; print(" ".join(json.load(open("designs/correlator.json"))["files"]))')
     [ -n "$sources" ] || fail "no RTL files in designs/correlator.json"
@@ -49,6 +58,11 @@ else
         || fail "cannot map the netlist's cells to kit models"
     cells="$cells $BUILD/cell_flavors.v"
     echo "four-state: netlist $NETLIST"
+
+    # Tell the bench when scan flops have been stitched into chains
+    if grep -qE "^ *SDF[A-Za-z0-9]*_ASAP7_75t_" $sources; then
+        plusargs="+stitched"
+    fi
 fi
 
 # Remove the reset of readout_valid in a copy, for the negative test
@@ -72,12 +86,14 @@ if ! iverilog -g2012 -s four_state_tb -I rtl -o $BUILD/four_state.vvp \
     fail "iverilog could not compile the design"
 fi
 
-# Run, printing progress as it comes
+# Run, printing the bench's progress lines as they come
 echo "four-state: running, log in $BUILD/run.log"
 start=$(date +%s)
-status=0
-timeout $TIME_LIMIT vvp -n $BUILD/four_state.vvp > $BUILD/run.log 2>&1 || status=$?
-grep -E "^four-state|FOUR-STATE" $BUILD/run.log | head -n 40 || true
+set +o pipefail
+timeout $TIME_LIMIT stdbuf -oL vvp -n $BUILD/four_state.vvp $plusargs 2>&1 | tee $BUILD/run.log \
+    | grep --line-buffered -E "^four-state|FOUR-STATE" | sed -u -n 1,40p
+status=${PIPESTATUS[0]}
+set -o pipefail
 echo "four-state: $(( $(date +%s) - start )) s of simulation"
 [ $status -eq 0 ] || fail "vvp ended with status $status"
 
