@@ -52,8 +52,10 @@ The fix is in ``config_sync``: synchronize the ``ring_rst_n`` port into
 ``config_sync`` at gate level passed the four-state run with the RTL's 852
 words and 4 headers. The RTL is not changed yet, because every routed
 database and sign-off figure of this round rests on the current RTL. The
-bench's ``reset-race`` run reproduces the fault and fails until the fix is
-made.
+test ``make reset-race`` powers the ring side up in mid-transfer, starts an
+acquisition at 21.2 ns from the false configuration and fails; on a copy of
+the RTL with the fix it passes. It stays in as a listed miss until the fix
+is made.
 
 With the race removed, ``readout_data`` bits 7 to 4 of result word 26 still
 came out unknown for some tiles. Their cone reconverges on XOR and XNOR
