@@ -149,5 +149,45 @@ area without taps and fill.
      - 0
      - 0 router markers
      - not recorded
+   * - top-signoff-first
+     - 8c0b7b1
+     - top
+     - sign-off of the first routed top
+     - +37.0
+     - 0
+     - -10.9
+     - n/a
+     - 3,740 markers in 4 rules beyond stock (205 of 1,855 windows)
+     - not recorded
+   * - top-eco-first
+     - 8c0b7b1
+     - top
+     - hold ECO, route lost to an edited script
+     - +25.1 (flow)
+     - 0
+     - -5.5 (flow)
+     - n/a
+     - 0 router markers before the stop
+     - not recorded
+   * - top-cts-chains
+     - b60ddd8
+     - top
+     - clock chains and global route
+     - +7.5 (placement)
+     - 0
+     - +9.7 (placement)
+     - 0
+     - not run
+     - 97,306 with macros
+   * - top-route-chains
+     - b60ddd8
+     - top
+     - detailed route
+     - -108.7 (flow)
+     - -741.2
+     - -35.6 (flow)
+     - 0
+     - 0 router markers
+     - 97,306 with macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -10,86 +10,108 @@ design has two levels: `correlator_tile`, hardened once and placed eight times,
 and the top `correlator` with sixteen `fakeram7_256x256` banks, the feeders,
 the readout FIFO and the register ring on its own 100 MHz clock.
 
-![Placed top](runs/top-layout.png)
+![Routed top](runs/top-layout.png)
 
-The top after global route on its clock trees, 524.4 x 347.2 um: eight tiles
-across the middle, their even banks north and odd banks south in pairs around
-shared register strips, the readout FIFO under its pins in the south-west and
-the 40 x 40 um keep-out empty in the south-east (commit 0ec7783, record
-`runs/top-cts-routed-abstract.rst`). The routed tile is in
-`runs/tile-layout.png`.
+The first routed top, 524.4 x 347.2 um: eight tiles across the middle,
+their even banks north and odd banks south in pairs around shared register
+strips, the readout FIFO under its pins in the south-west and the 40 x 40 um
+keep-out empty in the south-east (commit d1e9134, record
+`runs/top-route-first.rst`). The routed tile is in `runs/tile-layout.png`.
+
+## Status
+
+Only `SIGNOFF PASS` of the `signoff` command signs a level off.
+
+- `correlator_tile` is signed off. A whole `signoff run` gave SIGNOFF PASS on
+  its GDS twice, in runs `tile_full4` (commit be3ef5f, record
+  `runs/tile-route-second.rst`) and `correlator_tile` (commit a566e4e, same
+  GDS and RTL).
+- `correlator` is not signed off. The first routed top went through a whole
+  `signoff run` that the kernel stopped for memory in its DRC, and through
+  the remaining checks alone (record `runs/top-signoff-first.rst`). Its
+  misses (hold, slew at a tie net and on scan links, one clock pin's slew,
+  crossings and constant outputs not yet listed, four rules in the DRC
+  windows) were fixed in the flow and the configuration. The top is being
+  routed again with clock chains to its macros (records
+  `runs/top-cts-chains.rst`, `runs/top-route-chains.rst`), and no whole
+  sign-off run of that top has finished.
+- The RTL is not ready to freeze. A reset race in `config_sync` lets the core
+  take a configuration from the ring side's power-up state (record
+  `runs/four-state-netlists.rst`, test `make reset-race`). The fix is known
+  and was tried on a copy, but every routed database and sign-off figure of
+  this round rests on the RTL as it is.
 
 ## Targets and results
 
-Only `SIGNOFF PASS` of the `signoff` command signs a level off. The tile
-`correlator_tile` is signed off: a whole `signoff run` gave SIGNOFF PASS on its
-GDS (run `tile_full4`, commit be3ef5f, record `runs/tile-route-second.rst`).
-The top `correlator` is not signed off: it has been placed, stitched, given
-its clock trees and routed with no router markers, and its GDS is written
-(record `runs/top-route-first.rst`), but no whole sign-off run of it has been
-made yet.
-
-| target | specification | measured | commit, run |
+| target | specification | measured | commit, record |
 |---|---|---|---|
-| core clock, tile, routed | 0.941 ns at SS, hold at FF | setup +10.3 ps (SS), hold +2.9 ps (FF), shift +5.5 ns | be3ef5f, tile-route-second |
-| core clock, top, placed | within about 5% of the period | setup +39.8 ps, TNS 0 (SS, ideal clocks, on the routed tile's views) | 8295ddb, top-cts-routed-abstract |
-| core clock, top, clock trees and global route | 0.941 ns at SS, hold at FF | setup +2.6 ps (SS), hold -7.1 ps (FF) | 0ec7783, top-cts-routed-abstract |
-| core clock, top, routed (signoff's own extraction, func mode only) | 0.941 ns at SS, hold at FF | setup +37.0 ps (SS); hold -10.9 ps (FF), worst from `scan_in[0]`, then -3.6 ps at an SRAM input and -1.6 ps at a sensor input | d1e9134, top-route-first |
+| core clock, tile | 0.941 ns at SS, hold at FF | setup +10.3 ps (SS), hold +2.9 ps (FF), shift +5.5 ns | be3ef5f, tile-route-second |
+| core clock, first routed top (sign-off) | 0.941 ns at SS, hold at FF | setup +37.0 ps (SS); hold -10.9 ps (FF) at `scan_in[0]`, 4 of 29,484 endpoints | d1e9134, top-signoff-first |
+| flat timing, first routed top | as above, across both levels | func: setup +20.4 ps (SS), hold -10.9 ps (FF), tile-boundary hold -3.4 ps; shift: hold -10.9 ps | d1e9134, top-signoff-first |
+| core clock, top with clock chains (flow, before its ECO) | as above | setup +2.7 ps (SS), hold -35.3 ps (FF) on extracted wires | 515e154, top-route-chains |
 | throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) | be3ef5f, tile-route-second |
 | window readout | 249 cycles with ready held high | 249 cycles | be3ef5f, tile-route-second |
-| tile cells | about 23,000 (ceiling 46,000) | 21,603 at synthesis, 28 taps per column; 24,560 placed with tree and hold buffers | be3ef5f, tile-route-second |
+| tile cells | about 23,000 (ceiling 46,000) | 21,603 at synthesis, 28 taps per column; 24,560 final | be3ef5f, tile-route-second |
 | top cells, tiles excluded | about 18,000 (ceiling 36,000) | 16,865 at synthesis | 09fc291, synth-first |
-| tile outline and utilization | 58% | 49.032 x 119.34 um; 59.4% placed, 63.0% final (open) | be3ef5f, tile-route-second |
-| die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1), keep-out clear by the floorplan check | 8295ddb, floorplan check on the placed top |
-| channels between tiles | at most 10 um | 9.86 um by the floorplan check | 8295ddb, floorplan check on the placed top |
-| constraints | the specification's budgets, every exception with a reason | `signoff run --early` passes lock, placement, sdc, constrained and exceptions on the placed top and the placed tile | 8295ddb, early run on the placed top |
-| global route overflow at the bus edges | none | tile 0, top 0 in every region | be3ef5f and 0ec7783 |
-| routing | no router markers, no antenna violations | tile 0 and 0 (sign-off); top 0 and 0 (router) | be3ef5f; top-route-first |
-| SLVT share | at most 25% of cells | tile 9.2% placed, top 5.5% placed | e5721b0 and 8295ddb |
-| static IR drop | tile 1%, top 2% | tile 0.52% (sign-off); top 0.56% VDD, 1.00% VSS, estimate fed over all M9 pins | be3ef5f, b6f7800 |
+| tile outline and utilization | 58% | 49.032 x 119.34 um; 59.4% placed, 62.4% final (open) | be3ef5f, `make check-final-tile` |
+| die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1), keep-out clear of cells, pins and routed wires | d1e9134, `make check-final-top` |
+| channels between tiles | at most 10 um | 9.86 um | d1e9134, `make check-final-top` |
+| SLVT share | at most 25% of cells at each level | tile 8.9%, top 4.6% (final databases) | be3ef5f and d1e9134, `make check-final-*` |
+| history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks, counted on the final netlists | d1e9134, `make check-loop` |
+| tap pipeline | two stages after the tile's input register | product register and accumulator | RTL |
+| global route overflow at the bus edges | none | tile 0, top 0 in every region | be3ef5f, top-cts-chains |
+| routing | no router markers, no antenna violations | tile 0 and 0 (sign-off); top 0 router markers on every route | be3ef5f, top-route-chains |
+| static IR drop | tile 1%, top 2% | tile 0.52% (sign-off) | be3ef5f |
 | tile clock | built tree, slew at most 60 ps | insertion 212.9 ps, skew 24.7 ps, port skew 5.3 ps, slew 34 ps | be3ef5f, tile-route-second |
-| top clock | SRAM clock pins about 50 ps early, hold at every SRAM input at FF | insertion 508.8 ps at SS; SRAM input hold +4.1 ps at FF after repair | 0bf59ae, top-cts-routed-abstract |
+| top clock, macro pins | tiles matched to their insertion, SRAMs about 50 ps early | first chains: tile pins within 15 ps of their lead and SRAM pins 36 to 64 ps early on placement estimates, then tiles 21 to 54 ps early on extracted wires; the ECO now retunes every chain on extracted wires | b60ddd8 and 515e154, top-cts-chains and top-route-chains |
+| SRAM input hold | confirmed at FF, about 7 ps of margin planned | +4.0 ps at FF after the tree's repair (placement) | 515e154, top-cts-chains |
 | coverage | 90% of lines and branches | top 99.3% and 98.8%, tile 100% and 100% | 8b5f3da, bench-first |
-| mutants | 26 of 30, 14 of 20 in control | tile 27 and 18, top 27 and 17 | 8f82af2, mutants-second |
+| mutants | 85% of 30, 70% of 20 in control | tile 27 and 18, top 27 and 17 | 8f82af2, mutants-second |
+| gate-level bench | synthesized and final netlists, random starts and all ones | tile 24 of 24, top 24 of 24 (first routed top) | d1e9134, four-state-netlists |
+| four-state after reset | no control output unknown | RTL passes; synthesized and final netlists fail (`readout_valid` from 3,911.7 ns) | d1e9134, four-state-netlists |
 | scan chains | four a tile, eight in the top, ring_clk alone | tile 920/921 flops, top 7 x 1,443 on clk and 116 on ring_clk; shift simulation passes on both | be3ef5f and f7642e5 |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the port and register
 specification (`doc/interface.rst`), the design review table
-(`doc/design_review.rst`), the reference model with its tests, the full RTL of
-both levels, the self-checking testbench (twelve runs), mutants and coverage at
-both levels, the SDC of both levels in `func` and `shift`, and the tile, which
-signs off whole. The project's own four-state simulation passes on the RTL and
-its scan shift simulation passes on the routed tile and the stitched top.
+(`doc/design_review.rst`), the reference model with its tests, the RTL of
+both levels, the self-checking testbench (twelve runs), coverage, mutants and
+gate-level runs at both levels, the SDC of both levels in `func` and `shift`,
+the tile through a whole sign-off, and these own checks, each shown failing
+once on a bad input: floorplan and settings, final-database checks (SLVT
+share, utilization, aspect, pins, channels, keep-out, port registers, tile
+clock alignment), history loop latency, flat timing, four-state simulation,
+reset race and scan shift.
 
-Open:
+Open, with a row in `signoff/pending` for each check that misses:
 
-- The top's whole `signoff run`, and flat timing across the hierarchy. A
-  timing-only sign-off run on the routed top gave setup +37.0 ps at SS and
-  hold -10.9 ps at FF in `func` before the session ended; the `shift` corners
-  had not finished. The hold misses need an ECO round on the routed top.
-- The top's clock trees: the tile and SRAM clock pins miss their planned
-  leads by up to 106 ps and 81 ps, and the tree pins' slew reaches 138 ps at
-  SS. A trunk of its own along the tile row is the planned remedy.
-- The tile's final utilization of 63.0% against 58% (listed in
-  `signoff/pending`), which comes from the hold buffers on the scan links.
-- The tile's hold margin is +2.9 ps, short of the 5 ps planned for the gap
-  between the tile alone and flat timing.
-- The four-state simulation on the synthesized netlists showed
-  `readout_valid` unknown at the first readout and has not been diagnosed;
-  signoff's two-state netlist runs of the tile pass.
-- Own scripts for the loop latency and for clock slew at every tree pin have
-  not been written.
+- The top's whole `signoff run` on the top with clock chains, its flat
+  timing and its final-database checks. The first routed top's figures above
+  are those that the fixes answer.
+- The reset race in `config_sync` (`four_state_netlists` and `reset_race`):
+  the core can take a configuration from the ring side's power-up state
+  when both resets are released together at their minimum lengths. The RTL
+  fix is described in `runs/four-state-netlists.rst`.
+- The tile's final utilization of 62.4% against 58% (`tile_utilization`),
+  which comes from the hold buffers on the scan links.
+- The tile's hold margin is +2.9 ps alone and +3.7 ps in flat timing,
+  short of the 5 ps planned for the gap between the two.
+- The tiles' registers sat up to 105 ps from the top's on the first routed
+  top (`make check-final-top`, bar of 5% of the period); the clock chains
+  are its fix, not yet measured routed and extracted.
+- The port registers of the top lie up to 47.1 ps from the register mean on
+  placement estimates, against the sign-off's 5% of the period (47.05 ps).
 - Surviving mutants that no short test reaches are listed with their reasons
   in `runs/mutants-second.rst`.
 
 ## Tools
 
 The project needs, as installed on the build machine: the `signoff` command
-(the project's sign-off), OpenROAD with OpenSTA, Yosys with `read_slang`,
-Verilator 5, Icarus Verilog 13, Python 3.11, GNU make, and the ASAP7 platform
-of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. No other package is
+(the project's sign-off), OpenROAD with OpenSTA (`openroad`, `sta`), Yosys
+with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout's Python module
+(`$PYTHON_EXE`), Python 3.11, GNU make, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. No other package is
 needed.
 
 ## Building and testing
@@ -102,15 +124,33 @@ It runs the model's tests, checks the committed bench cases against the model,
 runs `signoff run --only lock,design,bench,mutants` on both levels, takes the
 tile through synthesis and placement, runs `signoff run --early` on the placed
 tile and on the top's synthesized netlist, and runs the floorplan check with
-its negative case. It closes with a count of passed and failed steps.
+its negative case. It closes with a count of passed and failed steps and
+takes about 11 minutes.
 
-Other targets: `make tile` (the tile through `tile-final`: synthesis,
-floorplan, power grid, placement with the scan swap and stitch, clock tree,
-global and detailed route, ECO and GDS), `make abstract` (the tile's LEF and
-Liberty at slow, typical and fast, one session a corner), `make top` (the top
-the same way, on the tile's views), `make early`, `make check`,
-`make four-state`, `make scan-shift-tile` and `make scan-shift-top`, each own
-check with a `-negative` target that shows it failing on a bad input. A whole
-sign-off of a level is `signoff run signoff/correlator_tile.toml` and then
-`signoff run signoff/correlator.toml`. Stages keep a database each under
-`build/` and rerun when the content of their inputs changes.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs a
+whole `signoff run` of the tile and then of the top, runs the own checks
+below on the final databases and writes the hand-off views. It fails unless
+every step passes, and takes about four hours on 15 cores, most of it in the
+top's detailed routes and its sign-off run. The top's run needs about 22 GB
+of memory at its peak, so nothing else large should run beside it.
+
+Stage targets: `make tile` (synthesis, floorplan, power grid, placement with
+the scan swap and stitch, clock tree, global and detailed route, ECO and GDS),
+`make abstract` (the tile's LEF and Liberty at slow, typical and fast, one
+session a corner), `make top` (the top the same way, on the tile's views,
+with an ECO stage that retunes the macro clock chains and repairs slew, setup
+and hold on the extracted wires) and `make handoff` (GDS, LEF, Liberty,
+netlist, SPEF and SDC of both levels in `build/handoff`). Stages keep a
+database each under `build/`, run a copy of their script, and rerun when the
+content of their inputs changes.
+
+Own checks, each with a `-negative` target that shows it failing on a bad
+input: `make check` (floorplan and settings on the placed levels),
+`make check-final-tile`, `make check-final-top` and `make check-loop` (final
+databases and netlists), `make flat-timing` (both levels' final netlists and
+SPEF in `sta`, at SS and FF in `func` and `shift`), `make four-state` (with
+`FOUR_STATE_NETLIST` for gates), `make reset-race`, `make scan-shift-tile`
+and `make scan-shift-top`.
+
+The SDC sets no clock-path slew limit, so no own check of slew at every tree
+pin is needed; the sign-off's clock check holds clock pins to 60 ps at TT.
