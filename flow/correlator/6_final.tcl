@@ -5,6 +5,19 @@ set stage_start [clock milliseconds]
 set ::clock_tree_built 1
 open_stage 5_eco
 
+# Rename nets that share a cell's name
+# A Verilog netlist cannot declare a wire and an instance of one name, and
+# the ECO names its clock trim buffers and their nets alike.
+set top [ord::get_db_block]
+set renamed 0
+foreach net [$top getNets] {
+  if {[$top findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+    incr renamed
+  }
+}
+puts "final: renamed $renamed nets that shared a cell's name"
+
 # Fill the rows and connect the supplies
 # Each threshold voltage has its own implant, so every flavour needs fillers.
 set fillers [list]
