@@ -222,12 +222,13 @@ puts "report: 5_eco cells_added $added"
 puts "report: 5_eco cells_resized $resized"
 puts "report: 5_eco nets_changed [dict size $touched]"
 
-# Keep the routed wires when nothing changed
+# Keep the routed database when nothing changed
+# extract_parasitics has dropped the router's patches from the wires in
+# memory, so the routed database is copied rather than saved again.
 if {$added == 0 && $resized == 0} {
-  global_route -end_incremental -allow_congestion
   puts "report: 5_eco nets_stripped 0"
   report_stage 5_eco
-  save_stage 5_eco
+  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
   puts [format "eco: nothing to repair, done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
   exit
 }
@@ -269,6 +270,12 @@ if {$violations > 0} {
   utl::error FLW 961 "eco: the router left $violations violations"
 }
 
+# Save the routed database before extraction
+# extract_parasitics drops the router's patches from the wires in memory.
+# Saved after it, the first ECO's database streamed a GDS with 16,088
+# V1.M2.EN.2 and 1,070 M3.S.6 markers.
+save_stage 5_eco
+
 # Time the patched wires
 set spef_file $build_dir/5_eco.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -277,5 +284,4 @@ foreach corner $corners {
   read_spef -corner $corner $spef_file
 }
 report_stage 5_eco
-save_stage 5_eco
 puts [format "eco: done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
