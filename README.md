@@ -12,11 +12,12 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 
 ![Routed top](runs/top-layout.png)
 
-The first routed top, 524.4 x 347.2 um: eight tiles across the middle,
-their even banks north and odd banks south in pairs around shared register
-strips, the readout FIFO under its pins in the south-west and the 40 x 40 um
-keep-out empty in the south-east (commit d1e9134, record
-`runs/top-route-first.rst`). The routed tile is in `runs/tile-layout.png`.
+The second routed top, 524.4 x 347.2 um, drawn from its GDS on M2 to M6:
+eight tiles across the middle, their even banks north and odd banks south
+in pairs around shared register strips, the readout FIFO in the south-west
+and the 40 x 40 um keep-out empty in the south-east (commit 98f1aed, record
+`runs/top-route-second.rst`, drawn by `flow/correlator_tile/draw_gds.py`).
+The routed tile is in `runs/tile-layout.png`.
 
 ## Status
 
@@ -26,15 +27,15 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
   its GDS twice, in runs `tile_full4` (commit be3ef5f, record
   `runs/tile-route-second.rst`) and `correlator_tile` (commit a566e4e, same
   GDS and RTL).
-- `correlator` is not signed off. The first routed top went through a whole
-  `signoff run` that the kernel stopped for memory in its DRC, and through
-  the remaining checks alone (record `runs/top-signoff-first.rst`). Its
-  misses (hold, slew at a tie net and on scan links, one clock pin's slew,
-  crossings and constant outputs not yet listed, four rules in the DRC
-  windows) were fixed in the flow and the configuration. The top is being
-  routed again with clock chains to its macros (records
-  `runs/top-cts-chains.rst`, `runs/top-route-chains.rst`), and no whole
-  sign-off run of that top has finished.
+- `correlator` is not signed off. Its latest whole `signoff run` (record
+  `runs/top-signoff-second.rst`, commit 98f1aed) passed lock, function,
+  logic, electrical, power, grid, IR and macro checks, and missed slack
+  (hold -8.7 ps at one SRAM, setup -1.6 ps at one port), port skew (58.0 ps
+  against 47.05), LVS (6 wires) and DRC (rules that the ECO's save after
+  extraction caused). The fixes are committed: the ECO saves before it
+  extracts, and the stage `5_eco2` swaps threshold voltages for the slack
+  and skew misses. The top is being routed again with them, so its rows in
+  `signoff/pending` stand until that run's sign-off.
 - The RTL is not ready to freeze. A reset race in `config_sync` lets the core
   take a configuration from the ring side's power-up state (record
   `runs/four-state-netlists.rst`, test `make reset-race`). The fix is known
@@ -48,7 +49,11 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
 | core clock, tile | 0.941 ns at SS, hold at FF | setup +10.3 ps (SS), hold +2.9 ps (FF), shift +5.5 ns | be3ef5f, tile-route-second |
 | core clock, first routed top (sign-off) | 0.941 ns at SS, hold at FF | setup +37.0 ps (SS); hold -10.9 ps (FF) at `scan_in[0]`, 4 of 29,484 endpoints | d1e9134, top-signoff-first |
 | flat timing, first routed top | as above, across both levels | func: setup +20.4 ps (SS), hold -10.9 ps (FF), tile-boundary hold -3.4 ps; shift: hold -10.9 ps | d1e9134, top-signoff-first |
-| core clock, top with clock chains (flow, before its ECO) | as above | setup +2.7 ps (SS), hold -35.3 ps (FF) on extracted wires | 515e154, top-route-chains |
+| core clock, second routed top (sign-off) | as above | setup -1.6 ps (SS, 2 endpoints at `readout_ready`), hold -8.7 ps (FF, 113 inputs of one SRAM); after `5_eco2` in the flow's timing +33.2 and +3.7 ps, not yet signed | 98f1aed and ac5d8dc, top-signoff-second |
+| port registers of the top | within 5% of the period of the mean clock arrival | 58.0 ps at SS (18 of 163 over 47.05 ps); 34.5 ps after `5_eco2` in the flow's timing | 98f1aed and ac5d8dc, top-signoff-second |
+| top DRC and LVS | no rule beyond a stock block's, every pin on its net | grid and SRAM rules of the first top fixed; the ECO's save after extraction left V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3 and M4.S.2 markers and 6 wires missing, fixed in the flow and being rerouted | 98f1aed and e5338b7, top-signoff-second |
+| top electrical and clock slew | Liberty's limits, clock pins at most 60 ps at TT | pass (tie fanout and the clock sink on an inner net fixed) | 98f1aed, top-signoff-second |
+| static IR drop, top | 2% | pass in the sign-off run | 98f1aed, top-signoff-second |
 | throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) | be3ef5f, tile-route-second |
 | window readout | 249 cycles with ready held high | 249 cycles | be3ef5f, tile-route-second |
 | tile cells | about 23,000 (ceiling 46,000) | 21,603 at synthesis, 28 taps per column; 24,560 final | be3ef5f, tile-route-second |
@@ -61,7 +66,7 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
 | tap pipeline | two stages after the tile's input register | product register and accumulator | RTL |
 | global route overflow at the bus edges | none | tile 0, top 0 in every region | be3ef5f, top-cts-chains |
 | routing | no router markers, no antenna violations | tile 0 and 0 (sign-off); top 0 router markers on every route | be3ef5f, top-route-chains |
-| static IR drop | tile 1%, top 2% | tile 0.52% (sign-off) | be3ef5f |
+| static IR drop, tile | 1% | 0.52% (sign-off) | be3ef5f |
 | tile clock | built tree, slew at most 60 ps | insertion 212.9 ps, skew 24.7 ps, port skew 5.3 ps, slew 34 ps | be3ef5f, tile-route-second |
 | top clock, macro pins | tiles matched to their insertion, SRAMs about 50 ps early | first chains: tile pins within 15 ps of their lead and SRAM pins 36 to 64 ps early on placement estimates, then tiles 21 to 54 ps early on extracted wires; the ECO now retunes every chain on extracted wires | b60ddd8 and 515e154, top-cts-chains and top-route-chains |
 | SRAM input hold | confirmed at FF, about 7 ps of margin planned | +4.0 ps at FF after the tree's repair (placement) | 515e154, top-cts-chains |
@@ -86,9 +91,9 @@ reset race and scan shift.
 
 Open, with a row in `signoff/pending` for each check that misses:
 
-- The top's whole `signoff run` on the top with clock chains, its flat
-  timing and its final-database checks. The first routed top's figures above
-  are those that the fixes answer.
+- The top's sign-off: slack, port skew, LVS and DRC of the second routed
+  top (rows `correlator:*` in `signoff/pending`), answered by commits
+  e5338b7 and ac5d8dc and not yet signed on a new route.
 - The reset race in `config_sync` (`four_state_netlists` and `reset_race`):
   the core can take a configuration from the ring side's power-up state
   when both resets are released together at their minimum lengths. The RTL
@@ -97,11 +102,10 @@ Open, with a row in `signoff/pending` for each check that misses:
   which comes from the hold buffers on the scan links.
 - The tile's hold margin is +2.9 ps alone and +3.7 ps in flat timing,
   short of the 5 ps planned for the gap between the two.
-- The tiles' registers sat up to 105 ps from the top's on the first routed
-  top (`make check-final-top`, bar of 5% of the period); the clock chains
-  are its fix, not yet measured routed and extracted.
-- The port registers of the top lie up to 47.1 ps from the register mean on
-  placement estimates, against the sign-off's 5% of the period (47.05 ps).
+- Flat timing of the second routed top has not been run; on the first
+  routed top it found tile-boundary hold misses of -3.4 ps that the tile's
+  view hides, and the tile chains have since aligned the tiles' registers
+  to within 41.4 ps of the top's at SS and 33.9 ps at FF.
 - Surviving mutants that no short test reaches are listed with their reasons
   in `runs/mutants-second.rst`.
 
