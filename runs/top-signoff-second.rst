@@ -3,8 +3,10 @@ Whole sign-off run of the second routed top
 
 ``signoff run signoff/correlator.toml -j 6 --record`` ran on the top of
 record ``top-route-second`` (commit 98f1aed, ``6_final`` from ``5_eco``),
-after the tile's own whole run had given SIGNOFF PASS on its GDS. It ran
-alone on the machine and took about an hour.
+after the tile's own whole run had given SIGNOFF PASS on its GDS. After
+about an hour the run was stopped while its ``routing`` check ran, so that
+the ECO's route could have the memory; ``routing``, ``levels``, ``goals`` and
+``record`` gave no verdict, and the run none.
 
 .. list-table::
    :header-rows: 1
