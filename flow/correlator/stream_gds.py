@@ -5,6 +5,32 @@ import sys
 import klayout.db as db
 
 
+def split_joined_paths(top):
+    # Draw every segment of a routed path with its own extensions
+    # KLayout joins a run whose end segment is shorter than half the width
+    # into one path without extensions at its inner points, where OpenDB
+    # extends each segment by half the width. Six M2 wire ends of an ECO'd
+    # top went missing from its GDS that way.
+    layout = top.layout()
+    split = 0
+    for layer in layout.layer_indexes():
+        shapes = top.shapes(layer)
+        for shape in [shape for shape in shapes.each(db.Shapes.SPaths) if shape.path.num_points() > 2]:
+            path, points = shape.path, list(shape.path.each_point())
+            half = path.width // 2
+            for index in range(len(points) - 1):
+                piece = db.Path(points[index:index + 2], path.width,
+                                path.bgn_ext if index == 0 else half,
+                                path.end_ext if index == len(points) - 2 else half, path.round)
+                if shape.prop_id:
+                    shapes.insert(piece, shape.prop_id)
+                else:
+                    shapes.insert(piece)
+            shapes.erase(shape)
+            split += 1
+    print(f"stream: split {split} joined paths into their segments")
+
+
 def main(tech_path, def_path, top_name, gds_path, *views):
     # Take the platform's layer map and DEF options, with the LEFs by full path
     # The .lyt names its LEFs relative to the DEF's folder, and a DEF read from
@@ -28,6 +54,7 @@ def main(tech_path, def_path, top_name, gds_path, *views):
     top = layout.cell(top_name)
     if top is None:
         sys.exit(f"stream: no cell {top_name} in {def_path}")
+    split_joined_paths(top)
     held = set()
     for path in layouts:
         source = db.Layout()
