@@ -480,6 +480,16 @@ west margin for the ring node and the ring side of ``config_sync``. In
 ``shift`` both clocks run at 10 ns through the same trees. The insertion
 delays and the skew come from the first clock tree of each level.
 
+As built, the tree builder balances the top's registers alone, and each
+tile and SRAM clock pin is driven by a buffer chain of its own instead of
+the H-tree. A chain starts at the nearest tree net that arrives early
+enough, repeats its long wire every 80 um and ends in buffers beside the
+pin. Its length is tuned at the tree to the register mean less the tile's
+mean insertion delay (186.6 ps at SS) or less 50 ps for an SRAM, and tuned
+again on the extracted wires of the routed top, one BUFx4 for each 17 ps
+of error. On the second routed top the tiles' registers lie within 41.4 ps
+of the top's register mean at SS and 33.9 ps at FF.
+
 SRAM timing
 -----------
 
