@@ -189,5 +189,25 @@ area without taps and fill.
      - 0
      - 0 router markers
      - 97,306 with macros
+   * - top-route-second
+     - 515e154
+     - top
+     - detailed route, ECO and GDS
+     - +14.1 (flow)
+     - 0
+     - -8.2 (flow)
+     - 0
+     - 0 router markers
+     - 97,682 with macros
+   * - top-signoff-second
+     - 98f1aed
+     - top
+     - sign-off, stopped in routing
+     - -1.6
+     - -0.002 ns
+     - -8.7
+     - n/a
+     - 5 rules beyond stock, 6 wires missing
+     - 97,682 with macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
