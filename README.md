@@ -27,15 +27,14 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
   its GDS twice, in runs `tile_full4` (commit be3ef5f, record
   `runs/tile-route-second.rst`) and `correlator_tile` (commit a566e4e, same
   GDS and RTL).
-- `correlator` is not signed off. Its latest whole `signoff run` (record
-  `runs/top-signoff-second.rst`, commit 98f1aed) passed lock, function,
-  logic, electrical, power, grid, IR and macro checks, and missed slack
-  (hold -8.7 ps at one SRAM, setup -1.6 ps at one port), port skew (58.0 ps
-  against 47.05), LVS (6 wires) and DRC (rules that the ECO's save after
-  extraction caused). The fixes are committed: the ECO saves before it
-  extracts, and the stage `5_eco2` swaps threshold voltages for the slack
-  and skew misses. The top is being routed again with them, so its rows in
-  `signoff/pending` stand until that run's sign-off.
+- `correlator` is not signed off. Its whole `signoff run` on the third routed
+  top (record `runs/top-signoff-third.rst`, commit 0d8ee04) passed every
+  check on the design: slack (setup +22.3 ps at SS, hold +3.5 ps at FF),
+  clocks, electrical, DRC, LVS, IR, routing, levels and goals. It still
+  ended in SIGNOFF FAIL, because four rows of `signoff/pending` no longer
+  had anything under them. The rows are removed; a whole run without them
+  was started and its verdict is not recorded here. Flat timing of this top
+  fails setup by 49.9 ps on one broadcast into tile 7 (`flat_timing`).
 - The RTL is not ready to freeze. A reset race in `config_sync` lets the core
   take a configuration from the ring side's power-up state (record
   `runs/four-state-netlists.rst`, test `make reset-race`). The fix is known
@@ -48,12 +47,13 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
 |---|---|---|---|
 | core clock, tile | 0.941 ns at SS, hold at FF | setup +10.3 ps (SS), hold +2.9 ps (FF), shift +5.5 ns | be3ef5f, tile-route-second |
 | core clock, first routed top (sign-off) | 0.941 ns at SS, hold at FF | setup +37.0 ps (SS); hold -10.9 ps (FF) at `scan_in[0]`, 4 of 29,484 endpoints | d1e9134, top-signoff-first |
-| flat timing, first routed top | as above, across both levels | func: setup +20.4 ps (SS), hold -10.9 ps (FF), tile-boundary hold -3.4 ps; shift: hold -10.9 ps | d1e9134, top-signoff-first |
-| core clock, second routed top (sign-off) | as above | setup -1.6 ps (SS, 2 endpoints at `readout_ready`), hold -8.7 ps (FF, 113 inputs of one SRAM); after `5_eco2` in the flow's timing +33.2 and +3.7 ps, not yet signed | 98f1aed and ac5d8dc, top-signoff-second |
-| port registers of the top | within 5% of the period of the mean clock arrival | 58.0 ps at SS (18 of 163 over 47.05 ps); 34.5 ps after `5_eco2` in the flow's timing | 98f1aed and ac5d8dc, top-signoff-second |
-| top DRC and LVS | no rule beyond a stock block's, every pin on its net | grid and SRAM rules of the first top fixed; the ECO's save after extraction left V1.M2.EN.2, M3.S.6, M2.S.6, V1.S.3 and M4.S.2 markers and 6 wires missing, fixed in the flow and being rerouted | 98f1aed and e5338b7, top-signoff-second |
-| top electrical and clock slew | Liberty's limits, clock pins at most 60 ps at TT | pass (tie fanout and the clock sink on an inner net fixed) | 98f1aed, top-signoff-second |
-| static IR drop, top | 2% | pass in the sign-off run | 98f1aed, top-signoff-second |
+| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup +22.3 ps (SS), hold +3.5 ps (FF), 59,200 endpoints | 0d8ee04, top-signoff-third |
+| flat timing, top and tiles | as above, across both levels | func: setup -49.9 ps at SS into `u_tile_7` (miss), hold +3.5 ps at FF; shift passes | 0d8ee04, top-signoff-third |
+| port registers of the top | within 5% of the period of the mean clock arrival | pass in the sign-off run; 29.4 ps at SS by `make check-final-top` | 0d8ee04, top-signoff-third |
+| top DRC and LVS | no rule beyond a stock block's, every pin on its net | pass (371 of 1,855 windows drawn by the deck) | 0d8ee04, top-signoff-third |
+| top electrical and clock slew | Liberty's limits, clock pins at most 60 ps at TT | pass | 0d8ee04, top-signoff-third |
+| static IR drop, top | 2% | pass | 0d8ee04, top-signoff-third |
+| top power | none | 286.7 mW on the workload | 0d8ee04, top-signoff-third |
 | throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) | be3ef5f, tile-route-second |
 | window readout | 249 cycles with ready held high | 249 cycles | be3ef5f, tile-route-second |
 | tile cells | about 23,000 (ceiling 46,000) | 21,603 at synthesis, 28 taps per column; 24,560 final | be3ef5f, tile-route-second |
@@ -61,8 +61,8 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
 | tile outline and utilization | 58% | 49.032 x 119.34 um; 59.4% placed, 62.4% final (open) | be3ef5f, `make check-final-tile` |
 | die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1), keep-out clear of cells, pins and routed wires | d1e9134, `make check-final-top` |
 | channels between tiles | at most 10 um | 9.86 um | d1e9134, `make check-final-top` |
-| SLVT share | at most 25% of cells at each level | tile 8.9%, top 4.6% (final databases) | be3ef5f and d1e9134, `make check-final-*` |
-| history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks, counted on the final netlists | d1e9134, `make check-loop` |
+| SLVT share | at most 25% of cells at each level | tile 8.9%, top 4.1% (final databases) | be3ef5f and 0d8ee04, `make check-final-*` |
+| history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks, counted on the final netlists | 0d8ee04, `make check-loop` |
 | tap pipeline | two stages after the tile's input register | product register and accumulator | RTL |
 | global route overflow at the bus edges | none | tile 0, top 0 in every region | be3ef5f, top-cts-chains |
 | routing | no router markers, no antenna violations | tile 0 and 0 (sign-off); top 0 router markers on every route | be3ef5f, top-route-chains |
@@ -72,8 +72,8 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
 | SRAM input hold | confirmed at FF, about 7 ps of margin planned | +4.0 ps at FF after the tree's repair (placement) | 515e154, top-cts-chains |
 | coverage | 90% of lines and branches | top 99.3% and 98.8%, tile 100% and 100% | 8b5f3da, bench-first |
 | mutants | 85% of 30, 70% of 20 in control | tile 27 and 18, top 27 and 17 | 8f82af2, mutants-second |
-| gate-level bench | synthesized and final netlists, random starts and all ones | tile 24 of 24, top 24 of 24 (first routed top) | d1e9134, four-state-netlists |
-| four-state after reset | no control output unknown | RTL passes; synthesized and final netlists fail (`readout_valid` from 3,911.7 ns) | d1e9134, four-state-netlists |
+| gate-level bench | synthesized and final netlists, random starts and all ones | tile 24 of 24, top 24 of 24 | 0d8ee04, top-signoff-third |
+| four-state after reset | no control output unknown | RTL passes; synthesized and final netlists fail (`readout_valid` from 3,911.7 ns, the reset race) | 0d8ee04, four-state-netlists |
 | scan chains | four a tile, eight in the top, ring_clk alone | tile 920/921 flops, top 7 x 1,443 on clk and 116 on ring_clk; shift simulation passes on both | be3ef5f and f7642e5 |
 
 ## What is closed and what is open
@@ -91,9 +91,10 @@ reset race and scan shift.
 
 Open, with a row in `signoff/pending` for each check that misses:
 
-- The top's sign-off: slack, port skew, LVS and DRC of the second routed
-  top (rows `correlator:*` in `signoff/pending`), answered by commits
-  e5338b7 and ac5d8dc and not yet signed on a new route.
+- The top's verdict: a whole run with the stale pending rows removed.
+- Flat timing (`flat_timing`): setup -49.9 ps at SS on the broadcast from
+  `u_window_control.g_tile[7].bank_tile` into tile 7, over 279.8 ps of one
+  top wire. The tile's view hides it from the top's repairs and sign-off.
 - The reset race in `config_sync` (`four_state_netlists` and `reset_race`):
   the core can take a configuration from the ring side's power-up state
   when both resets are released together at their minimum lengths. The RTL
@@ -102,10 +103,6 @@ Open, with a row in `signoff/pending` for each check that misses:
   which comes from the hold buffers on the scan links.
 - The tile's hold margin is +2.9 ps alone and +3.7 ps in flat timing,
   short of the 5 ps planned for the gap between the two.
-- Flat timing of the second routed top has not been run; on the first
-  routed top it found tile-boundary hold misses of -3.4 ps that the tile's
-  view hides, and the tile chains have since aligned the tiles' registers
-  to within 41.4 ps of the top's at SS and 33.9 ps at FF.
 - Surviving mutants that no short test reaches are listed with their reasons
   in `runs/mutants-second.rst`.
 
