@@ -209,5 +209,15 @@ area without taps and fill.
      - n/a
      - 5 rules beyond stock, 6 wires missing
      - 97,682 with macros
+   * - top-signoff-third
+     - 0d8ee04
+     - top
+     - whole sign-off, failed only on stale pending rows
+     - +22.3
+     - 0
+     - +3.5
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 5,603 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

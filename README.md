@@ -12,7 +12,7 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 
 ![Routed top](runs/top-layout.png)
 
-The second routed top, 524.4 x 347.2 um, drawn from its GDS on M2 to M6:
+The routed top, 524.4 x 347.2 um, drawn from the second route's GDS on M2 to M6 (the third route repeated its ECO decisions):
 eight tiles across the middle, their even banks north and odd banks south
 in pairs around shared register strips, the readout FIFO in the south-west
 and the 40 x 40 um keep-out empty in the south-east (commit 98f1aed, record
@@ -59,8 +59,8 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
 | tile cells | about 23,000 (ceiling 46,000) | 21,603 at synthesis, 28 taps per column; 24,560 final | be3ef5f, tile-route-second |
 | top cells, tiles excluded | about 18,000 (ceiling 36,000) | 16,865 at synthesis | 09fc291, synth-first |
 | tile outline and utilization | 58% | 49.032 x 119.34 um; 59.4% placed, 62.4% final (open) | be3ef5f, `make check-final-tile` |
-| die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1), keep-out clear of cells, pins and routed wires | d1e9134, `make check-final-top` |
-| channels between tiles | at most 10 um | 9.86 um | d1e9134, `make check-final-top` |
+| die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1), keep-out clear of cells, pins and routed wires | 0d8ee04, `make check-final-top` |
+| channels between tiles | at most 10 um | 9.86 um | 0d8ee04, `make check-final-top` |
 | SLVT share | at most 25% of cells at each level | tile 8.9%, top 4.1% (final databases) | be3ef5f and 0d8ee04, `make check-final-*` |
 | history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks, counted on the final netlists | 0d8ee04, `make check-loop` |
 | tap pipeline | two stages after the tile's input register | product register and accumulator | RTL |
