@@ -23,8 +23,10 @@ nothing failed any more::
     fail pending/port_skew/*: nothing fails under the pending row correlator:clocks:port_skew/*: remove the row
 
 Every other check passed, among them routing, levels and goals. The rows
-were removed, and a second whole run on the same database was started
-(folder ``build/signoff/correlator_final``).
+were removed, and a second whole run on the same database (folder
+``build/signoff/correlator_final``, commit aad728d) ended::
+
+    SIGNOFF PASS correlator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1

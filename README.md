@@ -27,14 +27,13 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
   its GDS twice, in runs `tile_full4` (commit be3ef5f, record
   `runs/tile-route-second.rst`) and `correlator_tile` (commit a566e4e, same
   GDS and RTL).
-- `correlator` is not signed off. Its whole `signoff run` on the third routed
-  top (record `runs/top-signoff-third.rst`, commit 0d8ee04) passed every
-  check on the design: slack (setup +22.3 ps at SS, hold +3.5 ps at FF),
-  clocks, electrical, DRC, LVS, IR, routing, levels and goals. It still
-  ended in SIGNOFF FAIL, because four rows of `signoff/pending` no longer
-  had anything under them. The rows are removed; a whole run without them
-  was started and its verdict is not recorded here. Flat timing of this top
-  fails setup by 49.9 ps on one broadcast into tile 7 (`flat_timing`).
+- `correlator` is signed off. A whole `signoff run` gave SIGNOFF PASS on the
+  third routed top (run folder `build/signoff/correlator_final`, commit
+  aad728d, record `runs/top-signoff-third.rst`): slack (setup +22.3 ps at SS,
+  hold +3.5 ps at FF), clocks, electrical, DRC, LVS, IR, routing, levels and
+  goals. The project's own flat timing of the same top still fails setup by
+  49.9 ps on one broadcast into tile 7 (`flat_timing`), so the design as a
+  whole is not closed.
 - The RTL is not ready to freeze. A reset race in `config_sync` lets the core
   take a configuration from the ring side's power-up state (record
   `runs/four-state-netlists.rst`, test `make reset-race`). The fix is known
@@ -91,7 +90,6 @@ reset race and scan shift.
 
 Open, with a row in `signoff/pending` for each check that misses:
 
-- The top's verdict: a whole run with the stale pending rows removed.
 - Flat timing (`flat_timing`): setup -49.9 ps at SS on the broadcast from
   `u_window_control.g_tile[7].bank_tile` into tile 7, over 279.8 ps of one
   top wire. The tile's view hides it from the top's repairs and sign-off.
