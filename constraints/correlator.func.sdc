@@ -74,10 +74,13 @@ set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Asynchronous resets
-# rst_n and ring_rst_n reach only the first stages of their reset synchronizers. One period of the synchronizer's clock
-# from the pin keeps the edge that first sees a change within a cycle, which the specification's minimum reset length
-# covers. Hold is cut since the pins keep no phase to either clock.
+# rst_n and ring_rst_n reach only the first stages of synchronizers: rst_n the core's reset synchronizer, ring_rst_n the
+# ring's reset synchronizer and, on clk, the synchronizer through which the core takes configurations only while the
+# ring reset is released. One period of the synchronizer's clock from the pin keeps the edge that first sees a change
+# within a cycle, which the specification's minimum reset length covers. Hold is cut since the pins keep no phase to
+# either clock.
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 941 -from [get_ports ring_rst_n] -to [get_clocks clk]
 set_false_path -hold -from [get_ports ring_rst_n]

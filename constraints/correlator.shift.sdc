@@ -65,8 +65,9 @@ set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # Asynchronous resets
-# rst_n and ring_rst_n reach only the first stages of their reset synchronizers. One period of the synchronizer's clock
-# from the pin keeps the edge that first sees a change within a cycle. Hold is cut since the pins keep no phase.
+# rst_n and ring_rst_n reach only the first stages of synchronizers, ring_rst_n on both clocks as in func. One period
+# of the synchronizer's clock from the pin keeps the edge that first sees a change within a cycle. Hold is cut since the
+# pins keep no phase.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ring_rst_n]

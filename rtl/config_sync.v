@@ -3,6 +3,7 @@
 module config_sync (
     input  wire        ring_clk,
     input  wire        ring_reset_n,
+    input  wire        ring_port_n,
     input  wire        config_write,
     input  wire        clear_request,
     input  wire [19:0] window_length,
@@ -91,6 +92,17 @@ module config_sync (
         end
     end
 
+    // Take no request while the ring_rst_n port is low
+    wire ring_port_core_n;
+
+    sync_cell u_sync_ring_port (
+        .clk      (clk),
+        .data_in  (ring_port_n),
+        .data_out (ring_port_core_n)
+    );
+
+    wire config_take = config_request_core & ~config_acknowledge & ring_port_core_n;
+
     // Take the configuration in the core
     always @(posedge clk) begin
         if (!core_reset_n) begin
@@ -99,7 +111,7 @@ module config_sync (
             status_clear <= 1'b0;
         end else begin
             status_clear <= 1'b0;
-            if (config_request_core & ~config_acknowledge) begin
+            if (config_take) begin
                 config_acknowledge <= 1'b1;
                 config_valid <= 1'b1;
                 status_clear <= config_clear_held;
@@ -110,7 +122,7 @@ module config_sync (
     end
 
     always @(posedge clk) begin
-        if (config_request_core & ~config_acknowledge) begin
+        if (config_take) begin
             config_length <= config_length_held;
         end
     end

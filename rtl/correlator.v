@@ -201,6 +201,7 @@ module correlator (
     config_sync u_config_sync (
         .ring_clk      (ring_clk),
         .ring_reset_n  (ring_reset_n),
+        .ring_port_n   (ring_rst_n),
         .config_write  (config_write),
         .clear_request (clear_request),
         .window_length (window_length),

@@ -81,6 +81,6 @@ reason = "core reset, asserted and released through its synchronizer on clk"
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_reset_ring.u_sync.stage_first"]
+to = ["u_reset_ring.u_sync.stage_first", "u_config_sync.u_sync_ring_port.stage_first"]
 modes = ["func"]
-reason = "ring reset, asserted and released through its synchronizer on ring_clk"
+reason = "ring reset, asserted and released through its synchronizer on ring_clk, and synchronized on clk so that the core takes configurations only while the ring reset is released"
