@@ -6,17 +6,15 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 log_dir=build/signoff_logs
 jobs=${SIGNOFF_JOBS:-8}
+tile_jobs=${SIGNOFF_TILE_JOBS:-4}
 passed=0
 failed=0
 failures=()
 
-# Run one step, keep its log and count the result
-step() {
-    local name=$1
-    shift
-    local started=$(date +%s)
-    echo "signoff: $name started"
-    if "$@" > $log_dir/$name.log 2>&1; then
+# Count a finished step, with its log's last lines when it failed
+record() {
+    local name=$1 started=$2 status=$3
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "signoff: $name passed in $(( $(date +%s) - started )) s"
     else
@@ -27,26 +25,50 @@ step() {
     fi
 }
 
+# Run one step, keep its log and count the result
+step() {
+    local name=$1
+    shift
+    local started=$(date +%s)
+    echo "signoff: $name started"
+    "$@" > $log_dir/$name.log 2>&1
+    record $name $started $?
+}
+
 # Accept only a whole run's SIGNOFF PASS
+# $1 level, $2 parallel jobs
 whole_run() {
-    signoff run signoff/$1.toml -j $jobs | tee $log_dir/signoff_$1.out
+    signoff run signoff/$1.toml -j $2 | tee $log_dir/signoff_$1.out
     local status=$?
     [ $status -eq 0 ] && tail -n 1 $log_dir/signoff_$1.out | grep -q '^SIGNOFF PASS'
 }
 
-# Build both levels to GDS
-# The tile's abstract is written before the top starts, and the top never
-# builds it, so the order here is the only one.
+# Build the tile to GDS and write its views
+# The top never builds the tile's abstract, so the tile comes first.
 step build_tile make tile abstract
-[ $failed -eq 0 ] && step build_top make top
 if [ $failed -gt 0 ]; then
-    echo "signoff: the build failed, nothing is signed off"
+    echo "signoff: the tile's build failed, nothing is signed off"
     exit 1
 fi
 
-# Run the sign-off command on each level, the tile first
-step signoff_correlator_tile whole_run correlator_tile
-step signoff_correlator whole_run correlator
+# Sign the tile off beside the top's build, which reads only its views
+# The tile's run takes fewer jobs while the top routes on eight threads.
+echo "signoff: signoff_correlator_tile started"
+tile_started=$(date +%s)
+( whole_run correlator_tile $tile_jobs > $log_dir/signoff_correlator_tile.log 2>&1
+  echo $? > $log_dir/signoff_correlator_tile.status ) &
+tile_signoff=$!
+step build_top make top
+wait $tile_signoff
+record signoff_correlator_tile $tile_started "$(cat $log_dir/signoff_correlator_tile.status 2>/dev/null || echo 1)"
+if [[ " ${failures[*]} " == *" build_top "* ]]; then
+    echo "signoff: the top's build failed, the top is not signed off"
+    echo "signoff: $passed passed, $failed failed"
+    exit 1
+fi
+
+# Sign the top off
+step signoff_correlator whole_run correlator $jobs
 for name in correlator_tile correlator; do
     grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
 done
