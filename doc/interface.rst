@@ -423,7 +423,9 @@ every register, with margin.
        for a cycle with ``ring_in_valid`` low
 
 With both resets together, every register takes its reset value and the core
-holds no configuration until the ring's first transfer arrives. A core reset
+holds no configuration until the ring's first transfer arrives. While
+``ring_rst_n`` is low, and for two ``clk`` cycles after it rises, the core
+takes no configuration, so none is taken from the ring side's power-up state. A core reset
 during a readout cuts that window short. Its remaining words are lost, and the
 next word on the port is a header. The configuration and status transfers use
 four-phase handshakes that are idle low on both sides in reset, so a reset of

@@ -252,7 +252,11 @@ direction is a four-phase handshake. The sender holds its data bus, then
 raises its request, and the receiver sees the request through a two-stage
 ``sync_cell``, captures the bus and raises its acknowledge, which returns
 through a second ``sync_cell``. Request and acknowledge are reset low on
-both sides, so a reset of either side starts no transfer. Each phase takes two
+both sides, so a reset of either side starts no transfer. The ring side's
+registers take their reset only at ``ring_clk`` edges, so at power-up its
+request can stand high over an unwritten bus before the ring reset has acted.
+The core therefore takes a configuration only while a copy of ``ring_rst_n``,
+synchronized on ``clk`` by a third ``sync_cell``, is high. Each phase takes two
 to three edges of the receiving clock, so one handshake takes about 6
 ``ring_clk`` and 6 ``clk`` cycles (about 66 ns). The status handshake repeats
 without pause, which keeps the status register at most about 10 ``ring_clk``
@@ -276,6 +280,8 @@ status bus          ``clk`` to ``ring_clk``  held bus, four-phase request max de
 status ack          ``ring_clk`` to ``clk``  ``sync_cell``                max delay 0.941 ns
 ``rst_n``           port to ``clk``          ``reset_sync``               asynchronous input
 ``ring_rst_n``      port to ``ring_clk``     ``reset_sync``               asynchronous input
+``ring_rst_n``      port to ``clk``          ``sync_cell``, qualifies     max delay 0.941 ns
+                                             configuration requests
 =================== ======================== ============================ ==================
 
 The bound on a held bus is one period of the receiving clock, shorter than
@@ -489,6 +495,14 @@ mean insertion delay (186.6 ps at SS) or less 50 ps for an SRAM, and tuned
 again on the extracted wires of the routed top, one BUFx4 for each 17 ps
 of error. On the second routed top the tiles' registers lie within 41.4 ps
 of the top's register mean at SS and 33.9 ps at FF.
+
+The tile's timing views give each arc a single value, so each is taken for a
+range of input slews: setup at 80 ps (400 ps at the history inputs, which the
+SRAM outputs drive without repeaters) and hold at none. Each input pin of the
+views carries that slew as its ``max_transition``, which the top's repairs and
+its sign-off keep to. Views taken at a zero slew with no limit let the top
+bring up to 553 ps to a tile pin, and the top's sign-off then read setup
++54 ps on a path that flat timing read at -49.9 ps.
 
 SRAM timing
 -----------
