@@ -1,0 +1,301 @@
+# Top clock ECO on the routed database: late port registers onto earlier leaves
+
+source flow/common/setup.tcl
+set stage_start [clock milliseconds]
+set ::clock_tree_built 1
+open_stage 5_eco2
+set_dont_use $dont_use_cells
+set top [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$tech getDbUnitsPerMicron]
+set reports $build_dir/reports
+
+# Time the routed wires
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set spef_file $build_dir/5_eco3_before.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef_file
+foreach corner $corners {
+  read_spef -corner $corner $spef_file
+}
+report_stage 5_eco3_before
+
+# Find the arrival of a rising clk at a pin, in ps by corner
+proc pin_arrival {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [dict map {corner seconds} [dict get $times clk] {expr {$seconds * 1e12}}]
+}
+
+# Find the registers on port paths, as the sign-off's port skew does
+set ports [list]
+foreach port [concat [all_inputs] [all_outputs]] {
+  if {[get_full_name $port] ni {clk ring_clk scan_en rst_n ring_rst_n}} {
+    lappend ports $port
+  }
+}
+set port_registers [dict create]
+foreach pin [concat [get_fanout -from $ports -endpoints_only -flat] \
+    [get_fanin -to $ports -startpoints_only -flat]] {
+  set inst [$pin instance]
+  if {![$inst is_leaf] || [[$inst cell] name] in [::clock_arrival::macros]} {
+    continue
+  }
+  dict set port_registers [get_full_name $inst]/CLK 1
+}
+
+# The register mean of each corner
+set latency [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+foreach corner $corners {
+  set times [list]
+  dict for {pin by_corner} $latency {
+    lappend times [expr {[dict get $by_corner $corner] * 1e12}]
+  }
+  set register_mean($corner) [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+
+# Leaf nets of the clk tree and the arrival at their drivers
+# A leaf net is one that a clkbuf_leaf buffer drives.
+set leaves [list]
+foreach inst [$top getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend leaves [list [$output getNet] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [pin_arrival [get_pins [$inst getName]/Y]]]
+}
+
+# Move each late port register to the nearest leaf that brings it within the bound
+# The sign-off holds port registers to 5% of the period (47.05 ps) from the
+# mean clock arrival. 5_eco2 has already given the late ones SLVT leaf
+# buffers. A register still more than 40 ps late, less the reference
+# register's difference between this session and the sign-off timer, moves
+# its clock pin to a leaf within 20 um that arrives early enough, if its
+# hold at FF and setup at SS keep 5 ps after the move.
+set limit [expr {0.05 * 941.0 - 7.0}]
+set reach [expr {20.0 * $dbu}]
+set moves [list]
+set touched [dict create]
+dict for {pin by_corner} $latency {
+  set name [get_full_name $pin]
+  if {![dict exists $port_registers $name]} {
+    continue
+  }
+  set offset 0.0
+  foreach corner $corners {
+    set offset [expr {max($offset, [dict get $by_corner $corner] * 1e12 - $register_mean($corner))}]
+  }
+  if {$offset <= $limit} {
+    continue
+  }
+  set db_pin [sta::sta_to_db_pin $pin]
+  set inst [$db_pin getInst]
+  set old_net [$db_pin getNet]
+  set old_driver [[$old_net getFirstOutput] getInst]
+  set old_arrival [pin_arrival [get_pins [$old_driver getName]/Y]]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Setup at SS into the register, and hold at FF at each load of its output
+  set setup 1e9
+  foreach input {D SI} {
+    set slack [get_property [get_pins [$inst getName]/$input] slack_max]
+    if {$slack ne "INF"} {
+      set setup [expr {min($setup, $slack)}]
+    }
+  }
+  set loads [list]
+  set output_net [[$inst findITerm QN] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set load_pin [get_pins $load_name]
+    set hold [get_property $load_pin slack_min]
+    set setup_load [get_property $load_pin slack_max]
+    if {$hold eq "INF"} {
+      set hold 1e9
+    }
+    if {$setup_load eq "INF"} {
+      set setup_load 1e9
+    }
+    lappend loads [list $iterm $load_name $hold $setup_load]
+  }
+
+  set best ""
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y arrival
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$net eq $old_net || $distance > $reach} {
+      continue
+    }
+    set after 0.0
+    foreach corner $corners {
+      set shift [expr {[dict get $old_arrival $corner] - [dict get $arrival $corner]}]
+      set after [expr {max($after, [dict get $by_corner $corner] * 1e12 - $shift - $register_mean($corner))}]
+    }
+    set advance_fast [expr {[dict get $old_arrival fast] - [dict get $arrival fast]}]
+    set advance_slow [expr {[dict get $old_arrival slow] - [dict get $arrival slow]}]
+    if {$after > $limit - 5.0 || $after < -$limit + 5.0 || $setup - $advance_slow < 10.0} {
+      continue
+    }
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $net $distance $after $advance_fast $advance_slow]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: %s %.1f ps late, no leaf within reach brings it within %.1f ps" $name $offset $limit]
+    continue
+  }
+  lassign $best net distance after advance_fast advance_slow
+  puts [format "eco: %s %.1f ps late, from %s to %s (%.1f um), then %.1f ps; setup in %.1f ps less %.1f" \
+    $name $offset [$old_net getName] [$net getName] [expr {$distance / double($dbu)}] $after \
+    $setup $advance_slow]
+
+  # Delay each load whose hold at FF would keep less than 8 ps
+  # A BUFx2 of the hold repair's kind is counted as 12 ps at FF and 30 ps at
+  # SS, and a load keeps 10 ps of setup after its buffers.
+  set delays [list]
+  foreach load $loads {
+    lassign $load iterm load_name hold setup_load
+    set short [expr {8.0 - ($hold - $advance_fast)}]
+    if {$short <= 0} {
+      puts [format "eco:   load %s hold %.1f ps less %.1f, no buffer" $load_name $hold $advance_fast]
+      continue
+    }
+    set count [expr {int(ceil($short / 12.0))}]
+    if {$setup_load - 30.0 * $count < 10.0} {
+      utl::error FLW 981 "eco: $load_name needs $count hold buffers but has $setup_load ps of setup"
+    }
+    puts [format "eco:   load %s hold %.1f ps less %.1f, %d hold buffers" $load_name $hold $advance_fast $count]
+    lappend delays [list $iterm $count]
+  }
+  lappend moves [list $db_pin $net $delays]
+  dict set touched [$old_net getName] 1
+  dict set touched [$net getName] 1
+}
+puts "report: 5_eco3 registers_moved [llength $moves]"
+
+# Keep the routed database when nothing moved
+# extract_parasitics has dropped the router's patches from the wires in
+# memory, so the routed database is copied rather than saved again.
+if {[llength $moves] == 0} {
+  puts "report: 5_eco3 nets_stripped 0"
+  file copy -force $build_dir/5_eco2.odb $build_dir/5_eco3.odb
+  puts [format "eco: nothing to move, done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+  exit
+}
+
+# Move the clock pins, then route every net again from its guides
+# A detailed route read from a database reroutes every net from its guides,
+# so the wires are stripped and the guides kept, as in 5_eco.
+global_route -start_incremental
+set inserted [list]
+foreach move $moves {
+  lassign $move db_pin net delays
+  $db_pin disconnect
+  $db_pin connect $net
+  foreach delay $delays {
+    lassign $delay iterm count
+    set load_inst [$iterm getInst]
+    set load_name [$load_inst getName]/[[$iterm getMTerm] getName]
+    set box [$load_inst getBBox]
+    for {set index 0} {$index < $count} {incr index} {
+      set name eco3_hold_[llength $inserted]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $load_name] \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+      lappend inserted $name
+    }
+  }
+}
+puts "report: 5_eco3 hold_buffers [llength $inserted]"
+
+# Legalize the new buffers alone
+set locked [list]
+foreach inst [$top getInsts] {
+  if {[$inst getName] ni $inserted && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set places_before [dict create]
+foreach inst $locked {
+  dict set places_before [$inst getName] [$inst getLocation]
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+  if {[$inst getLocation] ne [dict get $places_before [$inst getName]]} {
+    utl::error FLW 982 "eco: [$inst getName] moved in legalization"
+  }
+}
+global_route -end_incremental -allow_congestion
+set stripped 0
+foreach net [$top getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr stripped
+  }
+}
+puts "report: 5_eco3 nets_stripped $stripped"
+set_thread_count 8
+set drc_file $reports/5_eco3_drc.rpt
+detailed_route -output_drc $drc_file -drc_report_iter_step 5 -save_guide_updates -verbose 1
+set_thread_count 4
+
+# Count what the router left
+set violations 0
+if {[file exists $drc_file]} {
+  set channel [open $drc_file]
+  foreach line [split [read $channel] \n] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $channel
+}
+set antenna_nets [check_antennas -report_file $reports/5_eco3_antenna.rpt]
+puts "report: 5_eco3 router_violations $violations"
+puts "report: 5_eco3 antenna_nets $antenna_nets"
+if {$violations > 0} {
+  utl::error FLW 980 "eco: the router left $violations violations"
+}
+
+# Save the routed database before extraction
+save_stage 5_eco3
+
+# Time the new wires and measure the moved registers again
+set spef_file $build_dir/5_eco3.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef_file
+foreach corner $corners {
+  read_spef -corner $corner $spef_file
+}
+set latency [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+foreach corner $corners {
+  set times [list]
+  dict for {pin by_corner} $latency {
+    lappend times [expr {[dict get $by_corner $corner] * 1e12}]
+  }
+  set register_mean($corner) [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+}
+set worst 0.0
+dict for {pin by_corner} $latency {
+  if {![dict exists $port_registers [get_full_name $pin]]} {
+    continue
+  }
+  foreach corner $corners {
+    set worst [expr {max($worst, abs([dict get $by_corner $corner] * 1e12 - $register_mean($corner)))}]
+  }
+}
+puts [format "report: 5_eco3 port_register_offset_ps %.1f" $worst]
+report_stage 5_eco3
+puts [format "eco: done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
