@@ -83,3 +83,20 @@ and the routed tile (24 of 24 each: synthesized and final netlists, three
 random starts and all ones). Random two-state starts do not show the race,
 since the ring's real transfer overwrites the false one before the bench
 starts a window.
+
+After the fix
+-------------
+
+Commit 529f6a5 made the fix in the RTL. On the final netlists of the clean
+``make signoff`` of commit 34ead96 (record ``clean-signoff-first``, 924 s)
+every control output is known after reset, and the race is gone. The check
+still fails on data::
+
+    FOUR-STATE ERROR at 4452.812 ns, clk edge 4732: readout_data is unknown (valid 1, data 003a0000000000X0, ring valid 0, scan_out XXXXXXXXXX)
+    FOUR-STATE FAIL: 13 unknown samples
+
+All 13 samples are bits 7 to 4 of result word 26 (word index 0x1a in bits
+52 to 48) of tiles 0, 1, 2, 4, 5 and 6 (bits 55 to 53), the cone described
+above, whose unknown comes from the cell models' pessimism on reconverging
+XOR and XNOR cells. ``make reset-race`` and the four-state run on the RTL
+pass. The check is left as it is and stays a listed miss.

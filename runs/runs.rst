@@ -219,5 +219,16 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,603 standard cells outside macros
+   * - clean-signoff-first
+     - 34ead96
+     - both
+     - make signoff from a clean checkout: tile signed off, top failed one
+       port register's skew
+     - +32.2
+     - 0
+     - +3.8
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 5,551 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -12,33 +12,52 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 
 ![Routed top](runs/top-layout.png)
 
-The routed top, 524.4 x 347.2 um, drawn from the second route's GDS on M2 to M6 (the third route repeated its ECO decisions):
+The routed top, 524.4 x 347.2 um, drawn on M2 to M6 from the GDS of the
+clean `make signoff` run of commit 34ead96 (record
+`runs/clean-signoff-first.rst`, drawn by `flow/correlator_tile/draw_gds.py`):
 eight tiles across the middle, their even banks north and odd banks south
 in pairs around shared register strips, the readout FIFO in the south-west
-and the 40 x 40 um keep-out empty in the south-east (commit 98f1aed, record
-`runs/top-route-second.rst`, drawn by `flow/correlator_tile/draw_gds.py`).
-The routed tile is in `runs/tile-layout.png`.
+and the 40 x 40 um keep-out empty in the south-east. The routed tile is in
+`runs/tile-layout.png`.
 
 ## Status
 
-Only `SIGNOFF PASS` of the `signoff` command signs a level off.
+Only `SIGNOFF PASS` of the `signoff` command signs a level off. Figures
+below come from the clean `make signoff` run of commit 34ead96 unless a row
+names another commit.
 
-- `correlator_tile` is signed off. A whole `signoff run` gave SIGNOFF PASS on
-  its GDS twice, in runs `tile_full4` (commit be3ef5f, record
-  `runs/tile-route-second.rst`) and `correlator_tile` (commit a566e4e, same
-  GDS and RTL).
-- `correlator` is signed off. A whole `signoff run` gave SIGNOFF PASS on the
-  third routed top (run folder `build/signoff/correlator_final`, commit
-  aad728d, record `runs/top-signoff-third.rst`): slack (setup +22.3 ps at SS,
-  hold +3.5 ps at FF), clocks, electrical, DRC, LVS, IR, routing, levels and
-  goals. The project's own flat timing of the same top still fails setup by
-  49.9 ps on one broadcast into tile 7 (`flat_timing`), so the design as a
-  whole is not closed.
-- The RTL is not ready to freeze. A reset race in `config_sync` lets the core
-  take a configuration from the ring side's power-up state (record
-  `runs/four-state-netlists.rst`, test `make reset-race`). The fix is known
-  and was tried on a copy, but every routed database and sign-off figure of
-  this round rests on the RTL as it is.
+- `make signoff` has rebuilt both levels from a clean checkout (commit
+  34ead96, record `runs/clean-signoff-first.rst`): tile to GDS in 1,570 s,
+  top to GDS in 5,689 s, the tile's whole sign-off beside the top's build,
+  the top's whole sign-off in 2,934 s, then the own checks.
+- `correlator_tile` is signed off: SIGNOFF PASS in that run (26 passed,
+  setup +10.3 ps at SS, hold +2.9 ps at FF), as in runs `tile_full4`
+  (commit be3ef5f) and `correlator_tile` (commit a566e4e) before it.
+- `correlator` is not signed off at the current RTL. Its whole run in that
+  build passed every check on the design (setup +32.2 ps at SS, hold
+  +3.8 ps at FF over 59,208 endpoints; electrical, DRC, LVS, IR, routing,
+  crossings, coverage, mutants, gate-level runs) but one item of `clocks`:
+  `u_bank_even_0.read_inverted[224]`, the first flop of scan chain 1, is
+  52.9 ps from the register mean at SS against 47.05 ps. `record` also
+  failed, since `runs/signoff.csv` holds the previous top's exception count.
+  Both stand in `signoff/pending`. The previous top, on the RTL with the
+  reset race, was signed off (commit aad728d, record
+  `runs/top-signoff-third.rst`).
+- A scripted ECO stage for that register, `5_eco3` (move to an earlier leaf,
+  hold buffers ahead of its loads, full reroute from the guides), is in the
+  flow from the commit that adds this paragraph; its first run on the clean
+  build's database had not finished when this was written.
+- Flat timing across the hierarchy now passes (func setup +32.2 ps at SS,
+  hold +2.5 ps at FF; shift passes). The tile's timing views are written for
+  an input slew of 80 ps (400 ps at the SRAM-driven history inputs) and carry
+  it as `max_transition`, which closed the 104 ps between flat timing and the
+  top's view-based timing (record `runs/tile-view-slews.rst`).
+- The RTL is ready to freeze. The reset race in `config_sync` is fixed (the
+  core takes configurations only while a synchronized `ring_rst_n` is high);
+  `make reset-race` and the four-state run on the RTL pass. The four-state
+  run on the final netlists still shows `readout_data` bits 7 to 4 of one
+  result word unknown while every control output is known, from pessimism
+  of the cell models (record `runs/four-state-netlists.rst`).
 
 ## Targets and results
 
@@ -46,33 +65,33 @@ Only `SIGNOFF PASS` of the `signoff` command signs a level off.
 |---|---|---|---|
 | core clock, tile | 0.941 ns at SS, hold at FF | setup +10.3 ps (SS), hold +2.9 ps (FF), shift +5.5 ns | be3ef5f, tile-route-second |
 | core clock, first routed top (sign-off) | 0.941 ns at SS, hold at FF | setup +37.0 ps (SS); hold -10.9 ps (FF) at `scan_in[0]`, 4 of 29,484 endpoints | d1e9134, top-signoff-first |
-| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup +22.3 ps (SS), hold +3.5 ps (FF), 59,200 endpoints | 0d8ee04, top-signoff-third |
-| flat timing, top and tiles | as above, across both levels | func: setup -49.9 ps at SS into `u_tile_7` (miss), hold +3.5 ps at FF; shift passes | 0d8ee04, top-signoff-third |
-| port registers of the top | within 5% of the period of the mean clock arrival | pass in the sign-off run; 29.4 ps at SS by `make check-final-top` | 0d8ee04, top-signoff-third |
-| top DRC and LVS | no rule beyond a stock block's, every pin on its net | pass (371 of 1,855 windows drawn by the deck) | 0d8ee04, top-signoff-third |
-| top electrical and clock slew | Liberty's limits, clock pins at most 60 ps at TT | pass | 0d8ee04, top-signoff-third |
-| static IR drop, top | 2% | pass | 0d8ee04, top-signoff-third |
-| top power | none | 286.7 mW on the workload | 0d8ee04, top-signoff-third |
+| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup +32.2 ps (SS), hold +3.8 ps (FF), 59,208 endpoints | 34ead96, clean-signoff-first |
+| flat timing, top and tiles | as above, across both levels | func: setup +32.2 ps at SS, hold +2.5 ps at FF; shift passes | 34ead96, clean-signoff-first |
+| port registers of the top | within 5% of the period (47.05 ps) of the mean clock arrival | 52.9 ps at SS at the first flop of scan chain 1, the other 162 within (miss, ECO stage `5_eco3`) | 34ead96, clean-signoff-first |
+| top DRC and LVS | no rule beyond a stock block's, every pin on its net | pass (371 of 1,855 windows drawn by the deck) | 34ead96, clean-signoff-first |
+| top electrical and clock slew | Liberty's limits, tile inputs at most 80 ps (history 400 ps), clock pins at most 60 ps at TT | pass | 34ead96, clean-signoff-first |
+| static IR drop, top | 2% | pass | 34ead96, clean-signoff-first |
+| top power | none | 286.6 mW on the workload | 34ead96, clean-signoff-first |
 | throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) | be3ef5f, tile-route-second |
 | window readout | 249 cycles with ready held high | 249 cycles | be3ef5f, tile-route-second |
 | tile cells | about 23,000 (ceiling 46,000) | 21,603 at synthesis, 28 taps per column; 24,560 final | be3ef5f, tile-route-second |
-| top cells, tiles excluded | about 18,000 (ceiling 36,000) | 16,865 at synthesis | 09fc291, synth-first |
-| tile outline and utilization | 58% | 49.032 x 119.34 um; 59.4% placed, 62.4% final (open) | be3ef5f, `make check-final-tile` |
-| die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1), keep-out clear of cells, pins and routed wires | 0d8ee04, `make check-final-top` |
-| channels between tiles | at most 10 um | 9.86 um | 0d8ee04, `make check-final-top` |
-| SLVT share | at most 25% of cells at each level | tile 8.9%, top 4.1% (final databases) | be3ef5f and 0d8ee04, `make check-final-*` |
-| history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks, counted on the final netlists | 0d8ee04, `make check-loop` |
+| top cells, tiles excluded | about 18,000 (ceiling 36,000) | 15,583 at synthesis | 34ead96, clean-signoff-first |
+| tile outline and utilization | 58% | 49.032 x 119.34 um; 59.4% placed, 62.4% final (open) | 34ead96, `make check-final-tile` |
+| die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1, 182,099 um2), keep-out clear of cells, pins and routed wires | 34ead96, `make check-final-top` |
+| channels between tiles | at most 10 um | 9.86 um | 34ead96, `make check-final-top` |
+| SLVT share | at most 25% of cells at each level | tile 8.9%, top 2.3% (final databases) | 34ead96, `make check-final-*` |
+| history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks, counted on the final netlists | 34ead96, `make check-loop` |
 | tap pipeline | two stages after the tile's input register | product register and accumulator | RTL |
 | global route overflow at the bus edges | none | tile 0, top 0 in every region | be3ef5f, top-cts-chains |
-| routing | no router markers, no antenna violations | tile 0 and 0 (sign-off); top 0 router markers on every route | be3ef5f, top-route-chains |
+| routing | no router markers, no antenna violations | tile 0 and 0, top 0 and 0 (sign-off) | 34ead96, clean-signoff-first |
 | static IR drop, tile | 1% | 0.52% (sign-off) | be3ef5f |
 | tile clock | built tree, slew at most 60 ps | insertion 212.9 ps, skew 24.7 ps, port skew 5.3 ps, slew 34 ps | be3ef5f, tile-route-second |
 | top clock, macro pins | tiles matched to their insertion, SRAMs about 50 ps early | first chains: tile pins within 15 ps of their lead and SRAM pins 36 to 64 ps early on placement estimates, then tiles 21 to 54 ps early on extracted wires; the ECO now retunes every chain on extracted wires | b60ddd8 and 515e154, top-cts-chains and top-route-chains |
 | SRAM input hold | confirmed at FF, about 7 ps of margin planned | +4.0 ps at FF after the tree's repair (placement) | 515e154, top-cts-chains |
-| coverage | 90% of lines and branches | top 99.3% and 98.8%, tile 100% and 100% | 8b5f3da, bench-first |
-| mutants | 85% of 30, 70% of 20 in control | tile 27 and 18, top 27 and 17 | 8f82af2, mutants-second |
-| gate-level bench | synthesized and final netlists, random starts and all ones | tile 24 of 24, top 24 of 24 | 0d8ee04, top-signoff-third |
-| four-state after reset | no control output unknown | RTL passes; synthesized and final netlists fail (`readout_valid` from 3,911.7 ns, the reset race) | 0d8ee04, four-state-netlists |
+| coverage | 90% of lines and branches | top 99.4% and 98.8%, tile 100% and 100% | 34ead96, clean-signoff-first |
+| mutants | 85% of 30, 70% of 20 in control | tile 27 and 18 (8f82af2); top 28 and 17 | 34ead96, clean-signoff-first |
+| gate-level bench | synthesized and final netlists, random starts and all ones | tile 24 of 24, top 24 of 24 | 34ead96, clean-signoff-first |
+| four-state after reset | no control output unknown | RTL passes; final netlists: every control output known, `readout_data` bits 7 to 4 of result word 26 unknown in 13 samples (open) | 34ead96, four-state-netlists |
 | scan chains | four a tile, eight in the top, ring_clk alone | tile 920/921 flops, top 7 x 1,443 on clk and 116 on ring_clk; shift simulation passes on both | be3ef5f and f7642e5 |
 
 ## What is closed and what is open
@@ -90,19 +109,25 @@ reset race and scan shift.
 
 Open, with a row in `signoff/pending` for each check that misses:
 
-- Flat timing (`flat_timing`): setup -49.9 ps at SS on the broadcast from
-  `u_window_control.g_tile[7].bank_tile` into tile 7, over 279.8 ps of one
-  top wire. The tile's view hides it from the top's repairs and sign-off.
-- The reset race in `config_sync` (`four_state_netlists` and `reset_race`):
-  the core can take a configuration from the ring side's power-up state
-  when both resets are released together at their minimum lengths. The RTL
-  fix is described in `runs/four-state-netlists.rst`.
+- The top's port register skew (`correlator:clocks:port_skew/func/*/clk`):
+  the first flop of scan chain 1 is 52.9 ps from the register mean at SS
+  against 47.05 ps. The ECO stage `5_eco3` is written for it; see Status.
+- The top's recorded figures (`correlator:record`): `runs/signoff.csv` is
+  written again by the next whole run that passes the design's checks.
+- Four-state simulation on the final netlists (`four_state_netlists`):
+  `readout_data` bits 7 to 4 of result word 26 unknown in 13 samples while
+  `readout_valid` is high; every control output is known. The cone
+  reconverges on XOR and XNOR cells from history bits that the design
+  masks, so this is pessimism of the cell models; the check is kept strict.
 - The tile's final utilization of 62.4% against 58% (`tile_utilization`),
   which comes from the hold buffers on the scan links.
-- The tile's hold margin is +2.9 ps alone and +3.7 ps in flat timing,
+- The tile's hold margin is +2.9 ps alone and +3.5 ps in flat timing,
   short of the 5 ps planned for the gap between the two.
 - Surviving mutants that no short test reaches are listed with their reasons
-  in `runs/mutants-second.rst`.
+  in `runs/mutants-second.rst` and `runs/clean-signoff-first.rst`.
+- `make signoff` fails as long as any of these stands: in the clean run,
+  `signoff_correlator`, `check_final_tile` and `four_state_gates` failed and
+  the other eleven steps passed.
 
 ## Tools
 
@@ -127,18 +152,21 @@ its negative case. It closes with a count of passed and failed steps and
 takes about 11 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs a
-whole `signoff run` of the tile and then of the top, runs the own checks
-below on the final databases and writes the hand-off views. It fails unless
-every step passes, and takes about four hours on 15 cores, most of it in the
-top's detailed routes and its sign-off run. The top's run needs about 22 GB
-of memory at its peak, so nothing else large should run beside it.
+whole `signoff run` of the tile beside the top's build and then of the top,
+runs the own checks below on the final databases and writes the hand-off
+views. It fails unless every step passes. From a clean checkout of commit
+34ead96 it took about 3 h 15 min on 15 cores (tile 26 min, top 95 min, top
+sign-off 49 min, own checks about 25 min), most of it in the top's detailed
+routes and its sign-off run. The top's run needs about 22 GB of memory at
+its peak, so nothing else large should run beside it.
 
 Stage targets: `make tile` (synthesis, floorplan, power grid, placement with
 the scan swap and stitch, clock tree, global and detailed route, ECO and GDS),
 `make abstract` (the tile's LEF and Liberty at slow, typical and fast, one
 session a corner), `make top` (the top the same way, on the tile's views,
 with an ECO stage that retunes the macro clock chains and repairs slew, setup
-and hold on the extracted wires) and `make handoff` (GDS, LEF, Liberty,
+and hold on the extracted wires, a threshold-voltage ECO, and a clock ECO
+that moves late port registers to earlier leaves) and `make handoff` (GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels in `build/handoff`). Stages keep a
 database each under `build/`, run a copy of their script, and rerun when the
 content of their inputs changes.
