@@ -230,5 +230,16 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,551 standard cells outside macros
+   * - top-eco-port-register
+     - 40101fc and its fix
+     - top
+     - clock ECO on the clean build, whole sign-off: every design check
+       passes, levels fails on the tile's stale report
+     - +37.2
+     - 0
+     - +3.8
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 5,551 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

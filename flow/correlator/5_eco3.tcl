@@ -197,6 +197,10 @@ if {[llength $moves] == 0} {
 # A detailed route read from a database reroutes every net from its guides,
 # so the wires are stripped and the guides kept, as in 5_eco.
 global_route -start_incremental
+set names_before [dict create]
+foreach inst [$top getInsts] {
+  dict set names_before [$inst getName] 1
+}
 set inserted [list]
 foreach move $moves {
   lassign $move db_pin net delays
@@ -210,7 +214,7 @@ foreach move $moves {
     for {set index 0} {$index < $count} {incr index} {
       set name eco3_hold_[llength $inserted]
       insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $load_name] \
-        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -location [list [expr {[$box xMin] / double($dbu) - 1.0 * ($index + 1)}] [expr {[$box yMin] / double($dbu)}]] \
         -buffer_name $name -net_name ${name}_net
       lappend inserted $name
     }
@@ -219,13 +223,22 @@ foreach move $moves {
 puts "report: 5_eco3 hold_buffers [llength $inserted]"
 
 # Legalize the new buffers alone
+# insert_buffer appends a number to the names it is given, so the new cells
+# are those that were not there before.
+set new_cells [list]
 set locked [list]
 foreach inst [$top getInsts] {
-  if {[$inst getName] ni $inserted && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $names_before [$inst getName]]} {
+    lappend new_cells [$inst getName]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+if {[llength $new_cells] != [llength $inserted]} {
+  utl::error FLW 983 "eco: [llength $new_cells] new cells, not [llength $inserted]: $new_cells"
+}
+puts "eco: new cells $new_cells"
 set places_before [dict create]
 foreach inst $locked {
   dict set places_before [$inst getName] [$inst getLocation]
@@ -237,6 +250,7 @@ foreach inst $locked {
     utl::error FLW 982 "eco: [$inst getName] moved in legalization"
   }
 }
+check_placement -verbose
 global_route -end_incremental -allow_congestion
 set stripped 0
 foreach net [$top getNets] {
