@@ -233,8 +233,9 @@ area without taps and fill.
    * - top-eco-port-register
      - 40101fc and its fix
      - top
-     - clock ECO on the clean build, whole sign-off: every design check
-       passes, levels fails on the tile's stale report
+     - clock ECO on the clean build, whole sign-off: SIGNOFF PASS after the
+       tile's run at the new RTL (first run: levels on the tile's stale
+       report)
      - +37.2
      - 0
      - +3.8

@@ -75,3 +75,21 @@ bench runs through the top, so its run has to be made again. The clean
 build's tile run at the new RTL passed (record ``clean-signoff-first``). The
 four-state run on these final netlists fails as before (13 samples of data,
 no control output), and the scan shift of the top passes.
+
+Sign-off after the tile's run
+-----------------------------
+
+The tile's whole run was repeated in the working tree at the new RTL:
+``SIGNOFF PASS correlator_tile: 27 passed`` (setup +10.3 ps, hold +2.9 ps).
+With the ``levels`` row removed from ``signoff/pending``, a whole run of the
+same ECO'd top into its own folder (``build/signoff/correlator_final2``)
+ended::
+
+    PASS  clocks       16 of 16 items passed, 2584 s
+    SIGNOFF PASS correlator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``record`` compared with the figures of the run above and passed. Flat
+timing of this top with the tile (``make flat-timing``) passed: func setup
++35.0 ps at SS (boundary +59.8 ps), hold +2.3 ps at FF (boundary,
+``u_tile_1`` into ``u_bank_even_1.write_back[238]``); shift passes at both
+corners. ``make check-final-top`` passed.

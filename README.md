@@ -33,23 +33,17 @@ names another commit.
 - `correlator_tile` is signed off: SIGNOFF PASS in that run (26 passed,
   setup +10.3 ps at SS, hold +2.9 ps at FF), as in runs `tile_full4`
   (commit be3ef5f) and `correlator_tile` (commit a566e4e) before it.
-- `correlator` is not signed off at the current RTL, by one check about a
-  report, not the design. In the clean build its whole run failed one port
-  register's skew (52.9 ps against 47.05 ps). The scripted clock ECO stage
-  `5_eco3` (commit 40101fc, fixed in ff39530, record
-  `runs/top-eco-port-register.rst`) moved that register to an earlier leaf
-  with three hold buffers ahead of the next chain flop, and routed again with
-  0 markers. The whole run on that top then passed every check on the
-  design (setup +37.2 ps at SS, hold +3.8 ps at FF over 59,208 endpoints,
-  clocks, electrical, DRC, LVS, IR, routing, crossings, coverage, mutants,
-  gate-level runs) and failed `levels`, because the tile's sign-off report
-  in the working tree predates the `config_sync` change that the tile's
-  bench reads. The tile's run at the new RTL passed in the clean build; it
-  is being repeated in the working tree, to be followed by another whole run
-  of the top. The previous top, on the RTL with the reset race, was signed
-  off (commit aad728d).
-- Flat timing across the hierarchy now passes (func setup +32.2 ps at SS,
-  hold +2.5 ps at FF; shift passes). The tile's timing views are written for
+- `correlator` is signed off at the current RTL. A whole `signoff run` gave
+  SIGNOFF PASS (run folder `build/signoff/correlator_final2`, record
+  `runs/top-eco-port-register.rst`) on the top of the clean build of commit
+  34ead96 after the clock ECO stage `5_eco3` (commit ff39530): setup
+  +37.2 ps at SS, hold +3.8 ps at FF over 59,208 endpoints, every port
+  register within 47.05 ps of the mean, clocks, electrical, DRC, LVS, IR,
+  routing, crossings, coverage, mutants, gate-level runs and levels, after
+  the tile's run at the new RTL passed again in the working tree. In the
+  clean build, before `5_eco3`, one port register was 52.9 ps from the mean.
+- Flat timing across the hierarchy now passes (on the ECO'd top: func setup
+  +35.0 ps at SS, hold +2.3 ps at FF; shift passes). The tile's timing views are written for
   an input slew of 80 ps (400 ps at the SRAM-driven history inputs) and carry
   it as `max_transition`, which closed the 104 ps between flat timing and the
   top's view-based timing (record `runs/tile-view-slews.rst`).
@@ -66,8 +60,8 @@ names another commit.
 |---|---|---|---|
 | core clock, tile | 0.941 ns at SS, hold at FF | setup +10.3 ps (SS), hold +2.9 ps (FF), shift +5.5 ns | be3ef5f, tile-route-second |
 | core clock, first routed top (sign-off) | 0.941 ns at SS, hold at FF | setup +37.0 ps (SS); hold -10.9 ps (FF) at `scan_in[0]`, 4 of 29,484 endpoints | d1e9134, top-signoff-first |
-| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup +37.2 ps (SS), hold +3.8 ps (FF), 59,208 endpoints | clean build of 34ead96 with `5_eco3` (ff39530), top-eco-port-register |
-| flat timing, top and tiles | as above, across both levels | func: setup +32.2 ps at SS, hold +2.5 ps at FF; shift passes | 34ead96, clean-signoff-first |
+| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | SIGNOFF PASS: setup +37.2 ps (SS), hold +3.8 ps (FF), 59,208 endpoints | clean build of 34ead96 with `5_eco3` (ff39530), top-eco-port-register |
+| flat timing, top and tiles | as above, across both levels | func: setup +35.0 ps at SS, hold +2.3 ps at FF; shift passes | ECO'd top, top-eco-port-register |
 | port registers of the top | within 5% of the period (47.05 ps) of the mean clock arrival | pass after `5_eco3` (34.4 ps worst in the flow's timer); 52.9 ps at SS before it | top-eco-port-register, clean-signoff-first |
 | top DRC and LVS | no rule beyond a stock block's, every pin on its net | pass (371 of 1,855 windows drawn by the deck) | 34ead96, clean-signoff-first |
 | top electrical and clock slew | Liberty's limits, tile inputs at most 80 ps (history 400 ps), clock pins at most 60 ps at TT | pass | 34ead96, clean-signoff-first |
@@ -110,9 +104,6 @@ reset race and scan shift.
 
 Open, with a row in `signoff/pending` for each check that misses:
 
-- The top's `levels` check (`correlator:levels`): the tile's sign-off in
-  the working tree has to be repeated at the new RTL before the top's next
-  whole run.
 - Four-state simulation on the final netlists (`four_state_netlists`):
   `readout_data` bits 7 to 4 of result word 26 unknown in 13 samples while
   `readout_valid` is high; every control output is known. The cone
