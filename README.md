@@ -115,9 +115,13 @@ Open, with a row in `signoff/pending` for each check that misses:
   short of the 5 ps planned for the gap between the two.
 - Surviving mutants that no short test reaches are listed with their reasons
   in `runs/mutants-second.rst` and `runs/clean-signoff-first.rst`.
-- `make signoff` fails as long as any of these stands: in the clean run,
-  `signoff_correlator`, `check_final_tile` and `four_state_gates` failed and
-  the other eleven steps passed.
+- `make signoff` fails as long as any of these stands: in the clean run of
+  34ead96, `signoff_correlator`, `check_final_tile` and `four_state_gates`
+  failed and the other eleven steps passed. That run predates `5_eco3`; the
+  stages up to `5_eco2` are content-identical at the current commit, and
+  `5_eco3`, `6_final` and both levels' sign-off were run after them in the
+  working tree, but `make signoff` has not yet been run end to end from a
+  clean checkout of a commit with `5_eco3`.
 
 ## Tools
 
