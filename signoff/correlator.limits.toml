@@ -89,3 +89,13 @@ macro_mw.fakeram7_256x256 = 6.0   # assumed SRAM power for static drop
 [[goal]]
 figure = "bench_frame_rate_khz"
 min = 2075
+
+# Outline, set at RTL freeze from the specification's 58% tile utilization
+# A tile of 49.0 um (its bank column) by 128.5 um holds the final tile's
+# 3,430 um2 of cells at 58%. Eight such tiles with 10 um channels, the banks
+# north and south, the 30 um south band and the keep-out's east margin give
+# a die of about 524.4 x 356.5 um (1.47:1), 187,000 um2, and a little for
+# row snapping.
+[[goal]]
+figure = "die_area_um2"
+max = 188000
