@@ -84,13 +84,13 @@ if {$unplaced > 0} {
 } else {
   pass placement "[llength [$chip_block getInsts]] instances placed"
 }
-if {[dict exists [dict get $flow_settings $block] utilization]} {
-  set target [expr {100.0 * [setting utilization]}]
+if {[dict exists [dict get $flow_settings $block] placed_utilization]} {
+  set target [expr {100.0 * [setting placed_utilization]}]
   set tolerance [expr {100.0 * [setting utilization_tolerance]}]
   if {abs($utilization - $target) > $tolerance} {
-    fail utilization [format "%.1f%%, target %.0f%% +/- %.0f points" $utilization $target $tolerance]
+    fail utilization [format "%.1f%%, target %.1f%% +/- %.0f points" $utilization $target $tolerance]
   } else {
-    pass utilization [format "%.1f%%, target %.0f%% +/- %.0f points" $utilization $target $tolerance]
+    pass utilization [format "%.1f%%, target %.1f%% +/- %.0f points" $utilization $target $tolerance]
   }
 } else {
   pass utilization [format "%.1f%% (no target at this level)" $utilization]

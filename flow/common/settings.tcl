@@ -1,8 +1,12 @@
 # Floorplan and layer settings
 
 # Tile
+# The final utilization is held to 58%. Placement is held to 58% less the
+# 6.2% that the frozen tile grew after placement, within three points.
 dict set flow_settings correlator_tile {
+  width 49.032
   utilization 0.58
+  placed_utilization 0.546
   utilization_tolerance 0.03
   bottom_layer M2
   top_layer M6

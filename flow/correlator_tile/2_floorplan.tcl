@@ -10,7 +10,6 @@ read_sdc $func_sdc
 
 set db [ord::get_db]
 set dbu [[$db getTech] getDbUnitsPerMicron]
-set site_width 0.054
 set row_height 0.27
 
 proc master_area {name} {
@@ -50,60 +49,37 @@ set scan_area [expr {$cell_area + $scan_growth}]
 puts [format "floorplan: netlist %d cells, %d flops, %.1f um2" $cell_count $flop_count $cell_area]
 puts [format "floorplan: with scan flops and SI ties %.1f um2" $scan_area]
 
-# Allow for repair buffers and resizing at placement
-# Timing-driven placement, repair_design and repair_timing changed this
-# tile's cell area by -0.2% to +2.4% on netlists that met timing, and by 8%
-# on one that missed it by 400 ps.
-set repair_growth 0.01
+# Allow for the growth after the scan netlist
+# On the tile frozen at RTL freeze the standard cells grew from 3,115.8 um2
+# in the scan netlist to 3,430.0 um2 in the final database (taps not
+# counted): placement, the clock tree, hold repair and the ECO together added
+# 10.1%. The core is sized so that the final cells fill 58% of it.
+set final_growth 0.101
 set utilization [setting utilization]
+set final_area [expr {$scan_area * (1 + $final_growth)}]
+puts [format "floorplan: final cells expected %.1f um2 (%.1f%% over the scan netlist)" \
+  $final_area [expr {100 * $final_growth}]]
 
-# Derive the width from the SRAM bank above the tile
-# The bank (33.25 x 84 um) stands north of the tile with a register strip
-# beside its pin edge. The strip holds 256 read-data, 256 write-back and about
-# 10 address and enable flops, and room for two hold buffers on each of the
-# bank's 267 inputs, at the tile's utilization and the bank's height. With the
-# macro halo of 2 um on each side this is the narrowest tile.
-set bank_width 33.25
-set bank_height 84.0
-set bank_halo 2.0
-set strip_cells [expr {522 * [master_area SDFHx1_ASAP7_75t_R] + 267 * 2 * [master_area BUFx2_ASAP7_75t_R]}]
-set strip_width [expr {$strip_cells / $utilization / $bank_height}]
-set bank_column_width [expr {$bank_width + 2 * $bank_halo + $strip_width}]
-puts [format "floorplan: strip %.1f um2 of cells, %.2f um wide; bank column %.2f um" \
-  $strip_cells $strip_width $bank_column_width]
-
-# Derive the width from the die's 3:2 outline
-# Eight tiles of width w and height h = A / w stand in a row with 10 um
-# channels, a 16 um west margin and a 40 um east margin; from the south the
-# die holds a 30 um band, a bank, a 10 um gap, the tile, a 10 um gap, a bank
-# and a 10 um band. So (126 + 8w) = 1.5 (228 + A / w), which gives
-# 8w^2 - 216w - 1.5A = 0 with A the tile's whole area.
+# Keep the width of the frozen tile
+# The width was set at the first floorplan by the bank column above the tile
+# and by the 3:2 die, and the top's column pitch, bank strips and the tile's
+# 512 history pins on each edge were planned on it, so the tile grows in
+# height only.
 set core_margin 1.08
-set core_area_estimate [expr {$scan_area * (1 + $repair_growth) / $utilization}]
-set die_area_estimate [expr {$core_area_estimate * 1.06}]
-set aspect_width [expr {(216 + sqrt(216.0 * 216 + 4 * 8 * 1.5 * $die_area_estimate)) / 16}]
-puts [format "floorplan: width for a 3:2 die %.2f um" $aspect_width]
-
-set die_width [snap [expr {max($bank_column_width, $aspect_width)}] [expr {2 * $site_width}]]
+set die_width [setting width]
 set core_width [expr {$die_width - 2 * $core_margin}]
 
-# Derive the height from the area
-# Tap and end cells come from the platform's tapcell at a 25 um distance: an
-# end cell at each end of a row and taps 25 um apart in alternate rows.
-set tap_area [master_area TAPCELL_ASAP7_75t_R]
-set core_height [expr {$core_area_estimate / $core_width}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set rows [expr {ceil($core_height / $row_height)}]
-  set taps [expr {$rows * (2 + $core_width / 50.0)}]
-  set placed_area [expr {$scan_area * (1 + $repair_growth) + $taps * $tap_area}]
-  set core_height [expr {$placed_area / $utilization / $core_width}]
-}
-set core_height [snap $core_height [expr {2 * $row_height}]]
+# Derive the height from the final area
+set core_height [snap [expr {$final_area / $utilization / $core_width}] [expr {2 * $row_height}]]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set tap_area [master_area TAPCELL_ASAP7_75t_R]
+set rows [expr {round($core_height / $row_height)}]
+set taps [expr {$rows * (2 + $core_width / 50.0)}]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
-  $die_width $die_height $core_width $core_height [expr {round($core_height / $row_height)}]]
-puts [format "floorplan: expected utilization at placement %.1f%%" \
-  [expr {100.0 * $placed_area / ($core_width * $core_height)}]]
+  $die_width $die_height $core_width $core_height $rows]
+puts [format "floorplan: expected utilization %.1f%% with the scan netlist and taps, %.1f%% final" \
+  [expr {100.0 * ($scan_area + $taps * $tap_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * $final_area / ($core_width * $core_height)}]]
 
 # Create the rows and tracks
 initialize_floorplan -site asap7sc7p5t \

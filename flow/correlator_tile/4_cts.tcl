@@ -31,6 +31,10 @@ report_clock_tree 4_cts_built
 detailed_placement
 estimate_parasitics -placement
 
+# Stitch the chains again by clock leaf
+source flow/correlator_tile/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair slew, capacitance and fanout
 repair_design
 
@@ -45,8 +49,9 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Report the tree and timing
+# Report the tree, scan links and timing
 report_clock_tree 4_cts
+report_scan_buffers 4_cts
 report_stage 4_cts
 
 save_stage 4_cts

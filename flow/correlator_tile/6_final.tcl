@@ -39,6 +39,7 @@ foreach corner $corners {
   read_spef -corner $corner $spef_file
 }
 report_clock_tree 6_final
+report_scan_buffers 6_final
 report_stage 6_final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/6_final_electrical.rpt
 

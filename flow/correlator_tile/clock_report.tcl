@@ -141,3 +141,44 @@ proc report_clock_tree {stage} {
   puts $report $line
   close $report
 }
+
+# Count the buffers on scan links
+# A buffer is on a link when an SI pin lies behind it, through buffers only.
+# Hold repair names its buffers hold*.
+proc report_scan_buffers {stage} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set links 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SI] getNet]
+    set on_link 0
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set buffer [$driver getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} {
+        break
+      }
+      dict set found [$buffer getName] 1
+      set on_link 1
+      set net [[$buffer findITerm A] getNet]
+    }
+    incr links $on_link
+  }
+  set hold_buffers [llength [lsearch -all [dict keys $found] hold*]]
+  set line "scan: $stage [dict size $found] buffers ahead of SI pins on $links scan links, $hold_buffers of them hold buffers"
+  puts $line
+  set report [open $::build_dir/reports/${stage}_scan.rpt w]
+  puts $report $line
+  close $report
+}
