@@ -38,7 +38,7 @@ signoff_step() {
 # Function checks of each level, side by side with the flow
 bench() {
     signoff_step build/ci/signoff_$1.out signoff run signoff/$1.toml -j 4 \
-        --only lock,design,bench,mutants --out build/signoff/ci_$1
+        --only lock,design,bench,coverage,mutants --out build/signoff/ci_$1
 }
 
 # Flow of the tile through global placement, then its checks

@@ -35,6 +35,26 @@ step() {
     record $name $started $?
 }
 
+# Start a step in the background, and collect it later by name
+declare -A started_at
+declare -A job_of
+begin() {
+    local name=$1
+    shift
+    echo "signoff: $name started"
+    started_at[$name]=$(date +%s)
+    ( "$@" > $log_dir/$name.log 2>&1; echo $? > $log_dir/$name.status ) &
+    job_of[$name]=$!
+}
+
+collect() {
+    local name
+    for name in "$@"; do
+        wait ${job_of[$name]}
+        record $name ${started_at[$name]} "$(cat $log_dir/$name.status 2>/dev/null || echo 1)"
+    done
+}
+
 # Accept only a whole run's SIGNOFF PASS
 # $1 level, $2 parallel jobs
 whole_run() {
@@ -43,48 +63,51 @@ whole_run() {
     [ $status -eq 0 ] && tail -n 1 $log_dir/signoff_$1.out | grep -q '^SIGNOFF PASS'
 }
 
+# Run the RTL checks beside the builds
+begin four_state_rtl make four-state
+begin reset_race make reset-race
+
 # Build the tile to GDS and write its views
 # The top never builds the tile's abstract, so the tile comes first.
 step build_tile make tile abstract
-if [ $failed -gt 0 ]; then
+if [[ " ${failures[*]} " == *" build_tile "* ]]; then
+    collect four_state_rtl reset_race
     echo "signoff: the tile's build failed, nothing is signed off"
     exit 1
 fi
 
-# Sign the tile off beside the top's build, which reads only its views
-# The tile's run takes fewer jobs while the top routes on eight threads.
-echo "signoff: signoff_correlator_tile started"
-tile_started=$(date +%s)
-( whole_run correlator_tile $tile_jobs > $log_dir/signoff_correlator_tile.log 2>&1
-  echo $? > $log_dir/signoff_correlator_tile.status ) &
-tile_signoff=$!
+# Sign the tile off and check it beside the top's build
+# The tile's run takes fewer jobs while the top routes. Flat timing reads the
+# tile's sign-off folder, so it waits for this run.
+begin signoff_correlator_tile whole_run correlator_tile $tile_jobs
+begin check_final_tile make check-final-tile
+begin scan_shift_tile make scan-shift-tile
 step build_top make top
-wait $tile_signoff
-record signoff_correlator_tile $tile_started "$(cat $log_dir/signoff_correlator_tile.status 2>/dev/null || echo 1)"
+collect four_state_rtl reset_race check_final_tile scan_shift_tile
 if [[ " ${failures[*]} " == *" build_top "* ]]; then
+    collect signoff_correlator_tile
     echo "signoff: the top's build failed, the top is not signed off"
+    echo "signoff: ${failures[*]:-no step} failed"
     echo "signoff: $passed passed, $failed failed"
     exit 1
 fi
 
-# Sign the top off
+# Run the gate-level checks of the top beside its sign-off
+begin four_state_gates make four-state \
+    FOUR_STATE_NETLIST="build/correlator/6_final.v build/correlator_tile/6_final.v"
+begin scan_shift_top make scan-shift-top
+begin check_loop make check-loop
+begin check_final_top make check-final-top
+collect signoff_correlator_tile
 step signoff_correlator whole_run correlator $jobs
 for name in correlator_tile correlator; do
     grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
 done
 
-# Run the project's own checks on the final databases
-step check_final_tile make check-final-tile
-step check_final_top make check-final-top
-step check_loop make check-loop
+# Run flat timing, which reads both sign-off folders, and collect the views
 step flat_timing make flat-timing
-step four_state_rtl make four-state
-step reset_race make reset-race
-step four_state_gates make four-state \
-    FOUR_STATE_NETLIST="build/correlator/6_final.v build/correlator_tile/6_final.v"
-step scan_shift_tile make scan-shift-tile
-step scan_shift_top make scan-shift-top
 step handoff make handoff
+collect four_state_gates scan_shift_top check_loop check_final_top
 
 echo "signoff: ${failures[*]:-no step} failed"
 echo "signoff: $passed passed, $failed failed"
