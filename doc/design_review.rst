@@ -6,8 +6,10 @@ design work by working concrete cases through it: areas and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's hazards. Each fault that a case could show is
 listed with that case, the fix or the reason for none, and the test or run
-that covers it. R1 to R10 come from the first reading and S1 to S3 from a
-second one. Each S case is now settled by a rule of Machakos-COR interface.
+that covers it. R1 to R10 come from the first reading and S1 to S5 from a
+second one. S1 to S3 and S5 are settled by a rule of Machakos-COR interface.
+S4 needed no change, because the top's sign-off already loads each tile with
+the power of the tile's own run.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +139,30 @@ second one. Each S case is now settled by a rule of Machakos-COR interface.
      - A ``window_start`` stays pending until the core holds a configuration.
      - bench run ``test=resets`` (``window_start`` in the first cycle after a
        core reset) and ``test=r4``
+   * - S4
+     - tiles may draw no current in the top's drop
+     - serious
+     - The top's M8 and M9 grid feeds the eight tiles at their M6 pins, and
+       the tiles hold most of the cells. A tile's Liberty has no power, so
+       the top could meet its 2% with its own cells and the SRAMs as load
+       while the total drop went past 3%.
+     - None needed. Sign-off loads each tile instance with the power of the
+       tile's own whole run on the workload (11.74 mW), and its levels check
+       fails the top when that run is missing or is not a PASS.
+     - top sign-off run ``correlator_final2``: 0.83% on VDD, 0.81% on VSS,
+       with the eight tiles at 93.9 mW of 286.6 mW (record
+       ``top-tile-power``)
+   * - S5
+     - a missing frame start after a window's last row
+     - moderate
+     - A window of 2^20 frames has received row 511 of its last frame, and
+       the next row has no frame start. The window rule makes the window
+       complete, while the framing rule discards the window in progress.
+     - A window ends with row 511 of its last frame, so it is copied and read
+       out before the missing frame start is seen. The acquisition then
+       restarts at the next frame start.
+     - bench run ``test=framing`` (phase with early, late and missing frame
+       starts, where the window of frames 4 to 7 is read out)
    * - held
      - checked and found sound
      - none

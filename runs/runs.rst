@@ -242,5 +242,16 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,551 standard cells outside macros
+   * - top-tile-power
+     - 40101fc and its fix
+     - top
+     - tile power in the top's static drop (11.74 mW per tile, 0.83% VDD,
+       0.81% VSS), and a tile run without power failing levels
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
