@@ -139,7 +139,17 @@ and do not move, so the tiles' current shows only at the tiles (the drop that
 instance). The drop figures would therefore not have exposed a missing tile.
 The levels check does.
 
+A zero entry for the tile in ``power.macro_mw`` stops the power check. The
+scratch configuration ``build/scratch/correlator_tile_zero_mw.toml`` adds
+``macro_mw.correlator_tile = 0.0`` under ``[power]``::
+
+    signoff run build/scratch/correlator_tile_zero_mw.toml --only power -j 2 --out build/signoff/top_zero_mw
+    ERROR power        0 of 1 items passed, 310 s
+            error run: power.macro_mw: correlator_tile must be a macro of the layout, with a power above zero
+    SIGNOFF FAIL correlator_tile_zero_mw (not signed off): 0 passed; failed: power; ...
+
 Not run
 -------
 
-The whole top was not run again.
+The whole top was not run again. Both scratch configurations stay under
+``build/scratch`` and were not committed.
