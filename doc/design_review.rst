@@ -148,9 +148,11 @@ the power of the tile's own run.
        while the total drop went past 3%.
      - None needed. Sign-off loads each tile instance with the power of the
        tile's own whole run on the workload (11.74 mW), and its levels check
-       fails the top when that run is missing or is not a PASS.
+       fails the top when that run is missing or is not a PASS. A zero for
+       the tile in ``power.macro_mw`` stops the power check.
      - top sign-off run ``correlator_final2``: 0.83% on VDD, 0.81% on VSS,
-       with the eight tiles at 93.9 mW of 286.6 mW (record
+       with the eight tiles at 93.9 mW of 286.6 mW, and runs
+       ``top_nopower_ir`` and ``top_zero_mw`` failing (record
        ``top-tile-power``)
    * - S5
      - a missing frame start after a window's last row
