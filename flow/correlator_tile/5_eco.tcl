@@ -75,13 +75,12 @@ set drivers [dict create]
 foreach line [split $slew_report \n] {
   if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction==output"] {
-      regsub {/[^/]+$} [get_full_name $driver] {} driver_name
-      dict set drivers $driver_name 1
+      set driver_inst [sta::sta_to_db_inst [$driver instance]]
+      dict set drivers [$driver_inst getName] $driver_inst
     }
   }
 }
-foreach name [dict keys $drivers] {
-  set inst [$eco_block findInst $name]
+dict for {name inst} $drivers {
   set master [[$inst getMaster] getName]
   if {[regsub {_(R|L)$} $master {_SL} faster]} {
     $inst swapMaster [[ord::get_db] findMaster $faster]

@@ -93,23 +93,50 @@ set flop_total [llength $flops]
 puts "restitch: $flop_total scan flops in $restitch_chains chains"
 
 # Order a strip by leaf, latest leaf first
+# Taken strictly by arrival, the chain jumps across the strip between leaves
+# of nearly equal arrival. The next leaf is therefore the nearest of those
+# that arrive at most leaf_tolerance after the latest one left, which keeps
+# every link between leaves within that much of running late to early. 3 ps
+# is a fifth of the fastest clock-to-output at FF.
+set leaf_tolerance 3e-12
 proc order_by_leaf {strip start_x start_y} {
   set leaves [dict create]
-  set leaf_arrival [dict create]
+  set times [dict create]
   foreach flop $strip {
     set leaf [lindex $flop 3]
     dict lappend leaves $leaf $flop
-    dict lappend leaf_arrival $leaf [lindex $flop 4]
+    dict lappend times $leaf [lindex $flop 4]
   }
-  set ranked [list]
-  dict for {leaf times} $leaf_arrival {
-    lappend ranked [list $leaf [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  set arrival [dict create]
+  dict for {leaf values} $times {
+    dict set arrival $leaf [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
+  set leaf_count [dict size $leaves]
+  set ::leaf_mean $arrival
+
   set ordered [list]
   set x $start_x
   set y $start_y
-  foreach item [lsort -real -decreasing -index 1 $ranked] {
-    set left [dict get $leaves [lindex $item 0]]
+  while {[dict size $leaves] > 0} {
+    set latest [tcl::mathfunc::max {*}[dict values $arrival]]
+    set best_leaf ""
+    set best_distance ""
+    dict for {leaf time} $arrival {
+      if {$time < $latest - $::leaf_tolerance} {
+        continue
+      }
+      foreach flop [dict get $leaves $leaf] {
+        set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best_leaf $leaf
+          set best_distance $distance
+        }
+      }
+    }
+
+    set left [dict get $leaves $best_leaf]
+    dict unset leaves $best_leaf
+    dict unset arrival $best_leaf
     while {[llength $left] > 0} {
       set best 0
       set best_distance ""
@@ -129,7 +156,7 @@ proc order_by_leaf {strip start_x start_y} {
       set left [lreplace $left $best $best]
     }
   }
-  return [list $ordered [llength $ranked]]
+  return [list $ordered $leaf_count]
 }
 
 # Find the net on a pin, creating one if it is open
@@ -148,6 +175,9 @@ foreach flop $flops {
 }
 
 # Stitch each strip from its head to its tail
+# A link longer than 30 um is noted, to be buffered below.
+set long_link [expr {30.0 * [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+set long_links [list]
 set by_x [lsort -integer -index 1 $flops]
 set lengths [list]
 set die_top [[$restitch_block getDieArea] yMax]
@@ -162,28 +192,38 @@ for {set chain 0} {$chain < $restitch_chains} {incr chain} {
   set wire 0
   set last_x ""
   set leaf_links 0
+  set late_links 0
   set last_leaf ""
+  set last_inst ""
   foreach flop $ordered {
     lassign $flop inst x y leaf arrival
     [$inst findITerm SI] connect $previous
     set previous [restitch_net [$inst findITerm QN] scan_chain_${chain}_[$inst getId]]
     if {$last_x ne ""} {
-      set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
+      set link [expr {abs($x - $last_x) + abs($y - $last_y)}]
+      set wire [expr {$wire + $link}]
+      if {$link > $long_link} {
+        lappend long_links [list [$inst getName] $last_inst]
+      }
       if {$leaf ne $last_leaf} {
         incr leaf_links
+        if {[dict get $::leaf_mean $leaf] > [dict get $::leaf_mean $last_leaf]} {
+          incr late_links
+        }
       }
     }
     set last_x $x
     set last_y $y
     set last_leaf $leaf
+    set last_inst $inst
   }
   set tail [lindex $tails $chain]
   $tail disconnect
   $tail connect $previous
 
   lappend lengths [llength $ordered]
-  puts [format "restitch: chain %d, %d flops on %d leaves, %d links between leaves, %.0f um between flops" \
-    $chain [llength $ordered] $leaf_count $leaf_links \
+  puts [format "restitch: chain %d, %d flops on %d leaves, %d links between leaves, %d of them to a later leaf, %.0f um between flops" \
+    $chain [llength $ordered] $leaf_count $leaf_links $late_links \
     [expr {$wire / double([[[ord::get_db] getTech] getDbUnitsPerMicron])}]]
 }
 
@@ -212,6 +252,24 @@ while {1} {
   incr removed [llength $idle]
 }
 puts "restitch: removed $removed buffers left without a load"
+
+# Buffer the long links at their driver
+# A long link on the QN net of an SDFHx1 slowed the flop's functional loads
+# past the slew limit once extracted. A buffer beside the driver takes the
+# link's wire off that net.
+estimate_parasitics -placement
+set buffered 0
+foreach item $long_links {
+  lassign $item load_name driver
+  set box [$driver getBBox]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set name scan_link_$buffered
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $load_name/SI] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+  incr buffered
+}
+puts "restitch: buffered $buffered links longer than 30 um"
 
 # Check balance and that every flop is on a chain
 set open 0
