@@ -104,7 +104,7 @@ STAGES += 4_cts 5_route 5_eco 5_eco2 5_eco3 6_final
 $(eval $(call synth_rules,$(TILE),tile))
 $(eval $(call synth_rules,$(TOP),top))
 
-$(eval $(call stage_rules,$(TILE),tile,2_floorplan,build/$(TILE)/synth/synth.v))
+$(eval $(call stage_rules,$(TILE),tile,2_floorplan,build/$(TILE)/synth/synth.v,constraints/$(TILE).pins))
 $(eval $(call stage_rules,$(TILE),tile,3_pdn,build/$(TILE)/2_floorplan.odb))
 $(eval $(call stage_rules,$(TILE),tile,4_place,build/$(TILE)/3_pdn.odb))
 $(eval $(call stage_rules,$(TILE),tile,4_cts,build/$(TILE)/4_place.odb))
@@ -126,7 +126,8 @@ build/$(TOP)/stamps/tile_abstract.hash: FORCE
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then \
 	  echo "$$hash" > $@; echo "stamp: $(@F) changed"; fi
 
-$(eval $(call stage_rules,$(TOP),top,2_floorplan,build/$(TOP)/synth/synth.v,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,2_floorplan,build/$(TOP)/synth/synth.v,build/$(TOP)/stamps/tile_abstract.hash \
+	constraints/$(TOP).pins))
 $(eval $(call stage_rules,$(TOP),top,3_pdn,build/$(TOP)/2_floorplan.odb,build/$(TOP)/stamps/tile_abstract.hash))
 $(eval $(call stage_rules,$(TOP),top,4_place,build/$(TOP)/3_pdn.odb,build/$(TOP)/stamps/tile_abstract.hash))
 $(eval $(call stage_rules,$(TOP),top,4_cts,build/$(TOP)/4_place.odb,build/$(TOP)/stamps/tile_abstract.hash))

@@ -344,60 +344,90 @@ foreach a $macros {
 }
 
 # Place the pins
-# Each column's four sensor bits stand over the part of its tile that lies
+# The pin order file gives each port its edge, group, place in the group and
+# layer. Each column's sensor group stands over the part of its tile that lies
 # under the tile's north strip, so the feeder registers in the strip have
 # their pins straight above them.
+source flow/common/pin_file.tcl
+set pin_file constraints/correlator.pins
+if {[catch {read_pin_file $pin_file} pin_plan]} {
+  utl::error FLW 960 "floorplan: $pin_plan"
+}
+set pin_groups [dict get $pin_plan groups]
 set pin_depth 0.24
-proc place_pin_row {names edge from to} {
+proc place_pin_group {edge group from to} {
+  if {![dict exists $::pin_groups $edge/$group]} {
+    utl::error FLW 961 "floorplan: no group $edge/$group in $::pin_file"
+  }
+  set names [dict get $::pin_groups $edge/$group]
+  dict set ::placed_groups $edge/$group 1
   set step [expr {($to - $from) / double([llength $names])}]
   set die [[ord::get_db_block] getDieArea]
   set width [microns [$die xMax]]
   set height [microns [$die yMax]]
   set index 0
   foreach name $names {
+    set layer [lindex [dict get $::pin_plan ports $name] 2]
+    set thickness [microns [[$::tech findLayer $layer] getWidth]]
     set position [expr {$from + ($index + 0.5) * $step}]
     switch $edge {
-      north {set layer M5; set location [list $position $height]; set size [list 0.024 $::pin_depth]}
-      south {set layer M5; set location [list $position 0]; set size [list 0.024 $::pin_depth]}
-      west {set layer M4; set location [list 0 $position]; set size [list $::pin_depth 0.024]}
-      east {set layer M4; set location [list $width $position]; set size [list $::pin_depth 0.024]}
+      north {set location [list $position $height]; set size [list $thickness $::pin_depth]}
+      south {set location [list $position 0]; set size [list $thickness $::pin_depth]}
+      west {set location [list 0 $position]; set size [list $::pin_depth $thickness]}
+      east {set location [list $width $position]; set size [list $::pin_depth $thickness]}
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
-  puts [format "floorplan: %3d pins on the %s edge from %.1f to %.1f um" [llength $names] $edge $from $to]
+  puts [format "floorplan: %3d pins of %s on the %s edge from %.1f to %.1f um" [llength $names] $group $edge $from $to]
 }
 
-proc port_bits {pattern} {
-  return [lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
+# Check that the file and the design hold the same ports
+set missing 0
+foreach bterm [$top getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $pin_plan ports [$bterm getName]]} {
+    puts "floorplan: port [$bterm getName] is not in $pin_file"
+    incr missing
+  }
+}
+foreach name [dict keys [dict get $pin_plan ports]] {
+  if {[$top findBTerm $name] eq "NULL"} {
+    puts "floorplan: $name of $pin_file is not a port"
+    incr missing
+  }
+}
+if {$missing > 0} {
+  utl::error FLW 962 "floorplan: $missing ports differ between the design and $pin_file"
 }
 
+# Place the sensor groups and the north centre group
+set placed_groups [dict create]
 for {set column 0} {$column < $tile_count} {incr column} {
   set tile_box [[dict get $tiles $column] getBBox]
   lassign [dict get $strips $column] strip_x0 strip_x1
   set from [expr {max($strip_x0, [microns [$tile_box xMin]]) + 1.0}]
   set to [expr {min($strip_x1, [microns [$tile_box xMax]]) - 1.0}]
-  set names {}
-  for {set bit [expr {8 * $column}]} {$bit < 8 * $column + 8} {incr bit} {
-    lappend names "sensor_count\[$bit\]"
-  }
-  place_pin_row $names north $from $to
+  place_pin_group north sensor_$column $from $to
 }
 set centre [expr {$die_width / 2.0}]
-place_pin_row {sensor_frame_start clk rst_n} north [expr {$centre - 3.0}] [expr {$centre + 3.0}]
+place_pin_group north centre [expr {$centre - 3.0}] [expr {$centre + 3.0}]
 
 # The south pins span the first two columns, over the FIFO in the south-west.
-set south_names [concat [port_bits readout_data*] {readout_valid readout_ready window_start window_stop}]
-place_pin_row $south_names south $row_x [expr {$row_x + 2 * $column_pitch}]
+place_pin_group south readout $row_x [expr {$row_x + 2 * $column_pitch}]
 
 # The ring pins face the ring node beside the tile row. The scan pins take
 # the edges beside the north banks, above the keep-out in the east.
-set ring_in_names [concat {ring_clk ring_rst_n ring_in_valid} [port_bits ring_in_data*]]
-place_pin_row $ring_in_names west [expr {$tile_y + 20.0}] [expr {$tile_y + $tile_height - 20.0}]
-place_pin_row [concat scan_en [port_bits scan_in*]] west $north_bank_y [expr {$north_bank_y + $sram_height}]
-place_pin_row [concat ring_out_valid [port_bits ring_out_data*]] east \
-  [expr {$tile_y + 20.0}] [expr {$tile_y + $tile_height - 20.0}]
-place_pin_row [port_bits scan_out*] east $north_bank_y [expr {$north_bank_y + $sram_height}]
+foreach edge {west east} {
+  place_pin_group $edge ring [expr {$tile_y + 20.0}] [expr {$tile_y + $tile_height - 20.0}]
+  place_pin_group $edge scan $north_bank_y [expr {$north_bank_y + $sram_height}]
+}
+
+# Check that every group of the file has a span
+foreach key [dict keys $pin_groups] {
+  if {![dict exists $placed_groups $key]} {
+    utl::error FLW 963 "floorplan: group $key of $pin_file has no span in the floorplan"
+  }
+}
 
 # Check that every port has a pin
 set unplaced 0

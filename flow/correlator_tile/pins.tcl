@@ -7,25 +7,44 @@ set pin_die_width [expr {[$pin_die dx] / double($pin_dbu)}]
 set pin_die_height [expr {[$pin_die dy] / double($pin_dbu)}]
 set pin_depth 0.2
 
-# Find ports by name, in bit order
-proc ports_by_bit {pattern} {
-  set found [list]
-  foreach bterm [$::pin_block getBTerms] {
-    set name [$bterm getName]
-    if {[string match $pattern $name]} {
-      set bit 0
-      regexp {\[([0-9]+)\]$} $name -> bit
-      lappend found [list $bit $name]
-    }
+# Read the pin order file
+source flow/common/pin_file.tcl
+set pin_file constraints/correlator_tile.pins
+if {[catch {read_pin_file $pin_file} pin_plan]} {
+  utl::error FLW 923 "pins: $pin_plan"
+}
+
+# Check that the file and the design hold the same ports
+set missing 0
+foreach bterm [$pin_block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $pin_plan ports [$bterm getName]]} {
+    puts "pins: [$bterm getName] is not in $pin_file"
+    incr missing
   }
-  if {[llength $found] == 0} {
-    utl::error FLW 920 "pins: no port matches $pattern"
+}
+foreach name [dict keys [dict get $pin_plan ports]] {
+  if {[$pin_block findBTerm $name] eq "NULL"} {
+    puts "pins: $name of $pin_file is not a port"
+    incr missing
   }
-  set names [list]
-  foreach item [lsort -integer -index 0 $found] {
-    lappend names [lindex $item 1]
+}
+if {$missing > 0} {
+  utl::error FLW 925 "pins: $missing ports differ between the design and $pin_file"
+}
+
+# Check that the file holds exactly the groups the floorplan places
+set pin_groups [dict get $pin_plan groups]
+set pin_spans {north/centre north/history_west north/history_east south/history_west
+  south/history_east west/column east/column}
+foreach key $pin_spans {
+  if {![dict exists $pin_groups $key]} {
+    utl::error FLW 926 "pins: no group $key in $pin_file"
   }
-  return $names
+}
+foreach key [dict keys $pin_groups] {
+  if {$key ni $pin_spans} {
+    utl::error FLW 928 "pins: group $key of $pin_file has no span in the floorplan"
+  }
 }
 
 # Snap a coordinate to the nearest track of a layer
@@ -41,11 +60,12 @@ proc snap_to_track {layer_name coordinate axis} {
   return [expr {($origin + $index * $step) / double($::pin_dbu)}]
 }
 
-# Tell whether a height meets an M6 supply strap
-proc in_m6_strap {y} {
+# Tell whether a height meets a supply strap
+# The M6 straps are block pins that reach the west and east edges.
+proc in_strap {y} {
   set core [$::pin_block getCoreArea]
   set core_y [expr {[$core yMin] / double($::pin_dbu)}]
-  set strap [setting pdn_m6]
+  set strap [setting pdn_[string tolower [setting supply_layer]]]
   dict with strap {
     set band [expr {2 * $width + $spacing}]
     set phase [expr {fmod($y - $core_y - $offset, $pitch)}]
@@ -57,14 +77,14 @@ proc in_m6_strap {y} {
   return [expr {$phase > $pitch - $clearance || $phase < $band + $clearance}]
 }
 
-# Place a row of pins along one edge
-# Pins alternate over the given layers at an even pitch, starting at start.
-# On the west and east edges an M6 pin that would meet a supply strap takes
-# M4 instead.
-proc place_pin_row {edge names layers start pitch} {
+# Place one group of the file along its edge
+# The group's pins stand at an even pitch from start, each on its own layer.
+# A west or east pin on the supply layer that would meet a strap stops the
+# stage, because only the file may change a layer.
+proc place_pin_group {edge group start pitch} {
   set i 0
-  foreach name $names {
-    set layer [lindex $layers [expr {$i % [llength $layers]}]]
+  foreach name [dict get $::pin_groups $edge/$group] {
+    set layer [lindex [dict get $::pin_plan ports $name] 2]
     set position [expr {$start + $i * $pitch}]
     if {$edge in {north south}} {
       set x [snap_to_track $layer $position x]
@@ -76,8 +96,9 @@ proc place_pin_row {edge names layers start pitch} {
         set y [expr {$::pin_depth / 2}]
       }
     } else {
-      if {$layer eq "M6" && [in_m6_strap $position]} {
-        set layer M4
+      if {$layer eq [setting supply_layer] && [in_strap $position]} {
+        utl::error FLW 927 [format "pins: %s on %s at y = %.3f um meets a supply strap, give it another layer in %s" \
+          $name $layer $position $::pin_file]
       }
       set y [snap_to_track $layer $position y]
       set width [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / double($::pin_dbu)}]
@@ -94,27 +115,11 @@ proc place_pin_row {edge names layers start pitch} {
   }
 }
 
-# Interleave read and write bits
-proc history_pairs {side first last} {
-  set read [ports_by_bit history_${side}_rd*]
-  set write [ports_by_bit history_${side}_wr*]
-  set names [list]
-  for {set bit $first} {$bit <= $last} {incr bit} {
-    lappend names [lindex $read $bit] [lindex $write $bit]
-  }
-  return $names
-}
-
 # Place control, clock and scan pins at the north centre
-set centre_names [concat \
-  [ports_by_bit scan_in*] [ports_by_bit scan_en] [ports_by_bit rst_n] [ports_by_bit count*] \
-  [ports_by_bit clk] \
-  [ports_by_bit control_valid] [ports_by_bit control_bank] [ports_by_bit control_frame*] \
-  [ports_by_bit control_restart] [ports_by_bit control_copy] [ports_by_bit scan_out*]]
 set centre_pitch 0.192
-set centre_width [expr {[llength $centre_names] * $centre_pitch}]
+set centre_width [expr {[llength [dict get $pin_groups north/centre]] * $centre_pitch}]
 set centre_start [expr {($pin_die_width - $centre_width) / 2}]
-place_pin_row north $centre_names {M5 M3} $centre_start $centre_pitch
+place_pin_group north centre $centre_start $centre_pitch
 
 # Place the history buses by bit
 # Column 2k's half of the word runs west of the centre group and column
@@ -125,9 +130,9 @@ set centre_gap 0.5
 set half_span [expr {$centre_start - $centre_gap - $edge_clearance}]
 set history_pitch [expr {$half_span / 256.0}]
 set east_start [expr {$centre_start + $centre_width + $centre_gap}]
-foreach {side edge} {even north odd south} {
-  place_pin_row $edge [history_pairs $side 0 127] {M3 M5} $edge_clearance $history_pitch
-  place_pin_row $edge [history_pairs $side 128 255] {M3 M5} $east_start $history_pitch
+foreach edge {north south} {
+  place_pin_group $edge history_west $edge_clearance $history_pitch
+  place_pin_group $edge history_east $east_start $history_pitch
 }
 puts [format "pins: history pitch %.3f um, %.3f um on each layer" $history_pitch [expr {2 * $history_pitch}]]
 
@@ -135,11 +140,9 @@ puts [format "pins: history pitch %.3f um, %.3f um on each layer" $history_pitch
 # Outputs stand at the heights of the inputs, so that tile k's column_out
 # faces tile k+1's column_in across the channel.
 set column_pitch 0.192
-foreach {direction edge} {in west out east} {
-  set names [concat [ports_by_bit column_${direction}_valid] [ports_by_bit column_${direction}_hop*] \
-    [ports_by_bit column_${direction}_index*] [ports_by_bit column_${direction}_data*]]
-  set start [expr {($pin_die_height - [llength $names] * $column_pitch) / 2}]
-  place_pin_row $edge $names {M4 M6} $start $column_pitch
+foreach edge {west east} {
+  set start [expr {($pin_die_height - [llength [dict get $pin_groups $edge/column]] * $column_pitch) / 2}]
+  place_pin_group $edge column $start $column_pitch
 }
 
 # Check that every port has a place and pins keep two tracks apart
