@@ -187,14 +187,36 @@ check-tile: build/$(TILE)/4_place.odb
 check-top: build/$(TOP)/4_place.odb
 	BLOCK=$(TOP) DATABASE=$< $(CHECK)
 
-# The check must reject a tile database with one history pin moved to the west edge.
-check-negative: build/$(TILE)/4_place.odb
+# The check must reject a tile database with one history pin moved to the west edge,
+# and one with two pins swapped and a pin on the wrong layer.
+NEGATIVE_DATABASE ?= build/$(TILE)/4_place.odb
+
+check-negative: $(NEGATIVE_DATABASE)
 	@mkdir -p build/flowcheck
 	BLOCK=$(TILE) DATABASE=$< BAD_DATABASE=build/flowcheck/moved_pin.odb \
 	  $(OPENROAD) -threads $(THREADS) -exit -no_init tests/cases/floorplan_move_pin.tcl
 	@if BLOCK=$(TILE) DATABASE=build/flowcheck/moved_pin.odb $(CHECK); then \
 	  echo "check-negative: FAIL, the check passed a moved pin"; exit 1; \
 	else echo "check-negative: PASS, the check rejected the moved pin"; fi
+	BLOCK=$(TILE) DATABASE=$< BAD_DATABASE=build/flowcheck/pin_order.odb \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init tests/cases/floorplan_pin_order.tcl
+	-BLOCK=$(TILE) DATABASE=build/flowcheck/pin_order.odb $(CHECK) > build/flowcheck/pin_order.log 2>&1
+	@grep "^check: FAIL pins: " build/flowcheck/pin_order.log || true
+	@if grep -q "^check: FAIL pins: north edge: place .* holds history_even_rd\[1\]" build/flowcheck/pin_order.log && \
+	  grep -q "^check: FAIL pins: history_even_wr\[5\] is on M3, M5 in" build/flowcheck/pin_order.log; then \
+	  echo "check-negative: PASS, the check rejected swapped pins and a pin on the wrong layer"; \
+	else echo "check-negative: FAIL, the check passed swapped pins or a pin on the wrong layer"; exit 1; fi
+
+# Pin order files
+# Both files are committed. They are written again from the synthesized
+# netlists only on request, for the tile at the die height given here.
+TILE_PIN_DIE_HEIGHT := 128.520
+
+.PHONY: pin-files
+pin-files: build/$(TILE)/synth/synth.v build/$(TOP)/synth/synth.v
+	tclsh scripts/make_pin_files.tcl $(TILE) build/$(TILE)/synth/synth.v constraints/$(TILE).pins \
+	  $(TILE_PIN_DIE_HEIGHT)
+	tclsh scripts/make_pin_files.tcl $(TOP) build/$(TOP)/synth/synth.v constraints/$(TOP).pins
 
 clean-tile:
 	rm -rf build/$(TILE)

@@ -125,23 +125,28 @@ proc pin_edge {box} {
   return inside
 }
 
-# Find the planned edge of a port by its longest matching prefix
-proc planned_edge {name} {
-  set best ""
-  set edge ""
-  dict for {prefix planned} [setting pin_edges] {
-    if {[string match ${prefix}* $name] && [string length $prefix] > [string length $best]} {
-      set best $prefix
-      set edge $planned
-    }
-  }
-  return $edge
+# Read the pin order file
+source flow/common/pin_file.tcl
+set pin_file [expr {[info exists ::env(PIN_FILE)] ? $::env(PIN_FILE) : "constraints/$block.pins"}]
+if {[catch {read_pin_file $pin_file} pin_plan]} {
+  fail pins $pin_plan
+  set pin_plan [dict create edges {} groups {} ports {}]
 }
 
-# Check pin edges and layers
+# Report the first few of many pin failures
+proc pin_fault {kind reason} {
+  dict incr ::pin_faults $kind
+  if {[dict get $::pin_faults $kind] <= 10} {
+    fail pins $reason
+  }
+}
+set pin_faults [dict create]
+
+# Check pin edges and layers against the file
 set top_number [layer_number [setting top_layer]]
 set supply_number [layer_number [setting supply_layer]]
 set pins 0
+set placed [dict create]
 foreach bterm [$chip_block getBTerms] {
   set name [$bterm getName]
   set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
@@ -149,6 +154,14 @@ foreach bterm [$chip_block getBTerms] {
   if {[llength $bpins] == 0} {
     fail pins "$name has no pin"
     continue
+  }
+  if {!$supply} {
+    if {[dict exists $pin_plan ports $name]} {
+      lassign [dict get $pin_plan ports $name] planned_edge group planned_layer
+    } else {
+      pin_fault absent "$name is not in $pin_file"
+      set planned_edge ""
+    }
   }
   foreach bpin $bpins {
     foreach box [$bpin getBoxes] {
@@ -164,16 +177,60 @@ foreach bterm [$chip_block getBTerms] {
         fail layers "pin $name is on $layer, above [setting top_layer]"
       }
       set edge [pin_edge $box]
-      set planned [planned_edge $name]
-      if {$planned eq ""} {
-        fail pins "$name has no planned edge"
-      } elseif {$edge ne $planned} {
-        fail pins "$name is on the $edge edge, planned $planned"
+      set along [expr {$edge in {north south} ? [$box xMin] + [$box xMax] : [$box yMin] + [$box yMax]}]
+      dict lappend placed $edge [list $along $name]
+      if {$planned_edge eq ""} {
+        continue
+      }
+      if {$edge ne $planned_edge} {
+        pin_fault edge "$name is on the $edge edge, $planned_edge in $pin_file"
+      }
+      if {$layer ne $planned_layer} {
+        pin_fault layer "$name is on $layer, $planned_layer in $pin_file"
       }
     }
   }
 }
-pass pins "$pins signal pin shapes looked at"
+foreach name [dict keys [dict get $pin_plan ports]] {
+  if {[$chip_block findBTerm $name] eq "NULL"} {
+    pin_fault port "$name of $pin_file is not a port of $block"
+  }
+}
+
+# Check the order along each edge
+# Ports that sit on another edge than the file's are left out of both lists,
+# since the edge item above has reported them.
+dict for {edge planned_names} [dict get $pin_plan edges] {
+  set actual [list]
+  set on_edge [dict create]
+  if {[dict exists $placed $edge]} {
+    foreach item [lsort -integer -index 0 [dict get $placed $edge]] {
+      set name [lindex $item 1]
+      if {[dict exists $pin_plan ports $name] && [lindex [dict get $pin_plan ports $name] 0] eq $edge} {
+        lappend actual $name
+        dict set on_edge $name 1
+      }
+    }
+  }
+  set planned [list]
+  foreach name $planned_names {
+    if {[dict exists $on_edge $name]} {
+      lappend planned $name
+    }
+  }
+  for {set i 0} {$i < [llength $planned]} {incr i} {
+    if {[lindex $actual $i] ne [lindex $planned $i]} {
+      pin_fault order "$edge edge: place [expr {$i + 1}] holds [lindex $actual $i], [lindex $planned $i] in $pin_file"
+      break
+    }
+  }
+}
+dict for {kind count} $pin_faults {
+  if {$count > 10} {
+    fail pins "$count $kind differences from $pin_file in all, the first 10 shown"
+  }
+}
+pass pins "$pins signal pin shapes looked at against [dict size [dict get $pin_plan ports]] ports of $pin_file"
 
 # Read the layers of a routed wire
 proc wire_layers {wire} {

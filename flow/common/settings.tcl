@@ -9,11 +9,6 @@ dict set flow_settings correlator_tile {
   supply_layer M6
   pdn_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
   pdn_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-  pin_edges {
-    history_even_ north  history_odd_ south
-    count north  control_ north  clk north  rst_n north  scan_ north
-    column_in_ west  column_out_ east
-  }
 }
 
 # Top
@@ -24,12 +19,6 @@ dict set flow_settings correlator {
   supply_layer M9
   keepout {40 40}
   channel_max 10
-  pin_edges {
-    clk north  rst_n north  sensor_ north
-    window_ south  readout_ south
-    ring_clk west  ring_rst_n west  ring_in_ west  scan_en west  scan_in west
-    ring_out_ east  scan_out east
-  }
 }
 
 proc setting {name} {
