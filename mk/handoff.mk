@@ -22,7 +22,7 @@ $(TOP_VIEWS) &: build/$(TOP)/stamps/abstract.hash
 	  cat build/$(TOP)/reports/abstract_$$corner.resources; \
 	done
 
-# Collect GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+# Collect GDS, LEF, Liberty, netlist, SPEF, SDC and pin order of each level
 .PHONY: handoff
 handoff: $(TILE_ABSTRACT) $(TOP_VIEWS) build/$(TILE)/6_final.odb build/$(TOP)/6_final.odb
 	@rm -rf $(HANDOFF)
@@ -33,7 +33,7 @@ handoff: $(TILE_ABSTRACT) $(TOP_VIEWS) build/$(TILE)/6_final.odb build/$(TOP)/6_
 	  cp build/$$block/6_final.spef $$out/$$block.spef; \
 	  cp build/$$block/abstract/$$block.lef $$out/; \
 	  for corner in slow typical fast; do cp build/$$block/abstract/$${block}_$$corner.lib $$out/; done; \
-	  cp constraints/$$block.func.sdc constraints/$$block.shift.sdc $$out/; \
+	  cp constraints/$$block.func.sdc constraints/$$block.shift.sdc constraints/$$block.pins $$out/; \
 	done
 	@cp constraints/environment.sdc $(HANDOFF)/$(TOP)/
 	@cp constraints/environment.sdc constraints/$(TILE).ports.sdc $(HANDOFF)/$(TILE)/

@@ -161,9 +161,23 @@ session a corner), `make top` (the top the same way, on the tile's views,
 with an ECO stage that retunes the macro clock chains and repairs slew, setup
 and hold on the extracted wires, a threshold-voltage ECO, and a clock ECO
 that moves late port registers to earlier leaves) and `make handoff` (GDS, LEF, Liberty,
-netlist, SPEF and SDC of both levels in `build/handoff`). Stages keep a
+netlist, SPEF, SDC and pin order file of both levels in `build/handoff`). Stages keep a
 database each under `build/`, run a copy of their script, and rerun when the
 content of their inputs changes.
+
+Pins are placed from the pin order files `constraints/correlator_tile.pins`
+and `constraints/correlator.pins`. Each line gives a port's edge, its group,
+the port and its layer, and the ports stand in order along the edge, west to
+east on the north and south edges and south to north on the west and east
+edges. The floorplan scripts compute the span and pitch of each group from the
+outline, and a change to a file reruns the floorplan. `make pin-files` writes
+both files again from the synthesized netlists with
+`scripts/make_pin_files.tcl`. The tile's file is written for a die 128.52 um
+high (`TILE_PIN_DIE_HEIGHT`), because a west or east M6 pin that would meet
+an M6 supply strap at its height is given M4. A tile floorplan at another
+height stops with FLW-0927 when a file's M6 pin meets a strap, and the
+floorplan check fails on every pin whose edge, layer or order differs from
+the file. The hand-off carries both files.
 
 Own checks, each with a `-negative` target that shows it failing on a bad
 input: `make check` (floorplan and settings on the placed levels),
