@@ -210,7 +210,7 @@ check-negative: $(NEGATIVE_DATABASE)
 # Pin order files
 # Both files are committed. They are written again from the synthesized
 # netlists only on request, for the tile at the die height given here.
-TILE_PIN_DIE_HEIGHT := 128.520
+TILE_PIN_DIE_HEIGHT := 130.680
 
 .PHONY: pin-files
 pin-files: build/$(TILE)/synth/synth.v build/$(TOP)/synth/synth.v
