@@ -125,6 +125,19 @@ foreach pattern [dict get $duplicated $block] {
 }
 log "synth: [flop_bits t:\$dff] register bits, memories aside"
 
+# Keep the masked tap operands
+# An unwritten history entry is unknown from power-up, and the tap masks it ahead of the multiplier. When ABC maps
+# the mask together with the multiplier, it moves the mask behind part of the partial-product sums, and an unknown
+# entry then reaches carry logic that cancels it only in two-state logic. The masked operands are kept as nets here
+# and their gates are mapped in a run of their own below.
+set masked [dict create correlator {} correlator_tile {tap*.u_product.masked_*}]
+foreach pattern [dict get $masked $block] {
+    if {![count w:$pattern]} {
+        error "synth: no masked operand matches $pattern"
+    }
+    setattr -set keep 1 w:$pattern
+}
+
 # Split the kept registers into single-bit flops now, because later passes merge equal bits of one register even
 # when it is kept.
 simplemap t:\$dff a:keep %i
@@ -158,6 +171,20 @@ set liberty_args {}
 foreach lib $logic_libs {
     lappend liberty_args -liberty $lib
 }
+
+# Map the mask gates first
+foreach pattern [dict get $masked $block] {
+    set mask_gates [count w:$pattern %ci1 t:\$_* %i]
+    if {!$mask_gates} {
+        error "synth: no gate drives $pattern"
+    }
+    abc -script [file dirname [info script]]/abc.script -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use_args \
+        w:$pattern %ci1 t:\$_* %i
+    select -assert-none w:$pattern %ci1 t:\$_* %i
+    setattr -unset keep w:$pattern
+    log "synth: $mask_gates mask gates mapped on their own"
+}
+
 abc -script [file dirname [info script]]/abc.script -constr $out_dir/abc.constr {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets
