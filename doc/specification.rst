@@ -358,6 +358,15 @@ holds only the ``ring_clk`` flip-flops, so no chain crosses clocks. The chains
 are stitched after placement by the project's own script, and the scan ports
 stand in the RTL with their outputs tied low.
 
+A tile's chains are stitched a second time once its clock tree is built.
+The flip-flops are cut into the same four vertical strips of equal count,
+and each chain takes its leaves from the latest clock arrival at FF to the
+earliest, so that a link stays under one leaf buffer or runs to a leaf that
+arrives earlier (or at most 3 ps later). A link that would need hold buffers
+in ``shift`` because it runs from an early leaf to a late one then seldom
+appears. Links longer than 30 um get a buffer beside their driver, so the
+chain's wire does not slow the flip-flop's functional loads.
+
 =================== ================= ========================================
 top ports           chain             registers
 =================== ================= ========================================
@@ -436,17 +445,29 @@ width that gives the die its 3:2 aspect (49.01 um). The die came out
 strip of 25.65 um for each bank, against 6.84 um needed at 50% density
 (runs tile-place-first and top-place-seeded).
 
+That first outline allowed 1% of growth after the scan netlist, and the
+frozen tile ended at 62.4% utilization because its cells grew by 10.1%
+(3,115.8 to 3,430.0 um2, taps not counted): the clock tree and its dummy
+loads, hold buffers and repair. Since RTL freeze the tile keeps its width of
+49.032 um and takes its height from the scan netlist grown by that measured
+10.1%, at 58% of the core. With the tap masks mapped apart from the
+multipliers (3,166.2 um2 after the scan swap) this gives a core of
+46.872 x 128.520 um and a die of 49.032 x 130.680 um (476 rows). The die grows
+in height only, to 524.448 x 358.020 um (1.46:1, 187,763 um2). Because the
+chains are now stitched again after the clock tree (see Scan), the growth is
+smaller than the 10.1% allowed, so the final utilization stays under 58%.
+
 ====== ================================================= ===== ===== =========== =========
 edge   top pins                                          count layer span needed edge free
 ====== ================================================= ===== ===== =========== =========
 north  ``clk``, ``rst_n``, ``sensor_count``, frame start 67    M5    6.4 um      510 um
 south  ``readout_*``, ``window_*``                       68    M5    6.5 um      470 um
-west   ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      52    M6    6.7 um      336 um
+west   ``ring_clk``, ``ring_rst_n``, ``ring_in_*``,      52    M4    5.0 um      336 um
        ``scan_en``, ``scan_in``
-east   ``ring_out_*``, ``scan_out``                      49    M6    6.3 um      296 um
+east   ``ring_out_*``, ``scan_out``                      49    M4    4.7 um      296 um
 ====== ================================================= ===== ===== =========== =========
 
-Top pins are placed at two tracks apart (0.096 um on M5, 0.128 um on M6). The
+Top pins are placed at least two tracks apart (0.096 um on M4 and M5). The
 sensor pins of columns 2k and 2k+1 sit above tile k, and ``clk`` sits at the
 north end of the column between the second and third pairs (x = 243 um).
 The south pins lie west of x = 470 um near the FIFO, and the east pins above
@@ -456,12 +477,15 @@ Each tile edge facing a bank carries 512 history pins (256 read, 256 write),
 and the north edge also carries the count, control, clock, reset and scan
 pins, 541 in all on about 48 um. At two tracks apart M3 (0.036 um pitch)
 gives 48 / 0.072 = 666 pin sites and M5 (0.048 um pitch) gives 48 / 0.096 =
-500, 1,166 in all. The read pins go on M5 and the write pins on M3, each at
-0.144 um (the SRAM's pin pitch), which takes 256 x 0.144 = 36.9 um of the edge
-on each layer and leaves about 11 um at the centre for the other 29 pins on
-M5. The column bus pins (73 on the west edge, 73 on the east) go on M4 at
-0.096 um and take 7 um of the 108 um edge. The pitches are those of the kit's
-technology LEF and track definitions.
+500, 1,166 in all. The read pins go on M3 and the write pins on M5, side by
+side at an even pitch (0.158 um on each layer, at least three tracks), and
+the 29 other pins share about 5.6 um at the centre of the north edge on M5
+and M3. The column bus pins (73 on the west edge, 73 on the east) alternate
+M4 and M6 at 0.192 um, and a pin that would meet an M6 supply strap takes M4.
+The pitches are those of the kit's technology LEF and track definitions. The
+pin order files ``constraints/correlator_tile.pins`` and
+``constraints/correlator.pins`` give each port's edge, order and layer, and
+the floorplan scripts place the pins from them.
 
 Clocking
 --------
