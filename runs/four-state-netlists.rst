@@ -59,9 +59,10 @@ is made.
 
 With the race removed, ``readout_data`` bits 7 to 4 of result word 26 still
 came out unknown for some tiles. Their cone reconverges on XOR and XNOR
-cells from history bits that are masked by design; all 1,024 settings of
-those bits give 0 in a two-state evaluation, so this is pessimism of the
-cell models, not a design fault. It is not masked in the check.
+cells from history bits that are masked by design, and all 1,024 settings of
+those bits give 0 in a two-state evaluation. The structure that lets the
+unknown through was made by synthesis (see "Unknown data in word 26"). It is
+not masked in the check.
 
 Harness changes
 ---------------
@@ -97,6 +98,151 @@ still fails on data::
 
 All 13 samples are bits 7 to 4 of result word 26 (word index 0x1a in bits
 52 to 48) of tiles 0, 1, 2, 4, 5 and 6 (bits 55 to 53), the cone described
-above, whose unknown comes from the cell models' pessimism on reconverging
-XOR and XNOR cells. ``make reset-race`` and the four-state run on the RTL
-pass. The check is left as it is and stays a listed miss.
+above. ``make reset-race`` and the four-state run on the RTL pass. The check
+is left as it is.
+
+Unknown data in word 26
+-----------------------
+
+Each tap masks its two history entries ahead of the multiplier
+(``tap_product``), so an entry that has not been written since power-up adds
+0. The tile was synthesized in one flat ABC run, which merged the mask ANDs
+into the partial products. In tap 26, the third level-2 tap, whose
+``entry_1`` is ``row_word[249:244]``, the mask was applied only after part of
+the partial-product sum. The unmasked products of ``row_word[244]`` to
+``row_word[247]`` with ``current2_1`` then reach the carry logic of product
+bit 4, where an unknown and its complement meet. Silicon gives 0 there,
+because the two terms cancel, but any four-state simulation of this netlist
+shows the unknown. The cause is the order of mask and sum in the netlist,
+not the cell models.
+
+A scratch tile bench, not kept in the repository, drives unknown history
+words with known current values and random frames, and checks the product of
+every masked tap over 2,000 rows. On the synthesized and on the final tile
+netlist it fails in tap 26 only (14 s)::
+
+    cycle 5 tap 26 masked, product 00000000x0000
+    tap 26: 464 unknown or nonzero masked products
+
+On the netlist synthesized with the fix it finds no masked product other
+than 0.
+
+The chain from the unknown entry to the readout has the same instances in
+both netlists (names of the final tile netlist, with the mask low):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - role
+   * - ``row_word[244]$_DFF_P_`` to ``row_word[247]$_DFF_P_``
+     - SDFHx1
+     - ``entry_1`` bits 0 to 3 of tap 26, unknown from the SRAM (QN nets
+       ``_02625_``, ``_02624_``, ``_02623_``, ``_02622_``)
+   * - ``_21452_``, ``_21454_``
+     - OR2x2
+     - unmasked partial products, the complements of ``row_word[246]`` and
+       ``current2_1[1]`` (``_19099_``) and of ``row_word[245]`` and
+       ``current2_1[2]`` (``_19101_``)
+   * - ``_21488_``, ``_21489_``
+     - NOR2x1, AND3x1
+     - carry terms, both from ``_19099_``
+   * - ``_21490_``
+     - AO221x1
+     - ``_19137_`` is ``_19101_`` or not (``_19099_`` or ``_19101_``) or
+       ``_19099_``, which is 1 in two-state logic and unknown here
+   * - ``_21481_``, ``_21482_`` to ``_21485_``
+     - NOR2x1, XOR2x2, XNOR2x2
+     - unmasked sum of ``row_word[244]`` to ``row_word[247]`` (``_19132_``)
+   * - ``_21491_``, ``_21492_``, ``_21724_``
+     - OAI21x1, OR3x1, NAND2x1
+     - the mask (``tap[26].genblk1.level2.u_product.mask``) enters here,
+       through ``_21492_`` only, and ``_05373_`` stays unknown
+   * - ``_21726_``, ``_21805_``
+     - XNOR2x2
+     - product bit 4 (``_00033_``)
+   * - ``increment[342]$_DFF_P_``
+     - SDFHx1
+     - tap 26 product bit 4
+   * - ``word[26].u_accumulator.accumulator[4]`` to ``[7]``,
+       ``shadow[1148]`` to ``shadow[1151]``
+     - SDFHx1
+     - accumulator and shadow of word 26, read out as ``readout_data`` bits
+       7 to 4
+
+The fix is in ``flow/synth/synth.tcl``. The masked operands
+(``tap*.u_product.masked_*``) are kept as nets, and their 256 AND gates are
+mapped in an ABC run of their own before the main run. The main run then
+takes every masked bit as an input and cannot move a mask behind the sums.
+The RTL is not changed, and the top's synthesized netlist comes out byte for
+byte as before.
+
+Four-state runs on the synthesized netlists, with the top's netlist copied
+from the frozen build (RTL of commit 529f6a5)::
+
+    make four-state FOUR_STATE_NETLIST="build/correlator/synth/synth.v build/correlator_tile/synth/synth.v"
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile netlist
+     - result
+     - simulation (s)
+   * - synthesized before the fix
+     - FAIL, 10 unknown samples, all ``readout_data`` bits 7 to 4 of word
+       26 of tiles 0, 1, 2, 5 and 6
+     - 441
+   * - synthesized with the fix
+     - PASS, 852 words with 4 headers, as on the RTL
+     - 370
+   * - synthesized with the fix, beside the top's final netlist of
+       ``clean-signoff-first`` (``6_final.v``)
+     - PASS, 852 words with 4 headers
+     - 610
+
+The tile's synthesized netlist and its timing (``flow/synth/sta_synth.tcl``,
+SS, ideal clocks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - with the fix
+   * - standard cells
+     - 21,603
+     - 22,413
+   * - area (um2)
+     - 2,827.2
+     - 2,877.6
+   * - LVT, RVT, SLVT cells
+     - 4,214, 14,851, 2,538
+     - 4,137, 15,830, 2,446
+   * - worst setup slack (ps), at ``current2_0[4]``
+     - +93.5
+     - +93.5
+   * - worst setup slack to the product flops (ps)
+     - +187.8
+     - +158.7
+   * - worst hold slack (ps)
+     - -14.1
+     - -14.1
+
+The worst product path now starts at the mask flop of tap 25 and crosses its
+AND2x4 mask gate. The floorplan derives the tile's outline from the
+synthesized area, so the outline grows with the 1.8% of area.
+
+A scratch two-state comparison of the old and new tile netlists over 20,000
+random rows (5,008 column words) showed no difference on any output. The
+same bench flagged a copy in which one mask gate was an OR2.
+
+Not run
+~~~~~~~
+
+The tile was not implemented again, so its final netlist, abstract and GDS,
+the top's final netlists and the sign-off runs still hold the old structure,
+and ``four_state_netlists`` stays a listed miss until the tile is rebuilt.
+``signoff run --only gatesim`` was not run on the new netlist. A formal
+equivalence check of the two tile netlists (Yosys ``equiv_make`` and
+``equiv_induct``) did not finish in 20 minutes.
