@@ -51,8 +51,9 @@ names another commit.
   core takes configurations only while a synchronized `ring_rst_n` is high);
   `make reset-race` and the four-state run on the RTL pass. The four-state
   run on the final netlists still shows `readout_data` bits 7 to 4 of one
-  result word unknown while every control output is known, from pessimism
-  of the cell models (record `runs/four-state-netlists.rst`).
+  result word unknown while every control output is known, because the
+  tile's synthesis applied one tap's mask after part of its product sum
+  (record `runs/four-state-netlists.rst`).
 
 ## Targets and results
 
@@ -106,9 +107,12 @@ Open, with a row in `signoff/pending` for each check that misses:
 
 - Four-state simulation on the final netlists (`four_state_netlists`):
   `readout_data` bits 7 to 4 of result word 26 unknown in 13 samples while
-  `readout_valid` is high; every control output is known. The cone
-  reconverges on XOR and XNOR cells from history bits that the design
-  masks, so this is pessimism of the cell models; the check is kept strict.
+  `readout_valid` is high; every control output is known. Synthesis
+  merged tap 26's mask into its partial products, so an unwritten history
+  entry reaches carry logic that cancels it only in two-state logic. The
+  synthesis script now maps the masks on their own, and the four-state run
+  passes on netlists synthesized that way; the tile's final netlist holds
+  the old structure until the tile is implemented again.
 - The tile's final utilization of 62.4% against 58% (`tile_utilization`),
   which comes from the hold buffers on the scan links.
 - The tile's hold margin is +2.9 ps alone and +3.5 ps in flat timing,
