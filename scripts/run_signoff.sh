@@ -106,7 +106,8 @@ done
 
 # Run flat timing, which reads both sign-off folders, and collect the views
 step flat_timing make flat-timing
-step handoff make handoff
+step handoff make top-views handoff HANDOFF_TILE=build/correlator_tile HANDOFF_TOP=build/correlator \
+    HANDOFF_TILE_SIGNOFF=build/signoff/correlator_tile HANDOFF_TOP_SIGNOFF=build/signoff/correlator
 collect four_state_gates scan_shift_top check_loop check_final_top
 
 echo "signoff: ${failures[*]:-no step} failed"
