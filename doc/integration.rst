@@ -15,9 +15,9 @@ Figures in this guide name the run that made them. Unless a row says
 otherwise they come from the previous closure of both levels: the tile of
 sign-off run ``correlator_tile`` (49.032 x 119.34 um) and the top of
 sign-off run ``correlator_final2`` (524.448 x 347.22 um, the clean build of
-commit 34ead96 after the clock ECO ``5_eco3``), with the hand-off written
-from them by ``make handoff`` at commit d809dc5 and the top's views written
-by the recipe of ``make top-views`` on the database of ``correlator_final2``.
+commit 34ead96 after the clock ECO ``5_eco3``). The hand-off was written
+from copies of them by ``make handoff``, and the top's views by the recipe
+of ``make top-views`` on the database that ``correlator_final2`` signed off.
 
 Views
 -----

@@ -160,8 +160,12 @@ the scan swap and stitch, clock tree, global and detailed route, ECO and GDS),
 session a corner), `make top` (the top the same way, on the tile's views,
 with an ECO stage that retunes the macro clock chains and repairs slew, setup
 and hold on the extracted wires, a threshold-voltage ECO, and a clock ECO
-that moves late port registers to earlier leaves) and `make handoff` (GDS, LEF, Liberty,
-netlist, SPEF, SDC and pin order file of both levels in `build/handoff`). Stages keep a
+that moves late port registers to earlier leaves), `make top-views` (the top's LEF and
+Liberty) and `make handoff` (GDS, LEF, Liberty, netlist, SPEF, a standalone SDC of each
+mode and corner and the pin order file of both levels in `build/handoff`, described for the
+integrator in `doc/integration.rst`). The hand-off builds nothing and takes the ECO'd levels
+unless `HANDOFF_TILE`, `HANDOFF_TOP`, `HANDOFF_TILE_SIGNOFF` and `HANDOFF_TOP_SIGNOFF` name
+other folders, and it stops on a missing input or one that its sign-off run did not read. Stages keep a
 database each under `build/`, run a copy of their script, and rerun when the
 content of their inputs changes.
 
@@ -182,7 +186,8 @@ the file. The hand-off carries both files.
 Own checks, each with a `-negative` target that shows it failing on a bad
 input: `make check` (floorplan and settings on the placed levels),
 `make check-final-tile`, `make check-final-top` and `make check-loop` (final
-databases and netlists), `make flat-timing` (both levels' final netlists and
+databases and netlists), `make check-handoff-sdc` (each level under its hand-off SDC
+against the project's SDC, at SS and FF in both modes), `make flat-timing` (both levels' final netlists and
 SPEF in `sta`, at SS and FF in `func` and `shift`), `make four-state` (with
 `FOUR_STATE_NETLIST` for gates), `make reset-race`, `make scan-shift-tile`
 and `make scan-shift-top`.
