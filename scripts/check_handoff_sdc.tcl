@@ -88,11 +88,20 @@ sta::set_gated_clk_checks_enabled 1
 say "read [lindex $counts 0] Liberty files, [file tail $sdc] and [file tail $spef]"
 
 # Worst slack of the level and of every port, in ps
+# The timer's worst slack is in seconds and a port's slack property already in
+# ps. A path that nothing constrains has a slack of about 1e30 or none.
 proc ps {seconds} {
   if {abs($seconds) > 1e-3} {
     return none
   }
   format %.4f [sta::time_sta_ui $seconds]
+}
+
+proc port_ps {value} {
+  if {![string is double -strict $value] || abs($value) > 1e9} {
+    return none
+  }
+  format %.4f $value
 }
 
 set figures [dict create]
@@ -102,11 +111,15 @@ set ports 0
 foreach port [get_ports *] {
   if {[get_property $port direction] ni {input output}} continue
   set name [get_full_name $port]
-  dict set figures $name setup [ps [get_property $port slack_max]]
-  dict set figures $name hold [ps [get_property $port slack_min]]
+  dict set figures $name setup [port_ps [get_property $port slack_max]]
+  dict set figures $name hold [port_ps [get_property $port slack_min]]
   incr ports
 }
-say "worst setup [dict get $figures worst setup] ps, hold [dict get $figures worst hold] ps, $ports ports"
+set timed [llength [lsearch -all -not [lmap {name sides} $figures { dict get $sides setup }] none]]
+say "worst setup [dict get $figures worst setup] ps, hold [dict get $figures worst hold] ps, $ports ports, $timed with a setup slack"
+if {$timed < 2} {
+  stop "no port has a setup slack"
+}
 
 # Keep the project's figures, or compare the hand-off's with them
 if {$role eq "project"} {
