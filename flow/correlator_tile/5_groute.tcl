@@ -60,16 +60,17 @@ if {[file exists $congestion_file]} {
 # Slew and timing are repaired again on the routed wire lengths, and each
 # repair is legalized and rerouted incrementally. On the 130.68 um tile the
 # extracted wires read up to 13% more slew on long nets than the global
-# routes, 362 ps against the 320 ps limit, and setup 13 ps and hold 2.5 ps
-# worse, so slew and capacitance keep 20% and setup 15 ps of margin here, and
-# hold 7 ps.
+# routes, 362 ps against the 320 ps limit, and setup 8 to 13 ps and hold
+# 2.5 to 3.5 ps worse, so slew and capacitance keep 20% of margin here, setup
+# 25 ps and hold 7 ps. The setup margin covers the long history_odd_rd inputs,
+# which cross the tile to the level-2 current registers by the north pins.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 25 -repair_tns 100
 repair_timing -hold -hold_margin 7
 global_route -start_incremental
 detailed_placement
