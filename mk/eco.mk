@@ -1,0 +1,101 @@
+# Broadcast-register duplication ECO of the tile
+
+# The ECO reads a copy of the frozen tile's final database and writes only
+# under its own folder. The frozen files are named rather than made, so that
+# the ECO never starts a stage of the tile's flow.
+ECO := build/$(TILE)_eco
+ECO_FROZEN ?= build/$(TILE)
+ECO_FROZEN_FILES = $(ECO_FROZEN)/6_final.odb $(ECO_FROZEN)/6_final.spef
+ECO_VIEWS := $(ECO)/abstract/$(TILE).lef $(ECO)/abstract/$(TILE)_slow.lib \
+	$(ECO)/abstract/$(TILE)_typical.lib $(ECO)/abstract/$(TILE)_fast.lib
+ECO_PLAN := $(ECO)/reports/copies_plan.tsv
+ECO_MEASURES := $(foreach state,before after,$(foreach corner,slow fast,$(ECO)/reports/broadcast_$(state)_$(corner).tsv))
+ECO_FANOUT := python3 scripts/check_fanout.py --plan $(ECO_PLAN)
+
+.PHONY: eco eco-copies eco-final eco-views eco-measure eco-fanout eco-fanout-negative
+
+eco: eco-views eco-measure eco-fanout
+
+# Run one ECO session with its log and resource record
+# $(1) script under eco/$(TILE), $(2) log name, $(3) environment
+define run_eco
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@echo "eco: $(2)"
+	@cp eco/$(TILE)/$(1).tcl $(ECO)/logs/$(2).tcl
+	@BLOCK=$(TILE) BUILD_DIR=$(ECO) $(3) $(TIME) -f "$(TILE)_eco $(2) wall %e s peak %M kB" \
+	  -o $(ECO)/reports/$(2).resources \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init $(ECO)/logs/$(2).tcl \
+	  > $(ECO)/logs/$(2).log 2>&1 \
+	  || { tail -n 40 $(ECO)/logs/$(2).log; exit 1; }
+	@cat $(ECO)/reports/$(2).resources
+endef
+
+# Copy the frozen tile's final database and its parasitics
+$(ECO)/stamps/frozen.hash: FORCE
+	@mkdir -p $(@D)
+	@for file in $(ECO_FROZEN_FILES); do [ -f $$file ] || { echo "eco: $$file is missing"; exit 1; }; done
+	@hash=$$(sha256sum $(ECO_FROZEN_FILES) | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then \
+	  echo "$$hash" > $@; echo "stamp: $(@F) changed"; fi
+
+$(ECO)/frozen.odb $(ECO)/frozen.spef &: $(ECO)/stamps/frozen.hash
+	cp $(ECO_FROZEN)/6_final.odb $(ECO)/frozen.odb
+	cp $(ECO_FROZEN)/6_final.spef $(ECO)/frozen.spef
+
+# Copy the registers, link them into the chains, repair hold and route
+$(ECO)/stamps/copies.hash: $(ECO)/frozen.odb eco/$(TILE)/copies.tcl eco/$(TILE)/broadcast.tcl $(COMMON_TCL) \
+		$(wildcard constraints/$(TILE).*.sdc) FORCE
+	$(write_stamp)
+
+$(ECO)/copies.odb $(ECO_PLAN) &: $(ECO)/stamps/copies.hash
+	$(call run_eco,copies,copies)
+
+# Fill, write the netlist and GDS, extract
+$(ECO)/6_final.odb $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/6_final.gds &: $(ECO)/copies.odb \
+		eco/$(TILE)/final.tcl flow/$(TILE)/stream_gds.py
+	$(call run_eco,final,final)
+
+# Timing views and SPEF of each corner, one corner a session
+$(ECO_VIEWS) &: $(ECO)/6_final.odb flow/$(TILE)/abstract.tcl
+	@mkdir -p $(ECO)/abstract $(ECO)/logs $(ECO)/reports
+	@for corner in slow typical fast; do \
+	  echo "eco: abstract $$corner"; \
+	  BLOCK=$(TILE) BUILD_DIR=$(ECO) CORNERS=$$corner ABSTRACT_SOURCE=6_final \
+	    $(TIME) -f "$(TILE)_eco abstract_$$corner wall %e s peak %M kB" \
+	    -o $(ECO)/reports/abstract_$$corner.resources \
+	    $(OPENROAD) -threads $(THREADS) -exit -no_init flow/$(TILE)/abstract.tcl \
+	    > $(ECO)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -n 40 $(ECO)/logs/abstract_$$corner.log; exit 1; }; \
+	  cat $(ECO)/reports/abstract_$$corner.resources; \
+	done
+	@if cmp -s $(ECO)/abstract/$(TILE).lef $(ECO_FROZEN)/abstract/$(TILE).lef; then \
+	  echo "eco: the LEF equals the frozen tile's"; \
+	else echo "eco: the LEF differs from the frozen tile's"; exit 1; fi
+
+eco-copies: $(ECO)/copies.odb
+eco-final: $(ECO)/6_final.odb
+eco-views: $(ECO_VIEWS)
+
+# Fanout and slack of every broadcast register, before and after, one corner a session
+$(ECO)/reports/broadcast_before_%.tsv: $(ECO)/frozen.odb $(ECO_PLAN) eco/$(TILE)/measure.tcl eco/$(TILE)/broadcast.tcl
+	$(call run_eco,measure,measure_before_$*,CORNERS=$* DATABASE=$(ECO)/frozen.odb SPEF=$(ECO)/frozen.spef PLAN=$(ECO_PLAN) OUT=$@)
+
+$(ECO)/reports/broadcast_after_%.tsv: $(ECO)/6_final.odb $(ECO_PLAN) eco/$(TILE)/measure.tcl eco/$(TILE)/broadcast.tcl
+	$(call run_eco,measure,measure_after_$*,CORNERS=$* DATABASE=$(ECO)/6_final.odb SPEF=$(ECO)/6_final.spef PLAN=$(ECO_PLAN) OUT=$@)
+
+eco-measure: $(ECO_MEASURES)
+
+# Each broadcast register and its copies against the planned fanout
+eco-fanout: $(ECO)/6_final.v $(ECO_PLAN)
+	$(ECO_FANOUT) --netlist $(ECO)/6_final.v
+
+# The check must reject the frozen tile's netlist, which has no copies.
+eco-fanout-negative: $(ECO_PLAN)
+	@mkdir -p $(ECO)/verif
+	@if $(ECO_FANOUT) --netlist $(ECO_FROZEN)/6_final.v > $(ECO)/verif/fanout_negative.log 2>&1; then \
+	  echo "eco-fanout-negative: FAIL, the check passed the frozen netlist"; exit 1; \
+	elif ! grep -q '^fanout: FAIL .*planned' $(ECO)/verif/fanout_negative.log; then \
+	  tail -n 5 $(ECO)/verif/fanout_negative.log; \
+	  echo "eco-fanout-negative: FAIL, the check failed without a fanout miss"; exit 1; \
+	else echo "eco-fanout-negative: PASS, the check rejected the frozen netlist" \
+	  "($$(grep -c '^fanout: FAIL' $(ECO)/verif/fanout_negative.log) registers)"; fi
