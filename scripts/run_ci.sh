@@ -52,7 +52,14 @@ flow() {
     make check-tile check-negative
 }
 
+# Lock check of the tile's ECO configuration, which needs no build
+eco_lock() {
+    signoff_step build/ci/eco_lock.out signoff run signoff/correlator_tile_eco.toml \
+        --only lock --out build/signoff/ci_tile_eco_lock
+}
+
 step model python3 -m unittest discover -s model
+step eco_lock eco_lock
 step cases python3 model/make_cases.py --check
 
 bench correlator_tile > build/ci/signoff_correlator_tile.log 2>&1 &
