@@ -12,7 +12,7 @@ ECO_PLAN := $(ECO)/reports/copies_plan.tsv
 ECO_MEASURES := $(foreach state,before after,$(foreach corner,slow fast,$(ECO)/reports/broadcast_$(state)_$(corner).tsv))
 ECO_FANOUT := python3 scripts/check_fanout.py --plan $(ECO_PLAN)
 
-.PHONY: eco eco-copies eco-final eco-views eco-measure eco-fanout eco-fanout-negative
+.PHONY: eco eco-copies eco-swaps eco-final eco-views eco-measure eco-fanout eco-fanout-negative
 
 eco: eco-views eco-measure eco-fanout
 
@@ -50,8 +50,12 @@ $(ECO)/stamps/copies.hash: $(ECO)/frozen.odb eco/$(TILE)/copies.tcl eco/$(TILE)/
 $(ECO)/copies.odb $(ECO_PLAN) &: $(ECO)/stamps/copies.hash
 	$(call run_eco,copies,copies)
 
+# Swap threshold voltages where setup needs it, on the routed wires
+$(ECO)/swaps.odb: $(ECO)/copies.odb eco/$(TILE)/swaps.tcl
+	$(call run_eco,swaps,swaps)
+
 # Fill, write the netlist and GDS, extract
-$(ECO)/6_final.odb $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/6_final.gds &: $(ECO)/copies.odb \
+$(ECO)/6_final.odb $(ECO)/6_final.v $(ECO)/6_final.spef $(ECO)/6_final.gds &: $(ECO)/swaps.odb \
 		eco/$(TILE)/final.tcl flow/$(TILE)/stream_gds.py
 	$(call run_eco,final,final)
 
@@ -73,6 +77,7 @@ $(ECO_VIEWS) &: $(ECO)/6_final.odb flow/$(TILE)/abstract.tcl
 	else echo "eco: the LEF differs from the frozen tile's"; exit 1; fi
 
 eco-copies: $(ECO)/copies.odb
+eco-swaps: $(ECO)/swaps.odb
 eco-final: $(ECO)/6_final.odb
 eco-views: $(ECO_VIEWS)
 

@@ -1,9 +1,9 @@
-# Tile final database and GDS after the copies
+# Tile final database and GDS after the copies and swaps
 
 source flow/common/setup.tcl
 source flow/correlator_tile/clock_report.tcl
 set ::clock_tree_built 1
-read_db $build_dir/copies.odb
+read_db $build_dir/swaps.odb
 set_parasitics
 set_layers
 read_sdc $func_sdc

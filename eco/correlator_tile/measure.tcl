@@ -81,6 +81,6 @@ foreach port [get_ports count*] {
 }
 puts $out "# chains [chain_lengths]"
 puts $out [format "# count_capacitance_ff %.3f" $largest_count]
-puts $out [format "# worst_%s_slack_ps %.1f" $path_delay [expr {[sta::worst_slack -$path_delay] * 1e12}]]
+puts $out [format "# worst_%s_slack_ps %.1f" $path_delay [sta::worst_slack -$path_delay]]
 close $out
 puts "measure: wrote $::env(OUT), [llength $registers] registers, chains [chain_lengths]"
