@@ -8,12 +8,14 @@ synth = "build/correlator_tile/synth/synth.v"
 odb = "build/correlator_tile_eco/6_final.odb"
 gds = "build/correlator_tile_eco/6_final.gds"
 
-# The ECO starts from the closed tile and changes no pin, outline or function
+# The ECO starts from the closed tile and keeps its pins, pin order and outline
+# Logic is not kept: the comparison names each register's state by its
+# instance, so every register that reads a copy through its data or its scan
+# input reads as changed (1,805 on the first try, runs/tile-eco-first.rst).
+# The equiv and rtl checks prove every register and copy instead.
 [frozen]
 start = "build/correlator_tile/6_final.odb"
-keep = ["logic", "pins", "pin_order", "outline"]
-except = ["*_copy*", "eco_copy_input_*"]
-reason = "the ECO adds copies of the broadcast registers (named after their original with _copy and a number), one buffer ahead of the copies of each register on a count input, and hold buffers, and removes the buffer trees that the copies replace"
+keep = ["pins", "pin_order", "outline"]
 
 # The ECO keeps the closed tile's slack (its sign-off run of build/signoff/correlator_tile)
 [[goal]]
