@@ -242,5 +242,16 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,551 standard cells outside macros
+   * - tile-eco-first
+     - e4bd5ec
+     - tile
+     - broadcast-register copies on the frozen tile's final database, whole
+       sign-off of the ECO'd tile
+     - +19.1
+     - 0
+     - +3.4
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 3,503
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -160,7 +160,10 @@ the scan swap and stitch, clock tree, global and detailed route, ECO and GDS),
 session a corner), `make top` (the top the same way, on the tile's views,
 with an ECO stage that retunes the macro clock chains and repairs slew, setup
 and hold on the extracted wires, a threshold-voltage ECO, and a clock ECO
-that moves late port registers to earlier leaves) and `make handoff` (GDS, LEF, Liberty,
+that moves late port registers to earlier leaves), `make eco` (the tile's
+broadcast-register copies on a copy of its final database, with views,
+before-and-after measures and the fanout check, in `build/correlator_tile_eco`,
+signed off by `signoff/correlator_tile_eco.toml`) and `make handoff` (GDS, LEF, Liberty,
 netlist, SPEF and SDC of both levels in `build/handoff`). Stages keep a
 database each under `build/`, run a copy of their script, and rerun when the
 content of their inputs changes.
@@ -170,8 +173,8 @@ input: `make check` (floorplan and settings on the placed levels),
 `make check-final-tile`, `make check-final-top` and `make check-loop` (final
 databases and netlists), `make flat-timing` (both levels' final netlists and
 SPEF in `sta`, at SS and FF in `func` and `shift`), `make four-state` (with
-`FOUR_STATE_NETLIST` for gates), `make reset-race`, `make scan-shift-tile`
-and `make scan-shift-top`.
+`FOUR_STATE_NETLIST` for gates), `make reset-race`, `make scan-shift-tile`,
+`make scan-shift-top` and `make eco-fanout`.
 
 The SDC sets no clock-path slew limit, so no own check of slew at every tree
 pin is needed; the sign-off's clock check holds clock pins to 60 ps at TT.
