@@ -51,8 +51,9 @@ names another commit.
   core takes configurations only while a synchronized `ring_rst_n` is high);
   `make reset-race` and the four-state run on the RTL pass. The four-state
   run on the final netlists still shows `readout_data` bits 7 to 4 of one
-  result word unknown while every control output is known, from pessimism
-  of the cell models (record `runs/four-state-netlists.rst`).
+  result word unknown while every control output is known, because the
+  tile's synthesis applied one tap's mask after part of its product sum
+  (record `runs/four-state-netlists.rst`).
 
 ## Targets and results
 
@@ -106,9 +107,12 @@ Open, with a row in `signoff/pending` for each check that misses:
 
 - Four-state simulation on the final netlists (`four_state_netlists`):
   `readout_data` bits 7 to 4 of result word 26 unknown in 13 samples while
-  `readout_valid` is high; every control output is known. The cone
-  reconverges on XOR and XNOR cells from history bits that the design
-  masks, so this is pessimism of the cell models; the check is kept strict.
+  `readout_valid` is high; every control output is known. Synthesis
+  merged tap 26's mask into its partial products, so an unwritten history
+  entry reaches carry logic that cancels it only in two-state logic. The
+  synthesis script now maps the masks on their own, and the four-state run
+  passes on netlists synthesized that way; the tile's final netlist holds
+  the old structure until the tile is implemented again.
 - The tile's final utilization of 62.4% against 58% (`tile_utilization`),
   which comes from the hold buffers on the scan links.
 - The tile's hold margin is +2.9 ps alone and +3.5 ps in flat timing,
@@ -163,15 +167,34 @@ and hold on the extracted wires, a threshold-voltage ECO, and a clock ECO
 that moves late port registers to earlier leaves), `make eco` (the tile's
 broadcast-register copies on a copy of its final database, with views,
 before-and-after measures and the fanout check, in `build/correlator_tile_eco`,
-signed off by `signoff/correlator_tile_eco.toml`) and `make handoff` (GDS, LEF, Liberty,
-netlist, SPEF and SDC of both levels in `build/handoff`). Stages keep a
+signed off by `signoff/correlator_tile_eco.toml`), `make top-views` (the top's LEF and
+Liberty) and `make handoff` (GDS, LEF, Liberty, netlist, SPEF, a standalone SDC of each
+mode and corner and the pin order file of both levels in `build/handoff`, described for the
+integrator in `doc/integration.rst`). The hand-off builds nothing and takes the ECO'd levels
+unless `HANDOFF_TILE`, `HANDOFF_TOP`, `HANDOFF_TILE_SIGNOFF` and `HANDOFF_TOP_SIGNOFF` name
+other folders, and it stops on a missing input or one that its sign-off run did not read. Stages keep a
 database each under `build/`, run a copy of their script, and rerun when the
 content of their inputs changes.
+
+Pins are placed from the pin order files `constraints/correlator_tile.pins`
+and `constraints/correlator.pins`. Each line gives a port's edge, its group,
+the port and its layer, and the ports stand in order along the edge, west to
+east on the north and south edges and south to north on the west and east
+edges. The floorplan scripts compute the span and pitch of each group from the
+outline, and a change to a file reruns the floorplan. `make pin-files` writes
+both files again from the synthesized netlists with
+`scripts/make_pin_files.tcl`. The tile's file is written for a die 128.52 um
+high (`TILE_PIN_DIE_HEIGHT`), because a west or east M6 pin that would meet
+an M6 supply strap at its height is given M4. A tile floorplan at another
+height stops with FLW-0927 when a file's M6 pin meets a strap, and the
+floorplan check fails on every pin whose edge, layer or order differs from
+the file. The hand-off carries both files.
 
 Own checks, each with a `-negative` target that shows it failing on a bad
 input: `make check` (floorplan and settings on the placed levels),
 `make check-final-tile`, `make check-final-top` and `make check-loop` (final
-databases and netlists), `make flat-timing` (both levels' final netlists and
+databases and netlists), `make check-handoff-sdc` (each level under its hand-off SDC
+against the project's SDC, at SS and FF in both modes), `make flat-timing` (both levels' final netlists and
 SPEF in `sta`, at SS and FF in `func` and `shift`), `make four-state` (with
 `FOUR_STATE_NETLIST` for gates), `make reset-race`, `make scan-shift-tile`,
 `make scan-shift-top` and `make eco-fanout`.
