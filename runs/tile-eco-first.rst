@@ -18,8 +18,9 @@ to the next flop. A register is copied where it has more than 16 sinks and
 its loads spread wider than 16 um in either direction, or where its worst
 setup slack lies within 20 ps of the tile's worst (11.1 ps). No other
 register reached 32 sinks over 24 um, so the 66 named registers are the
-whole list. 36 of them were copied for their spread, none for slack: the
-broadcast registers' worst setup slack was 26.5 ps (``current2_0[3]``). Each
+whole list. 36 of them were copied for their spread. The only one whose
+setup slack lay within the margin, ``current2_0[3]`` at 26.5 ps, was among
+them. Each
 register's sinks are halved along the longer side of their box until every
 cluster holds 16 or fewer. The original keeps the cluster nearest to it, and
 each copy is placed at its cluster's centre.
