@@ -253,5 +253,16 @@ area without taps and fill.
      - n/a
      - n/a
      - n/a
+   * - tile-eco-first
+     - e4bd5ec
+     - tile
+     - broadcast-register copies on the frozen tile's final database, whole
+       sign-off of the ECO'd tile
+     - +19.1
+     - 0
+     - +3.4
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 3,503
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
