@@ -175,3 +175,90 @@ the power of the tile's own run.
      - None needed. The FF hold margin at the SRAM inputs (about 7 ps) is an
        estimate.
      - hold at FF on every SRAM input at the first clock tree of the top
+
+Plan after RTL freeze
+---------------------
+
+The plan for the work after RTL freeze (the tile outline and die, the
+broadcast-register copy ECO and the hand-off) was checked the same way. P1 to
+P4 changed the plan. P5 and P6 did not hold, for the reasons given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 8 28 27 18
+
+   * - id
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run
+   * - P1
+     - a copy can sit behind a clock gate
+     - serious
+     - A copy of the restart strobe placed among level-2 accumulator bits
+       joins the nearest leaf, which is behind the level-2 gate. A 50-frame
+       window ends outside a level-2 frame, the gate is shut on the edge
+       where the copy should take the 1, and the accumulator carries the
+       first window's sums into the second. Scan shift opens every gate, so
+       it does not show this.
+     - Each copy is clocked from a leaf of its original's own clock net.
+     - the ECO's report of each copy's leaf, equivalence of the ECO'd tile,
+       and the bench on the ECO'd netlist with windows of 1, 2 and 5 frames
+       (record ``tile-eco-closed``)
+   * - P2
+     - copying an input register changes the tile's pin arcs
+     - serious
+     - ``current0_*`` takes ``count`` directly. Its copies would load the
+       ``count`` nets and sit on other leaves, so the tile's input arcs move
+       by a few ps against the top's hold margin of a few ps, which a top
+       frozen at its netlist could not repair.
+     - Such copies take their input behind one buffer inside the tile, and
+       the top's frozen table keeps only pins, pin order, outline and logic,
+       so the top can still add buffers and resize. The ECO's goals hold
+       setup and hold no worse than the closed tile's.
+     - ``count`` pin capacitance before and after (record
+       ``tile-eco-first``), the top's sign-off on the ECO'd tile and flat
+       timing at FF in both modes
+   * - P3
+     - a copy linked beside its original unbalances the chains
+     - serious
+     - The originals sit near the north pins on one or two chains. About 100
+       copies linked beside them would grow those chains from 920 to about
+       1,000 flops, and each copy, on another leaf, makes an early-to-late
+       link that can fail shift hold at FF.
+     - Each copy joins the chain that passes through its own leaf region, at
+       the point that keeps that chain's leaf order, and hold is repaired in
+       both modes in the ECO stage.
+     - chain lengths before and after, and the scan shift simulation on the
+       ECO'd netlist (records ``tile-eco-first`` and ``tile-eco-closed``)
+   * - P4
+     - the top's views go stale after the ECO
+     - serious
+     - The top's GDS would still hold the closed tile's layout without the
+       copies that the handed-over tile netlist has, so the chip's LVS of the
+       block fails, and the top's levels check would find the closed tile's
+       run.
+     - The top is signed off again on the ECO'd tile, with its macro entry
+       pointing at the ECO'd tile's Liberty, GDS and sign-off report, and its
+       GDS streamed again and its Liberty rewritten before hand-off.
+     - ``signoff run`` of ``correlator_eco`` (levels, drc, lvs) and
+       ``make handoff`` from the ECO'd views
+   * - P5
+     - tile hold margin thin at the boundary
+     - not held
+     - Flat timing was expected to read hold 4 to 6 ps worse than the tile
+       alone (+2.9 ps), that is about -2 ps.
+     - None. Flat timing of the routed top read +2.3 ps at FF in ``func``,
+       and the ECO's goals keep hold no worse than the closed tile's.
+     - flat timing in every clean ``make signoff``
+   * - P6
+     - ECO configurations fail the lock check
+     - not held
+     - A configuration named ``correlator_tile_eco`` was expected to need
+       locked limits of its own name.
+     - None. A configuration of that name that includes the tile's locked
+       limits passes ``--only lock``. Fanout per register is not a figure of
+       the sign-off, so the project's own fanout check measures it.
+     - ``--only lock`` on the ECO configuration in CI, and ``make
+       eco-fanout`` with its negative case
