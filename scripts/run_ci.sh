@@ -53,9 +53,11 @@ flow() {
 }
 
 # Lock check of the tile's ECO configuration, which needs no build
+# Where no lock stands beside the checkout, the lock check has nothing to
+# judge and a run of it alone fails, so the design check runs with it.
 eco_lock() {
     signoff_step build/ci/eco_lock.out signoff run signoff/correlator_tile_eco.toml \
-        --only lock --out build/signoff/ci_tile_eco_lock
+        --only lock,design --out build/signoff/ci_tile_eco_lock
 }
 
 step model python3 -m unittest discover -s model
