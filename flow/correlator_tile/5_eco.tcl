@@ -8,12 +8,27 @@ source flow/common/setup.tcl
 # the database and swaps the masters.
 if {[info exists ::env(ECO_SWAPS)]} {
   read_db $build_dir/5_route.odb
+  set apply_block [ord::get_db_block]
+  proc wire_lengths {block} {
+    set lengths [dict create]
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      dict set lengths [$net getName] [expr {$wire eq "NULL" ? 0 : [$wire length]}]
+    }
+    return $lengths
+  }
+  set wires_before [wire_lengths $apply_block]
   set channel [open $::env(ECO_SWAPS)]
   foreach {name master} [read $channel] {
-    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
+    [$apply_block findInst $name] swapMaster [[ord::get_db] findMaster $master]
     puts "eco: applied $name $master"
   }
   close $channel
+
+  # Check that the swaps left every wire in place
+  if {[wire_lengths $apply_block] ne $wires_before} {
+    utl::error FLW 953 "eco: a swap changed the routed wires"
+  }
   save_stage 5_eco
   exit
 }
@@ -56,13 +71,15 @@ foreach net [$eco_block getNets] {
 }
 
 # Repair setup by threshold voltage alone
-# The three flavours of a cell share its layout but for the implant, so a
+# The margin of 12 ps takes the paths that extraction slowed most past the
+# margin that global routing left, such as the long history_odd_rd inputs of
+# the 130.68 um tile. The three flavours of a cell share its layout but for the implant, so a
 # swap keeps every pin and wire in place and needs no routing. A swap on a
 # routed database crashes in the global router's callback unless an
 # incremental global route is open, and closing it strips the detailed wires
 # of every net on a swapped cell, so it is left open.
 global_route -start_incremental
-repair_timing -setup -setup_margin 3 -sequence vt_swap
+repair_timing -setup -setup_margin 12 -sequence vt_swap
 
 # Speed up the drivers of nets over the slew limit
 # The far pins of long broadcast nets can end a fraction of a picosecond over
@@ -125,10 +142,34 @@ foreach inst [$eco_block getInsts] {
     }
   }
 }
+# Skip the wires of swapped cells' nets, which the incremental global route
+# strips in memory only; the session that saves the swaps checks them.
+set swapped [dict create]
+foreach {name master} $swap_list {
+  dict set swapped $name 1
+}
 set rewired 0
 foreach net [$eco_block getNets] {
-  if {![$net isSpecial] && (![dict exists $nets_before [$net getName]] ||
-      [dict get $nets_before [$net getName]] ne [list [net_pins $net] [net_wire $net]])} {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets_before $name]} {
+    incr rewired
+    continue
+  }
+  lassign [dict get $nets_before $name] pins length
+  if {$pins ne [net_pins $net]} {
+    incr rewired
+    continue
+  }
+  set on_swap 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $swapped [[$iterm getInst] getName]]} {
+      set on_swap 1
+    }
+  }
+  if {!$on_swap && $length != [net_wire $net]} {
     incr rewired
   }
 }
