@@ -16,18 +16,18 @@ correlator,timed_endpoints,59208
 correlator,wire_length_um,780825
 correlator_tile,bench_frame_rate_khz,2075
 correlator_tile,bench_readout_cycles_per_window,249
-correlator_tile,cell_area_um2,3429.99
-correlator_tile,core_area_um2,5492.46
-correlator_tile,die_area_um2,5851.48
+correlator_tile,cell_area_um2,3432.51
+correlator_tile,core_area_um2,6023.99
+correlator_tile,die_area_um2,6407.5
 correlator_tile,excepted_endpoints,0
 correlator_tile,exceptions,2
-correlator_tile,hold_slack_ns,0.00294
+correlator_tile,hold_slack_ns,0.003499
 correlator_tile,period_ns,0.941
-correlator_tile,power_mw,11.7375
-correlator_tile,setup_slack_ns,0.010319
-correlator_tile,synth_cells,21603
+correlator_tile,power_mw,11.6688
+correlator_tile,setup_slack_ns,0.000752
+correlator_tile,synth_cells,22413
 correlator_tile,timed_endpoints,15996
-correlator_tile,wire_length_um,155054
+correlator_tile,wire_length_um,167067
 correlator_tile_eco,bench_frame_rate_khz,2075
 correlator_tile_eco,bench_readout_cycles_per_window,249
 correlator_tile_eco,cell_area_um2,3503.33

@@ -143,20 +143,20 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests, checks the committed bench cases against the model,
-runs `signoff run --only lock,design,bench,mutants` on both levels, takes the
-tile through synthesis and placement, runs `signoff run --early` on the placed
+runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
+and `--only lock,design` on the tile's ECO configuration, takes the tile
+through synthesis and placement, runs `signoff run --early` on the placed
 tile and on the top's synthesized netlist, and runs the floorplan check with
-its negative case. It closes with a count of passed and failed steps and
-takes about 11 minutes.
+its negative cases. It closes with a count of passed and failed steps and
+takes about 10 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs a
 whole `signoff run` of the tile beside the top's build and then of the top,
-runs the own checks below on the final databases and writes the hand-off
-views. It fails unless every step passes. From a clean checkout of commit
-34ead96 it took about 3 h 15 min on 15 cores (tile 26 min, top 95 min, top
-sign-off 49 min, own checks about 25 min), most of it in the top's detailed
-routes and its sign-off run. The top's run needs about 22 GB of memory at
-its peak, so nothing else large should run beside it.
+runs the own checks beside the builds and sign-off runs (RTL checks with the
+tile's build, the tile's checks with the top's build, the top's gate-level
+checks with its sign-off, flat timing after both sign-offs) and writes the
+hand-off. It fails unless every step passes. The top's run needs about 22 GB
+of memory at its peak, so nothing else large should run beside it.
 
 Stage targets: `make tile` (synthesis, floorplan, power grid, placement with
 the scan swap and stitch, clock tree, global and detailed route, ECO and GDS),
@@ -183,7 +183,7 @@ east on the north and south edges and south to north on the west and east
 edges. The floorplan scripts compute the span and pitch of each group from the
 outline, and a change to a file reruns the floorplan. `make pin-files` writes
 both files again from the synthesized netlists with
-`scripts/make_pin_files.tcl`. The tile's file is written for a die 128.52 um
+`scripts/make_pin_files.tcl`. The tile's file is written for a die 130.68 um
 high (`TILE_PIN_DIE_HEIGHT`), because a west or east M6 pin that would meet
 an M6 supply strap at its height is given M4. A tile floorplan at another
 height stops with FLW-0927 when a file's M6 pin meets a strap, and the
