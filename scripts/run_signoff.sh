@@ -13,14 +13,14 @@ failures=()
 
 # Count a finished step, with its log's last lines when it failed
 record() {
-    local name=$1 started=$2 status=$3
+    local name=$1 started=$2 status=$3 ended=${4:-$(date +%s)}
     if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "signoff: $name passed in $(( $(date +%s) - started )) s"
+        echo "signoff: $name passed in $(( ended - started )) s"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "signoff: $name FAILED in $(( $(date +%s) - started )) s, last lines of $log_dir/$name.log:"
+        echo "signoff: $name FAILED in $(( ended - started )) s, last lines of $log_dir/$name.log:"
         tail -n 30 $log_dir/$name.log
     fi
 }
@@ -43,15 +43,17 @@ begin() {
     shift
     echo "signoff: $name started"
     started_at[$name]=$(date +%s)
-    ( "$@" > $log_dir/$name.log 2>&1; echo $? > $log_dir/$name.status ) &
+    ( "$@" > $log_dir/$name.log 2>&1; echo "$? $(date +%s)" > $log_dir/$name.status ) &
     job_of[$name]=$!
 }
 
+# A step's time runs to its own end, which the status file holds.
 collect() {
-    local name
+    local name status ended
     for name in "$@"; do
         wait ${job_of[$name]}
-        record $name ${started_at[$name]} "$(cat $log_dir/$name.status 2>/dev/null || echo 1)"
+        read -r status ended < $log_dir/$name.status 2>/dev/null || status=1
+        record $name ${started_at[$name]} "$status" "${ended:-}"
     done
 }
 
