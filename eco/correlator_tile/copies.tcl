@@ -123,6 +123,19 @@ proc cluster_centre {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+# Scan flop of the same threshold voltage for a cluster of sinks
+# The buffer trees gave each cluster a stronger driver than an x1 flop, so a
+# copy, and an original that keeps a cluster, takes a drive by its sink count.
+proc flop_for_sinks {master count} {
+  set drive [expr {$count > 12 ? 3 : ($count > 6 ? 2 : 1)}]
+  regsub {^SDFHx[0-9]} [$master getName] SDFHx$drive name
+  set sized [$::db findMaster $name]
+  if {$sized eq "NULL"} {
+    utl::error FLW 967 "eco: no master $name"
+  }
+  return $sized
+}
+
 # Is a D net fed from a tile input through buffers alone
 proc fed_by_input {net} {
   while {$net ne "NULL"} {
@@ -322,6 +335,7 @@ dict for {name entry} $plan {
   }
 
   # Drive the original's own cluster directly
+  $original swapMaster [flop_for_sinks $master [llength [lindex $groups 0]]]
   set output [[$original findITerm QN] getNet]
   foreach iterm [lindex $groups 0] {
     $iterm disconnect
@@ -344,10 +358,11 @@ dict for {name entry} $plan {
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
     set largest [expr {max($largest, [llength $group])}]
-    set copy [odb::dbInst_create $block $master [copy_name $name $index]]
+    set copy_master [flop_for_sinks $master [llength $group]]
+    set copy [odb::dbInst_create $block $copy_master [copy_name $name $index]]
     lassign [cluster_centre $group] x y
     $copy setOrient [$original getOrient]
-    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setLocation [expr {$x - [$copy_master getWidth] / 2}] [expr {$y - [$copy_master getHeight] / 2}]
     $copy setPlacementStatus PLACED
     set copy_output [odb::dbNet_create $block [$copy getName]_QN]
     [$copy findITerm QN] connect $copy_output
@@ -402,6 +417,40 @@ if {[tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_aft
   utl::error FLW 963 "eco: chains out of balance, $lengths_after"
 }
 
+# Keep every net whose pins the edits left alone, and the cells on such nets only
+# The estimated wires read the frozen tile's scan links under the hold
+# margin, and repairing them added 180 buffers on the first try. Repair then
+# reaches only the copies, their loads, the D nets they share and the links
+# they made, and the swaps on the extracted wires take any hold elsewhere.
+set kept_nets [list]
+set touched_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
+    lappend kept_nets $net
+  } else {
+    foreach iterm [$net getITerms] {
+      dict set touched_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
+set kept_cells [list]
+foreach inst [$block getInsts] {
+  if {![dict exists $touched_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    lappend kept_cells $inst
+  }
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+puts "eco: repair reaches [dict size $touched_cells] cells, [llength $kept_cells] kept"
+
 # Repair slew, hold, then setup, on estimated wires
 # Both corners are loaded and scan_en is free, so hold is repaired at FF on
 # the functional and the shift paths alike.
@@ -412,6 +461,14 @@ repair_design
 repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
 report_stage copies_repaired
+
+# Release the kept nets and cells, or the swaps could not reach them
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
 
 # Legalize the new and resized cells alone
 set locked [list]
