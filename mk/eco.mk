@@ -12,9 +12,10 @@ ECO_PLAN := $(ECO)/reports/copies_plan.tsv
 ECO_MEASURES := $(foreach state,before after,$(foreach corner,slow fast,$(ECO)/reports/broadcast_$(state)_$(corner).tsv))
 ECO_FANOUT := python3 scripts/check_fanout.py --plan $(ECO_PLAN)
 
-.PHONY: eco eco-copies eco-swaps eco-final eco-views eco-measure eco-fanout eco-fanout-negative
+.PHONY: eco eco-copies eco-swaps eco-final eco-views eco-measure eco-fanout eco-fanout-negative \
+	eco-clocks eco-clocks-negative eco-windows eco-windows-negative
 
-eco: eco-views eco-measure eco-fanout
+eco: eco-views eco-measure eco-fanout eco-clocks
 
 # Run one ECO session with its log and resource record
 # $(1) script under eco/$(TILE), $(2) log name, $(3) environment
@@ -104,3 +105,59 @@ eco-fanout-negative: $(ECO_PLAN)
 	  echo "eco-fanout-negative: FAIL, the check failed without a fanout miss"; exit 1; \
 	else echo "eco-fanout-negative: PASS, the check rejected the frozen netlist" \
 	  "($$(grep -c '^fanout: FAIL' $(ECO)/verif/fanout_negative.log) registers)"; fi
+
+# Clock of every copy against its original's, from the database
+ECO_CLOCKS = BLOCK=$(TILE) BUILD_DIR=$(ECO) $(OPENROAD) -threads $(THREADS) -exit -no_init eco/$(TILE)/clocks.tcl
+
+eco-clocks: $(ECO)/6_final.odb eco/$(TILE)/clocks.tcl
+	@mkdir -p $(ECO)/verif
+	@DATABASE=$< OUT=$(ECO)/reports/copy_clocks.tsv $(ECO_CLOCKS) > $(ECO)/verif/clocks.log 2>&1; \
+	status=$$?; grep '^clocks' $(ECO)/verif/clocks.log | tail -n 20 || tail -n 20 $(ECO)/verif/clocks.log; \
+	[ $$status -eq 0 ] && grep -q '^clocks: PASS' $(ECO)/verif/clocks.log
+
+# A copy of the ECO'd tile with the copies of product_clear behind the level-2 gate
+$(ECO)/verif/gated_leaf.odb: $(ECO)/6_final.odb tests/cases/eco_copy_gated_leaf.tcl
+	@mkdir -p $(@D)
+	BLOCK=$(TILE) BUILD_DIR=$(ECO) DATABASE=$< BAD_DATABASE=$@ \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init tests/cases/eco_copy_gated_leaf.tcl > $(@D)/gated_leaf.log 2>&1 \
+	  || { tail -n 20 $(@D)/gated_leaf.log; exit 1; }
+	@grep '^case:' $(@D)/gated_leaf.log
+
+# The clock check must reject copies behind a clock gate.
+eco-clocks-negative: $(ECO)/verif/gated_leaf.odb eco/$(TILE)/clocks.tcl
+	@if DATABASE=$< OUT=$(ECO)/verif/copy_clocks_negative.tsv $(ECO_CLOCKS) > $(ECO)/verif/clocks_negative.log 2>&1; then \
+	  echo "eco-clocks-negative: FAIL, the check passed copies behind a clock gate"; exit 1; \
+	elif ! grep -q '^clocks: FAIL .*behind cell:.*ICG' $(ECO)/verif/clocks_negative.log; then \
+	  tail -n 5 $(ECO)/verif/clocks_negative.log; \
+	  echo "eco-clocks-negative: FAIL, the check failed without finding a gate"; exit 1; \
+	else echo "eco-clocks-negative: PASS, the check rejected" \
+	  "$$(grep -c '^clocks: FAIL .*behind' $(ECO)/verif/clocks_negative.log) copies behind a clock gate"; fi
+
+# Bench with five-frame windows in the R5 test
+# The frozen tests stay as they are: the patch is applied to a copy of tb.
+ECO_WINDOWS := $(ECO)/windows
+
+$(ECO_WINDOWS)/tb/correlator_tests.svh: $(wildcard tb/*) eco/$(TILE)/five_frame_windows.patch
+	rm -rf $(ECO_WINDOWS)/tb
+	mkdir -p $(ECO_WINDOWS)
+	cp -r tb $(ECO_WINDOWS)/tb
+	patch -d $(ECO_WINDOWS) -p1 --forward --fuzz=0 --no-backup-if-mismatch < eco/$(TILE)/five_frame_windows.patch
+
+$(ECO_WINDOWS)/$(TILE).json: designs/$(TILE).json eco/$(TILE)/windows_design.py $(ECO_WINDOWS)/tb/correlator_tests.svh
+	python3 eco/$(TILE)/windows_design.py $< $(ECO_WINDOWS)/tb $@
+
+# Run it on the RTL, the synthesized netlist and the ECO'd netlist
+eco-windows: $(ECO_WINDOWS)/$(TILE).json $(ECO)/6_final.odb
+	signoff run eco/$(TILE)/windows.toml --only bench,gatesim -j $(THREADS) \
+	  --out build/signoff/$(TILE)_eco_windows
+
+# The bench must fail on the netlist whose clear copies sit behind the level-2 gate.
+eco-windows-negative: $(ECO_WINDOWS)/$(TILE).json $(ECO)/verif/gated_leaf.odb
+	@if signoff run eco/$(TILE)/windows.toml --only gatesim -j $(THREADS) -D odb=$(ECO)/verif/gated_leaf.odb \
+	    --out build/signoff/$(TILE)_eco_windows_negative > $(ECO)/verif/windows_negative.log 2>&1; then \
+	  echo "eco-windows-negative: FAIL, the bench passed copies behind a clock gate"; exit 1; \
+	elif ! grep -q '^FAIL  gatesim' $(ECO)/verif/windows_negative.log; then \
+	  tail -n 10 $(ECO)/verif/windows_negative.log; \
+	  echo "eco-windows-negative: FAIL, the run failed outside the gate-level bench"; exit 1; \
+	else grep -A 8 '^FAIL  gatesim' $(ECO)/verif/windows_negative.log; \
+	  echo "eco-windows-negative: PASS, the bench rejected copies behind a clock gate"; fi
