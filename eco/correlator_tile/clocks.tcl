@@ -1,4 +1,4 @@
-# Clock of every register copy
+# Clock and scan link of every register copy
 
 source flow/common/setup.tcl
 source eco/correlator_tile/broadcast.tcl
@@ -38,19 +38,28 @@ proc leaf_name {iterm} {
   return [expr {$net eq "NULL" ? "none" : [$net getName]}]
 }
 
-# Compare each copy with its original
+# Compare each copy with its original, and with the flop before it in its chain
+# A copy linked after a flop of its own leaf leaves the chain's leaf order as
+# it was, because the link out of the copy then has the clocks of the link
+# that it replaced.
+trace_scan_links $block
 set out [open $::env(OUT) w]
 puts $out "# Written by eco/correlator_tile/clocks.tcl from $::env(DATABASE)"
-puts $out "copy\toriginal\tcopy_leaf\tcopy_root\tcopy_depth\toriginal_leaf\toriginal_root\toriginal_depth\tverdict"
+puts $out "copy\toriginal\tcopy_leaf\tcopy_root\tcopy_depth\toriginal_leaf\toriginal_root\toriginal_depth\tchain\tprevious\tprevious_leaf\tverdict"
 set copies 0
 set failures 0
 set leaves [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![is_flop [[$inst getMaster] getName]] || ![regexp {_copy[0-9]+} $name]} {
+  if {![regexp {_copy[0-9]+} $name]} {
     continue
   }
   incr copies
+  if {![is_flop [[$inst getMaster] getName]]} {
+    puts "clocks: FAIL $name is a [[$inst getMaster] getName], not a scan flop"
+    incr failures
+    continue
+  }
   regsub {_copy[0-9]+} $name "" original_name
   set original [$block findInst $original_name]
   if {$original eq "NULL"} {
@@ -66,13 +75,23 @@ foreach inst [$block getInsts] {
   } elseif {$root ne $original_root || $inversions != $original_inversions} {
     set verdict "root differs from the original's $original_root"
   }
+  set leaf [leaf_name [$inst findITerm CLK]]
+  set previous [dict get $::scan_previous $name]
+  set chain [expr {[dict exists $::scan_chain_of $name] ? [dict get $::scan_chain_of $name] : "none"}]
+  set previous_leaf none
+  if {[set previous_inst [$block findInst $previous]] ne "NULL"} {
+    set previous_leaf [leaf_name [$previous_inst findITerm CLK]]
+  }
+  if {$verdict eq "pass" && ($chain eq "none" || $previous_leaf ne $leaf)} {
+    set verdict "linked after $previous on $previous_leaf, chain $chain"
+  }
   if {$verdict ne "pass"} {
     puts "clocks: FAIL $name: $verdict"
     incr failures
   }
-  dict set leaves [leaf_name [$inst findITerm CLK]] 1
-  puts $out [join [list $name $original_name [leaf_name [$inst findITerm CLK]] $root $depth \
-    [leaf_name [$original findITerm CLK]] $original_root $original_depth $verdict] \t]
+  dict set leaves $leaf 1
+  puts $out [join [list $name $original_name $leaf $root $depth [leaf_name [$original findITerm CLK]] \
+    $original_root $original_depth $chain $previous $previous_leaf $verdict] \t]
 }
 close $out
 
@@ -86,3 +105,4 @@ if {$failures > 0} {
   exit 1
 }
 puts "clocks: PASS $copies copies on [dict size $leaves] leaves, each from its original's root with no clock gate between"
+puts "clocks: PASS every copy is a scan flop linked after a flop of its own leaf, chains [chain_lengths]"
