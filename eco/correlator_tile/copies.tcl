@@ -32,6 +32,8 @@ set region_um 16.0
 set worst_margin_ps 20.0
 set leaf_room 4
 set leaf_reach_um 12.0
+set chain_slack 2
+set wide_picks 0
 
 # Trace the chains and the broadcast trees
 trace_scan_links $block
@@ -186,6 +188,29 @@ proc leaf_flops {net} {
 # Pick the leaf for a copy
 # Among the leaves within reach of the nearest one that have room, the one
 # whose chains include the shortest is taken, so that the chains stay balanced.
+# Where every leaf in reach carries only chains longer than the shortest by
+# more than the slack, the reach is doubled: on the closed tile the corners
+# far from the pins hold one chain each, and 12 um left the chains 5 flops apart.
+proc best_leaf {ranked reach} {
+  set nearest [lindex $ranked 0 1]
+  set best ""
+  foreach candidate $ranked {
+    lassign $candidate net distance
+    if {$distance > $nearest + $reach} {
+      break
+    }
+    set shortest 1e9
+    foreach flop [leaf_flops $net] {
+      set chain [dict get $::scan_chain_of [$flop getName]]
+      set shortest [expr {min($shortest, [llength [lindex $::scan_chains $chain]])}]
+    }
+    if {$best eq "" || $shortest < [lindex $best 1]} {
+      set best [list $net $shortest]
+    }
+  }
+  return $best
+}
+
 proc pick_leaf {x y} {
   set ranked [list]
   foreach leaf $::leaves {
@@ -202,21 +227,10 @@ proc pick_leaf {x y} {
   if {[llength $ranked] == 0} {
     utl::error FLW 961 "eco: no free clock leaf with room"
   }
-  set nearest [lindex $ranked 0 1]
-  set best ""
-  foreach candidate $ranked {
-    lassign $candidate net distance
-    if {$distance > $nearest + $::leaf_reach_um} {
-      break
-    }
-    set shortest 1e9
-    foreach flop [leaf_flops $net] {
-      set chain [dict get $::scan_chain_of [$flop getName]]
-      set shortest [expr {min($shortest, [llength [lindex $::scan_chains $chain]])}]
-    }
-    if {$best eq "" || $shortest < [lindex $best 1]} {
-      set best [list $net $shortest]
-    }
+  set best [best_leaf $ranked $::leaf_reach_um]
+  if {[lindex $best 1] > [tcl::mathfunc::min {*}[chain_lengths]] + $::chain_slack} {
+    set best [best_leaf $ranked [expr {2 * $::leaf_reach_um}]]
+    incr ::wide_picks
   }
   dict incr ::leaf_copies [[lindex $best 0] getName]
   return [lindex $best 0]
@@ -407,7 +421,7 @@ dict for {name entry} $plan {
 }
 close $fanout_plan
 set lengths_after [chain_lengths]
-puts "eco: chain lengths after $lengths_after"
+puts "eco: chain lengths after $lengths_after, $wide_picks copies on a leaf beyond the first reach"
 puts "eco: [llength $added_cells] cells added and [llength $removed_cells] tree buffers removed"
 set listing [open $reports/copies_cells.txt w]
 puts $listing "added $added_cells"
