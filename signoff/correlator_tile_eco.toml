@@ -17,14 +17,15 @@ gds = "build/correlator_tile_eco/6_final.gds"
 start = "build/correlator_tile/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 
-# The ECO keeps the closed tile's slack (its sign-off run of build/signoff/correlator_tile)
+# The ECO keeps the closed tile's slack, from the sign-off run of the clean
+# build at commit 7b61014 (build/signoff/correlator_tile, 49.032 x 130.680 um)
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.010319
+min = 0.000752
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.00294
+min = 0.003499
 
 # Port budgets, as for the closed tile
 [[timing.port]]
