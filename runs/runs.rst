@@ -264,5 +264,16 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 3,503
+   * - tile-eco-closed
+     - 4900bd0
+     - tile
+     - broadcast-register copies on the closed tile's final database, whole
+       sign-off of the ECO'd tile (FAIL on ``record`` only)
+     - +8.7
+     - 0
+     - +3.7
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 3,487
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
