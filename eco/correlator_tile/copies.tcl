@@ -32,6 +32,8 @@ set region_um 16.0
 set worst_margin_ps 20.0
 set leaf_room 4
 set leaf_reach_um 12.0
+set chain_slack 2
+set wide_picks 0
 
 # Trace the chains and the broadcast trees
 trace_scan_links $block
@@ -123,6 +125,19 @@ proc cluster_centre {sinks} {
   return [list [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]]
 }
 
+# Scan flop of the same threshold voltage for a cluster of sinks
+# The buffer trees gave each cluster a stronger driver than an x1 flop, so a
+# copy, and an original that keeps a cluster, takes a drive by its sink count.
+proc flop_for_sinks {master count} {
+  set drive [expr {$count > 12 ? 3 : ($count > 6 ? 2 : 1)}]
+  regsub {^SDFHx[0-9]} [$master getName] SDFHx$drive name
+  set sized [$::db findMaster $name]
+  if {$sized eq "NULL"} {
+    utl::error FLW 967 "eco: no master $name"
+  }
+  return $sized
+}
+
 # Is a D net fed from a tile input through buffers alone
 proc fed_by_input {net} {
   while {$net ne "NULL"} {
@@ -173,6 +188,29 @@ proc leaf_flops {net} {
 # Pick the leaf for a copy
 # Among the leaves within reach of the nearest one that have room, the one
 # whose chains include the shortest is taken, so that the chains stay balanced.
+# Where every leaf in reach carries only chains longer than the shortest by
+# more than the slack, the reach is doubled: on the closed tile the corners
+# far from the pins hold one chain each, and 12 um left the chains 5 flops apart.
+proc best_leaf {ranked reach} {
+  set nearest [lindex $ranked 0 1]
+  set best ""
+  foreach candidate $ranked {
+    lassign $candidate net distance
+    if {$distance > $nearest + $reach} {
+      break
+    }
+    set shortest 1e9
+    foreach flop [leaf_flops $net] {
+      set chain [dict get $::scan_chain_of [$flop getName]]
+      set shortest [expr {min($shortest, [llength [lindex $::scan_chains $chain]])}]
+    }
+    if {$best eq "" || $shortest < [lindex $best 1]} {
+      set best [list $net $shortest]
+    }
+  }
+  return $best
+}
+
 proc pick_leaf {x y} {
   set ranked [list]
   foreach leaf $::leaves {
@@ -189,21 +227,10 @@ proc pick_leaf {x y} {
   if {[llength $ranked] == 0} {
     utl::error FLW 961 "eco: no free clock leaf with room"
   }
-  set nearest [lindex $ranked 0 1]
-  set best ""
-  foreach candidate $ranked {
-    lassign $candidate net distance
-    if {$distance > $nearest + $::leaf_reach_um} {
-      break
-    }
-    set shortest 1e9
-    foreach flop [leaf_flops $net] {
-      set chain [dict get $::scan_chain_of [$flop getName]]
-      set shortest [expr {min($shortest, [llength [lindex $::scan_chains $chain]])}]
-    }
-    if {$best eq "" || $shortest < [lindex $best 1]} {
-      set best [list $net $shortest]
-    }
+  set best [best_leaf $ranked $::leaf_reach_um]
+  if {[lindex $best 1] > [tcl::mathfunc::min {*}[chain_lengths]] + $::chain_slack} {
+    set best [best_leaf $ranked [expr {2 * $::leaf_reach_um}]]
+    incr ::wide_picks
   }
   dict incr ::leaf_copies [[lindex $best 0] getName]
   return [lindex $best 0]
@@ -322,6 +349,7 @@ dict for {name entry} $plan {
   }
 
   # Drive the original's own cluster directly
+  $original swapMaster [flop_for_sinks $master [llength [lindex $groups 0]]]
   set output [[$original findITerm QN] getNet]
   foreach iterm [lindex $groups 0] {
     $iterm disconnect
@@ -344,10 +372,11 @@ dict for {name entry} $plan {
   for {set index 1} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
     set largest [expr {max($largest, [llength $group])}]
-    set copy [odb::dbInst_create $block $master [copy_name $name $index]]
+    set copy_master [flop_for_sinks $master [llength $group]]
+    set copy [odb::dbInst_create $block $copy_master [copy_name $name $index]]
     lassign [cluster_centre $group] x y
     $copy setOrient [$original getOrient]
-    $copy setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $copy setLocation [expr {$x - [$copy_master getWidth] / 2}] [expr {$y - [$copy_master getHeight] / 2}]
     $copy setPlacementStatus PLACED
     set copy_output [odb::dbNet_create $block [$copy getName]_QN]
     [$copy findITerm QN] connect $copy_output
@@ -392,7 +421,7 @@ dict for {name entry} $plan {
 }
 close $fanout_plan
 set lengths_after [chain_lengths]
-puts "eco: chain lengths after $lengths_after"
+puts "eco: chain lengths after $lengths_after, $wide_picks copies on a leaf beyond the first reach"
 puts "eco: [llength $added_cells] cells added and [llength $removed_cells] tree buffers removed"
 set listing [open $reports/copies_cells.txt w]
 puts $listing "added $added_cells"
@@ -401,6 +430,40 @@ close $listing
 if {[tcl::mathfunc::max {*}$lengths_after] - [tcl::mathfunc::min {*}$lengths_after] > 4} {
   utl::error FLW 963 "eco: chains out of balance, $lengths_after"
 }
+
+# Keep every net whose pins the edits left alone, and the cells on such nets only
+# The estimated wires read the frozen tile's scan links under the hold
+# margin, and repairing them added 180 buffers on the first try. Repair then
+# reaches only the copies, their loads, the D nets they share and the links
+# they made, and the swaps on the extracted wires take any hold elsewhere.
+set kept_nets [list]
+set touched_cells [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_pins $net]} {
+    lappend kept_nets $net
+  } else {
+    foreach iterm [$net getITerms] {
+      dict set touched_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
+set kept_cells [list]
+foreach inst [$block getInsts] {
+  if {![dict exists $touched_cells [$inst getName]] && ![[$inst getMaster] isFiller]} {
+    lappend kept_cells $inst
+  }
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 1
+}
+puts "eco: repair reaches [dict size $touched_cells] cells, [llength $kept_cells] kept"
 
 # Repair slew, hold, then setup, on estimated wires
 # Both corners are loaded and scan_en is free, so hold is repaired at FF on
@@ -412,6 +475,14 @@ repair_design
 repair_timing -hold -hold_margin 5
 repair_timing -setup -setup_margin 5 -repair_tns 100
 report_stage copies_repaired
+
+# Release the kept nets and cells, or the swaps could not reach them
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+foreach inst $kept_cells {
+  $inst setDoNotTouch 0
+}
 
 # Legalize the new and resized cells alone
 set locked [list]
