@@ -111,6 +111,21 @@ so both corners fit, and the new tile's registers spread over 30.6 ps at SS
 (169.6 to 200.2 ps from its clock pin) where the frozen tile's spread was
 narrower, so the SS window no longer fits in 47 ps.
 
+The top's whole sign-off ran for 3,426 s and failed three checks::
+
+    fail setup/func/SS: -0.000187 ns (at least 0), readout_ready to readout_data[52]$_DFFE_PP_/D; 1 of 29494 endpoints miss, by 0.000187 ns in all
+    fail slew/func/SS: 1 pins over; worst u_tile_7/control_valid 0.09302 ns (at most 0.08)
+    SIGNOFF FAIL correlator (not signed off): 26 passed; failed: slack, electrical, record
+
+Hold at FF read +3.4 ps, the static drop 0.95% on VDD (6.68 mV) and 0.89%
+on VSS (6.20 mV) with each tile at its own run's power, the power 285.9 mW,
+and DRC, LVS, clocks (port registers within 34.1 ps of the mean) and levels
+passed. The setup miss lies on the path that ``5_eco`` gave four hold
+buffers, and the slew on one tile input of the east tile. Both need a last
+threshold-voltage and sizing round on the routed top after ``5_eco3``,
+which is not written yet. ``record`` failed on the moved die area and setup
+figures.
+
 Own checks
 ----------
 

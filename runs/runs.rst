@@ -275,5 +275,38 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 3,487
+   * - tile-outline-restitch
+     - 9293837 to 7b61014
+     - tile
+     - trials of the 58% outline and the second stitch by clock leaf, to
+       GDS in the flow's timer
+     - +7.2
+     - 0
+     - +3.5
+     - 0
+     - n/a
+     - 3,432
+   * - clean-signoff-second
+     - 7b61014
+     - tile
+     - clean make signoff, whole sign-off: every design check passed,
+       record failed on the frozen tile's rows, then PASS with --record
+     - +0.75
+     - 0
+     - +3.5
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 3,432
+   * - clean-signoff-second
+     - 7b61014
+     - top
+     - clean make signoff, whole sign-off: 26 checks passed, slack (-0.19 ps at one endpoint), electrical (one tile
+       input at 93 ps of slew) and record failed
+     - -0.19
+     - -0.19
+     - +3.4
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 5,564 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -12,120 +12,114 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 
 ![Routed top](runs/top-layout.png)
 
-The routed top, 524.4 x 347.2 um, drawn on M2 to M6 from the GDS of the
-clean build of commit 34ead96 after the clock ECO `5_eco3` (record
-`runs/top-eco-port-register.rst`, drawn by `flow/correlator_tile/draw_gds.py`):
-eight tiles across the middle, their even banks north and odd banks south
-in pairs around shared register strips, the readout FIFO in the south-west
-and the 40 x 40 um keep-out empty in the south-east. The routed tile is in
-`runs/tile-layout.png`.
+The routed top, 524.4 x 358.0 um, drawn on M2 to M6 from the GDS of the
+clean build of commit 7b61014 (record `runs/clean-signoff-second.rst`, drawn
+by `flow/correlator_tile/draw_gds.py`): eight tiles across the middle, their
+even banks north and odd banks south in pairs around shared register strips,
+the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
+south-east. The routed tile is in `runs/tile-layout.png`, drawn from the same
+build.
 
 ## Status
 
-Only `SIGNOFF PASS` of the `signoff` command signs a level off. Figures
-below come from the clean `make signoff` run of commit 34ead96 unless a row
-names another commit.
+Only `SIGNOFF PASS` of the `signoff` command signs a level off. The figures
+below come from one `make signoff` run from a fresh clone of commit
+7b61014 (record `runs/clean-signoff-second.rst`) unless a row says
+otherwise. Earlier figures are in `runs/runs.rst`.
 
-- `make signoff` has rebuilt both levels from a clean checkout (commit
-  34ead96, record `runs/clean-signoff-first.rst`): tile to GDS in 1,570 s,
-  top to GDS in 5,689 s, the tile's whole sign-off beside the top's build,
-  the top's whole sign-off in 2,934 s, then the own checks.
-- `correlator_tile` is signed off: SIGNOFF PASS in that run (26 passed,
-  setup +10.3 ps at SS, hold +2.9 ps at FF), as in runs `tile_full4`
-  (commit be3ef5f) and `correlator_tile` (commit a566e4e) before it.
-- `correlator` is signed off at the current RTL. A whole `signoff run` gave
-  SIGNOFF PASS (run folder `build/signoff/correlator_final2`, record
-  `runs/top-eco-port-register.rst`) on the top of the clean build of commit
-  34ead96 after the clock ECO stage `5_eco3` (commit ff39530): setup
-  +37.2 ps at SS, hold +3.8 ps at FF over 59,208 endpoints, every port
-  register within 47.05 ps of the mean, clocks, electrical, DRC, LVS, IR,
-  routing, crossings, coverage, mutants, gate-level runs and levels, after
-  the tile's run at the new RTL passed again in the working tree. In the
-  clean build, before `5_eco3`, one port register was 52.9 ps from the mean.
-- Flat timing across the hierarchy now passes (on the ECO'd top: func setup
-  +35.0 ps at SS, hold +2.3 ps at FF; shift passes). The tile's timing views are written for
-  an input slew of 80 ps (400 ps at the SRAM-driven history inputs) and carry
-  it as `max_transition`, which closed the 104 ps between flat timing and the
-  top's view-based timing (record `runs/tile-view-slews.rst`).
-- The RTL is ready to freeze. The reset race in `config_sync` is fixed (the
-  core takes configurations only while a synchronized `ring_rst_n` is high);
-  `make reset-race` and the four-state run on the RTL pass. The four-state
-  run on the final netlists still shows `readout_data` bits 7 to 4 of one
-  result word unknown while every control output is known, because the
-  tile's synthesis applied one tap's mask after part of its product sum
-  (record `runs/four-state-netlists.rst`).
+- `make signoff` ran from a fresh clone of 7b61014: tile to GDS in 1,860 s,
+  top to GDS in 8,004 s, the tile's whole sign-off beside the top's build,
+  then the top's whole sign-off and the own checks beside it.
+- `correlator_tile`: every design check passed (25), and only `record`
+  failed, because `runs/signoff.csv` still held the frozen tile's figures. A
+  second whole run with `--record` on the same build gave SIGNOFF PASS and
+  wrote the tile's rows. Setup +0.75 ps at SS, hold +3.5 ps at FF.
+- `correlator`: the top's whole sign-off in that run gave SIGNOFF FAIL, 26
+  checks passed and three failed. `slack`: setup -0.19 ps at SS at one of
+  59,208 endpoints (`readout_ready` to `readout_data[52]`, through four hold
+  buffers that `5_eco` placed on the input); hold +3.4 ps at FF.
+  `electrical`: one tile input, `u_tile_7/control_valid`, at 93 ps of slew
+  against the tile view's 80 ps. `record`: the die and setup moved from
+  the recorded figures. Static drop 0.95% on VDD and 0.89% on VSS, power
+  285.9 mW, DRC and LVS clean, 0 router markers.
+- Own checks in that run: four-state on the RTL and on the final netlists of
+  both levels, reset race, scan shift of both levels, loop latency and the
+  tile's final-database check passed; the top's final-database check failed
+  on the tiles' clock alignment at SS (`top_tile_clock_slow`).
+- The RTL is frozen at 5abbe8a. The tap masks are now mapped apart from the
+  multipliers in synthesis, which removed the unknown of result word 26 in
+  the four-state run on the final netlists (record
+  `runs/four-state-netlists.rst`).
 
 ## Targets and results
 
-| target | specification | measured | commit, record |
-|---|---|---|---|
-| core clock, tile | 0.941 ns at SS, hold at FF | setup +10.3 ps (SS), hold +2.9 ps (FF), shift +5.5 ns | be3ef5f, tile-route-second |
-| core clock, first routed top (sign-off) | 0.941 ns at SS, hold at FF | setup +37.0 ps (SS); hold -10.9 ps (FF) at `scan_in[0]`, 4 of 29,484 endpoints | d1e9134, top-signoff-first |
-| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | SIGNOFF PASS: setup +37.2 ps (SS), hold +3.8 ps (FF), 59,208 endpoints | clean build of 34ead96 with `5_eco3` (ff39530), top-eco-port-register |
-| flat timing, top and tiles | as above, across both levels | func: setup +35.0 ps at SS, hold +2.3 ps at FF; shift passes | ECO'd top, top-eco-port-register |
-| port registers of the top | within 5% of the period (47.05 ps) of the mean clock arrival | pass after `5_eco3` (34.4 ps worst in the flow's timer); 52.9 ps at SS before it | top-eco-port-register, clean-signoff-first |
-| top DRC and LVS | no rule beyond a stock block's, every pin on its net | pass (371 of 1,855 windows drawn by the deck) | 34ead96, clean-signoff-first |
-| top electrical and clock slew | Liberty's limits, tile inputs at most 80 ps (history 400 ps), clock pins at most 60 ps at TT | pass | 34ead96, clean-signoff-first |
-| static IR drop, top | 2% | pass | 34ead96, clean-signoff-first |
-| top power | none | 286.6 mW on the workload | 34ead96, clean-signoff-first |
-| throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) | be3ef5f, tile-route-second |
-| window readout | 249 cycles with ready held high | 249 cycles | be3ef5f, tile-route-second |
-| tile cells | about 23,000 (ceiling 46,000) | 21,603 at synthesis, 28 taps per column; 24,560 final | be3ef5f, tile-route-second |
-| top cells, tiles excluded | about 18,000 (ceiling 36,000) | 15,583 at synthesis | 34ead96, clean-signoff-first |
-| tile outline and utilization | 58% | 49.032 x 119.34 um; 59.4% placed, 62.4% final (open) | 34ead96, `make check-final-tile` |
-| die outline | about 3:2 wide, 40 x 40 um SE keep-out | 524.448 x 347.220 um (1.51:1, 182,099 um2), keep-out clear of cells, pins and routed wires | 34ead96, `make check-final-top` |
-| channels between tiles | at most 10 um | 9.86 um | 34ead96, `make check-final-top` |
-| SLVT share | at most 25% of cells at each level | tile 8.9%, top 2.3% (final databases) | 34ead96, `make check-final-*` |
-| history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks, counted on the final netlists | 34ead96, `make check-loop` |
-| tap pipeline | two stages after the tile's input register | product register and accumulator | RTL |
-| global route overflow at the bus edges | none | tile 0, top 0 in every region | be3ef5f, top-cts-chains |
-| routing | no router markers, no antenna violations | tile 0 and 0, top 0 and 0 (sign-off) | 34ead96, clean-signoff-first |
-| static IR drop, tile | 1% | 0.52% (sign-off) | be3ef5f |
-| tile clock | built tree, slew at most 60 ps | insertion 212.9 ps, skew 24.7 ps, port skew 5.3 ps, slew 34 ps | be3ef5f, tile-route-second |
-| top clock, macro pins | tiles matched to their insertion, SRAMs about 50 ps early | first chains: tile pins within 15 ps of their lead and SRAM pins 36 to 64 ps early on placement estimates, then tiles 21 to 54 ps early on extracted wires; the ECO now retunes every chain on extracted wires | b60ddd8 and 515e154, top-cts-chains and top-route-chains |
-| SRAM input hold | confirmed at FF, about 7 ps of margin planned | +4.0 ps at FF after the tree's repair (placement) | 515e154, top-cts-chains |
-| coverage | 90% of lines and branches | top 99.4% and 98.8%, tile 100% and 100% | 34ead96, clean-signoff-first |
-| mutants | 85% of 30, 70% of 20 in control | tile 27 and 18 (8f82af2); top 28 and 17 | 34ead96, clean-signoff-first |
-| gate-level bench | synthesized and final netlists, random starts and all ones | tile 24 of 24, top 24 of 24 | 34ead96, clean-signoff-first |
-| four-state after reset | no control output unknown | RTL passes; final netlists: every control output known, `readout_data` bits 7 to 4 of result word 26 unknown in 13 samples (open) | 34ead96, four-state-netlists |
-| scan chains | four a tile, eight in the top, ring_clk alone | tile 920/921 flops, top 7 x 1,443 on clk and 116 on ring_clk; shift simulation passes on both | be3ef5f and f7642e5 |
+| target | specification | result |
+|---|---|---|
+| core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +0.75 ps (SS), hold +3.5 ps (FF), 15,996 endpoints; the frozen tile held +10.3 and +2.9 ps (open) |
+| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup -0.19 ps (SS) at 1 of 59,208 endpoints, hold +3.4 ps (FF) (open) |
+| port registers of the top | within 5% of the period (47.05 ps) of the mean | 34.1 ps at SS; the tree left 4 for `5_eco3` to move |
+| SRAM input hold | positive at FF with the 8 ps uncertainty | +4.3 ps at FF after the top's tree repair |
+| static IR drop, top | 2% | 0.95% VDD (6.68 mV), 0.89% VSS (6.20 mV), each tile at its own run's power |
+| static IR drop, tile | 1% | 0.40% VDD, 0.49% VSS |
+| power | none | top 285.9 mW, tile 11.67 mW, on the workload at TT |
+| throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) |
+| window readout | 249 cycles with ready held high | 249 cycles |
+| tile cells | about 23,000 (ceiling 46,000) | 22,413 at synthesis, 24,692 final |
+| tile outline and utilization | 58% | 49.032 x 130.680 um, 57.0% final (3,432.5 um2 in 6,024.0 um2) |
+| die outline | about 3:2 wide, 40 x 40 um SE keep-out, at most 188,000 um2 | 524.448 x 358.020 um (1.465:1, 187,763 um2), keep-out clear |
+| channels between tiles | at most 10 um | 9.86 um |
+| SLVT share | at most 25% at each level | tile 8.5%, top 3.0% |
+| top electrical | Liberty's limits, tile inputs at most 80 ps | one tile input at 93 ps (open) |
+| history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks |
+| tap pipeline | two stages after the tile's input register | product register and accumulator (RTL) |
+| scan chains | four a tile, eight in the top, ring_clk alone | tile 920 and 921 flops, 66 hold buffers ahead of SI pins (642 in the frozen tile); shift passes at both levels |
+| tile clock alignment in the top | tile registers within 47 ps of the top's mean | FF within 30.0 ps; SS up to 63.9 ps (open) |
+| four-state after reset | no output unknown | RTL and final netlists pass, 852 words with 4 headers |
+| coverage | 90% of lines and branches | tile 100% and 100% |
+| mutants | 85% of 30, 70% of 20 in control | tile 90% and 90% |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/specification.rst`), the port and register
-specification (`doc/interface.rst`), the design review table
-(`doc/design_review.rst`), the reference model with its tests, the RTL of
-both levels, the self-checking testbench (twelve runs), coverage, mutants and
-gate-level runs at both levels, the SDC of both levels in `func` and `shift`,
-the tile through a whole sign-off, and these own checks, each shown failing
-once on a bad input: floorplan and settings, final-database checks (SLVT
-share, utilization, aspect, pins, channels, keep-out, port registers, tile
-clock alignment), history loop latency, flat timing, four-state simulation,
-reset race and scan shift.
+specification (`doc/interface.rst`), the design review table with R1 to R10,
+S1 to S5 and P1 to P6 (`doc/design_review.rst`), the reference model with
+its tests, the RTL of both levels, the self-checking testbench, coverage,
+mutants and gate-level runs at both levels, the SDC of both levels in `func`
+and `shift`, the pin order files, the tile's outline at 58%, the tiles'
+chains stitched by clock leaf, the four-state run on the final netlists, and
+these own checks, each shown failing once on a bad input: floorplan and
+settings, final-database checks, history loop latency, flat timing,
+four-state simulation, reset race, scan shift, the hand-off SDC check and
+the ECO's fanout and clock-leaf checks.
 
 Open, with a row in `signoff/pending` for each check that misses:
 
-- Four-state simulation on the final netlists (`four_state_netlists`):
-  `readout_data` bits 7 to 4 of result word 26 unknown in 13 samples while
-  `readout_valid` is high; every control output is known. Synthesis
-  merged tap 26's mask into its partial products, so an unwritten history
-  entry reaches carry logic that cancels it only in two-state logic. The
-  synthesis script now maps the masks on their own, and the four-state run
-  passes on netlists synthesized that way; the tile's final netlist holds
-  the old structure until the tile is implemented again.
-- The tile's final utilization of 62.4% against 58% (`tile_utilization`),
-  which comes from the hold buffers on the scan links.
-- The tile's hold margin is +2.9 ps alone and +3.5 ps in flat timing,
-  short of the 5 ps planned for the gap between the two.
+- The top's sign-off fails on one setup endpoint (-0.19 ps) and one tile
+  input's slew (93 ps against 80 ps). Both are to be mended by a scripted
+  threshold-voltage and sizing ECO on the routed top after `5_eco3`, which
+  is not written yet. The first clean run after a rebuild also fails
+  `record` until `--record` is run on it; the top's rows are not recorded.
+- The top's final-database check fails on the tiles' clock alignment at SS
+  (`top_tile_clock_slow`): tile registers 2 to 64 ps after the top's mean
+  against 47 ps, while FF lies within 30 ps.
+- The tile's setup margin is +0.75 ps against the frozen tile's +10.3 ps, on
+  the long `history_odd_rd` inputs of the taller tile. Commit 9490c90 lets
+  the routed ECO swap threshold voltage up to 12 ps of margin, which read
+  +20.3 ps on the same routes in the flow's timer; it is not in the clean
+  build.
+- The chains' first and last flops now sit on the latest and earliest
+  leaves wherever they are, so a tile's `scan_out` pins are reached by long
+  wires (one func-mode path was -7.3 ps at the top's global route and met
+  after the ECO).
+- The tile ECO (`make eco`, record `runs/tile-eco-closed.rst`) passed every
+  design check and both goals on this build's tile, but its `record` rows
+  are the first try's, and its route needed `eco/correlator_tile/reroute.tcl`
+  by hand; the frozen table keeps pins, pin order and outline but not logic,
+  because the logic comparison names every register that reads a copy as
+  changed. The top's sign-off on the ECO'd tile (`correlator_eco`), the
+  hand-off from the ECO'd views and release 1.0 are not done.
 - Surviving mutants that no short test reaches are listed with their reasons
   in `runs/mutants-second.rst` and `runs/clean-signoff-first.rst`.
-- `make signoff` fails as long as any of these stands: in the clean run of
-  34ead96, `signoff_correlator`, `check_final_tile` and `four_state_gates`
-  failed and the other eleven steps passed. That run predates `5_eco3`; the
-  stages up to `5_eco2` are content-identical at the current commit, and
-  `5_eco3`, `6_final` and both levels' sign-off were run after them in the
-  working tree, but `make signoff` has not yet been run end to end from a
-  clean checkout of a commit with `5_eco3`.
 
 ## Tools
 
