@@ -145,6 +145,17 @@ Own checks
      - pass, 5 cycles
    * - ``check_final_top``
      - fail, ``tile_clock_slow`` as above
+   * - ``flat_timing`` (both levels' sign-off netlists and SPEF)
+     - fail: func SS setup -0.2 ps at the top's ``readout_ready`` to
+       ``readout_data[52]``, the sign-off's miss; tile paths +34.6 ps and
+       boundary paths +87.6 ps at SS; func FF hold +0.6 ps; shift passes at
+       SS and FF (setup +5,084 and +5,393 ps, hold +3.4 and +0.6 ps)
    * - ``four_state_gates`` (final netlists of both levels)
      - pass: 7,184 cycles checked, 852 words with 4 headers read, the same
        as the RTL run, in 923 s of simulation
+   * - ``handoff``
+     - fail, as it should: the hand-off takes only levels whose sign-off
+       ended PASS (``handoff: FAIL build/signoff/correlator ended FAIL, not
+       PASS``)
+
+``make signoff`` ended with ``signoff: 9 passed, 5 failed``.

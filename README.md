@@ -29,7 +29,9 @@ otherwise. Earlier figures are in `runs/runs.rst`.
 
 - `make signoff` ran from a fresh clone of 7b61014: tile to GDS in 1,860 s,
   top to GDS in 8,004 s, the tile's whole sign-off beside the top's build,
-  then the top's whole sign-off and the own checks beside it.
+  then the top's whole sign-off (3,426 s) and the own checks beside it. It
+  ended with 9 steps passed and 5 failed: both sign-offs, flat timing,
+  the top's final-database check and the hand-off.
 - `correlator_tile`: every design check passed (25), and only `record`
   failed, because `runs/signoff.csv` still held the frozen tile's figures. A
   second whole run with `--record` on the same build gave SIGNOFF PASS and
@@ -44,8 +46,11 @@ otherwise. Earlier figures are in `runs/runs.rst`.
   285.9 mW, DRC and LVS clean, 0 router markers.
 - Own checks in that run: four-state on the RTL and on the final netlists of
   both levels, reset race, scan shift of both levels, loop latency and the
-  tile's final-database check passed; the top's final-database check failed
-  on the tiles' clock alignment at SS (`top_tile_clock_slow`).
+  tile's final-database check passed. The top's final-database check failed
+  on the tiles' clock alignment at SS (`top_tile_clock_slow`), and flat
+  timing on the sign-off's setup miss (-0.2 ps at SS in `func`; tile paths
+  +34.6 ps, hold +0.6 ps at FF, `shift` passes). The hand-off step stops,
+  as it should, because the sign-off verdicts are not PASS.
 - The RTL is frozen at 5abbe8a. The tap masks are now mapped apart from the
   multipliers in synthesis, which removed the unknown of result word 26 in
   the four-state run on the final netlists (record
@@ -57,6 +62,7 @@ otherwise. Earlier figures are in `runs/runs.rst`.
 |---|---|---|
 | core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +0.75 ps (SS), hold +3.5 ps (FF), 15,996 endpoints; the frozen tile held +10.3 and +2.9 ps (open) |
 | core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup -0.19 ps (SS) at 1 of 59,208 endpoints, hold +3.4 ps (FF) (open) |
+| flat timing, top and tiles | as above, across both levels | func setup -0.2 ps at SS (the same endpoint), hold +0.6 ps at FF; shift passes (open) |
 | port registers of the top | within 5% of the period (47.05 ps) of the mean | 34.1 ps at SS; the tree left 4 for `5_eco3` to move |
 | SRAM input hold | positive at FF with the 8 ps uncertainty | +4.3 ps at FF after the top's tree repair |
 | static IR drop, top | 2% | 0.95% VDD (6.68 mV), 0.89% VSS (6.20 mV), each tile at its own run's power |
