@@ -99,7 +99,7 @@ $(2)-$(word 2,$(subst _, ,$(3))): build/$(1)/$(3).odb
 endef
 
 # Tile stages after placement
-STAGES += 4_cts 5_route 5_eco 5_eco2 5_eco3 6_final
+STAGES += 4_cts 5_route 5_eco 5_eco2 5_eco3 5_eco4 6_final
 
 $(eval $(call synth_rules,$(TILE),tile))
 $(eval $(call synth_rules,$(TOP),top))
@@ -136,7 +136,8 @@ $(eval $(call stage_rules,$(TOP),top,5_route,build/$(TOP)/5_groute.odb,build/$(T
 $(eval $(call stage_rules,$(TOP),top,5_eco,build/$(TOP)/5_route.odb,build/$(TOP)/stamps/tile_abstract.hash))
 $(eval $(call stage_rules,$(TOP),top,5_eco2,build/$(TOP)/5_eco.odb,build/$(TOP)/stamps/tile_abstract.hash))
 $(eval $(call stage_rules,$(TOP),top,5_eco3,build/$(TOP)/5_eco2.odb,build/$(TOP)/stamps/tile_abstract.hash))
-$(eval $(call stage_rules,$(TOP),top,6_final,build/$(TOP)/5_eco3.odb,build/$(TOP)/stamps/tile_abstract.hash \
+$(eval $(call stage_rules,$(TOP),top,5_eco4,build/$(TOP)/5_eco3.odb,build/$(TOP)/stamps/tile_abstract.hash))
+$(eval $(call stage_rules,$(TOP),top,6_final,build/$(TOP)/5_eco4.odb,build/$(TOP)/stamps/tile_abstract.hash \
 	flow/$(TOP)/stream_gds.py $(wildcard build/$(TILE)/6_final.gds)))
 
 tile: tile-final

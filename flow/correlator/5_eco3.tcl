@@ -1,4 +1,5 @@
-# Top clock ECO on the routed database: late port registers onto earlier leaves
+# Top clock ECO on the routed database: late port registers onto earlier
+# leaves, and stronger drivers at tile inputs near their slew limit
 
 source flow/common/setup.tcl
 set stage_start [clock milliseconds]
@@ -183,10 +184,131 @@ dict for {pin by_corner} $latency {
 }
 puts "report: 5_eco3 registers_moved [llength $moves]"
 
+# Read the tile's input slew limits from its slow view
+# The tile's views give each input the slew at which its arcs were taken as
+# max_transition, in ps.
+proc tile_slew_limits {} {
+  set channel [open $::tile_abstract_dir/correlator_tile_slow.lib]
+  set limits [dict create]
+  set name ""
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> name]} {
+      continue
+    }
+    if {$name ne "" && [regexp {^\s*max_transition\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      dict set limits $name $value
+      set name ""
+    }
+  }
+  close $channel
+  if {[dict size $limits] == 0} {
+    utl::error FLW 984 "eco: no max_transition read from the tile's slow view"
+  }
+  return $limits
+}
+
+# Give a driver the next stronger size of its function in the SLVT flavour
+# Sizes are those of the kit's names (x2, x3, x4, x4f, ...); the stage's
+# dont-use list still applies. The drive is at least doubled where the kit
+# has such a size.
+proc stronger_master {master_name} {
+  if {![regexp {^(.+?)x([0-9]+)(f?)_ASAP7_75t_(R|L|SL)$} $master_name -> base size suffix vt]} {
+    return ""
+  }
+  set best ""
+  set best_size 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if {![regexp "^${base}x(\[0-9\]+)(f?)_ASAP7_75t_SL\$" $name -> other other_suffix]} {
+        continue
+      }
+      set dont 0
+      foreach pattern $::dont_use_cells {
+        if {[string match $pattern $name]} {
+          set dont 1
+        }
+      }
+      if {$dont || $other <= $size} {
+        continue
+      }
+      # The smallest size at or over double, else the largest over the old one
+      set doubled [expr {$other >= 2 * $size}]
+      set best_doubled [expr {$best_size >= 2 * $size}]
+      if {$best eq "" || ($doubled && (!$best_doubled || $other < $best_size)) \
+          || (!$doubled && !$best_doubled && $other > $best_size)} {
+        set best $name
+        set best_size $other
+      }
+    }
+  }
+  return $best
+}
+
+# Size up the drivers of tile inputs whose routed slew nears the limit
+# Repair at global route keeps 20% of slew margin, but routed wires at the
+# tile's inputs read up to 16% more slew than their estimates (93 ps against
+# 80 at one control input of the clean build of 7b61014). A driver whose
+# load pin reads over 90% of its limit at SS takes a stronger size of its
+# function in the SLVT flavour, and its nets are routed again below.
+set slew_limits [tile_slew_limits]
+set resized [dict create]
+foreach inst [$top getInsts] {
+  if {[[$inst getMaster] getName] ne "correlator_tile"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set port [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || ![dict exists $slew_limits $port]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/$port]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set limit [dict get $slew_limits $port]
+    if {$slew <= 0.9 * $limit} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts [format "eco: %s/%s slew %.1f ps of %.1f, driven by a port" [$inst getName] $port $slew $limit]
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {[dict exists $resized [$driver_inst getName]]} {
+      continue
+    }
+    # A stronger driver is faster, so every load of its net keeps 15 ps of hold at FF
+    set hold 1e9
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        set slack [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slack_min]
+        if {$slack ne "INF"} {
+          set hold [expr {min($hold, $slack)}]
+        }
+      }
+    }
+    set old [[$driver_inst getMaster] getName]
+    if {$hold < 15.0} {
+      puts [format "eco: %s/%s slew %.1f ps of %.1f, %s kept: hold %.1f ps at a load" \
+        [$inst getName] $port $slew $limit [$driver_inst getName] $hold]
+      continue
+    }
+    set new [stronger_master $old]
+    if {$new eq ""} {
+      puts [format "eco: %s/%s slew %.1f ps of %.1f, no stronger size of %s" [$inst getName] $port $slew $limit $old]
+      continue
+    }
+    puts [format "eco: %s/%s slew %.1f ps of %.1f, %s from %s to %s" \
+      [$inst getName] $port $slew $limit [$driver_inst getName] $old $new]
+    dict set resized [$driver_inst getName] $new
+  }
+}
+puts "report: 5_eco3 drivers_resized [dict size $resized]"
+
 # Keep the routed database when nothing moved
 # extract_parasitics has dropped the router's patches from the wires in
 # memory, so the routed database is copied rather than saved again.
-if {[llength $moves] == 0} {
+if {[llength $moves] == 0 && [dict size $resized] == 0} {
   puts "report: 5_eco3 nets_stripped 0"
   file copy -force $build_dir/5_eco2.odb $build_dir/5_eco3.odb
   puts [format "eco: nothing to move, done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
@@ -200,6 +322,9 @@ global_route -start_incremental
 set names_before [dict create]
 foreach inst [$top getInsts] {
   dict set names_before [$inst getName] 1
+}
+dict for {name master} $resized {
+  [$top findInst $name] swapMaster [[ord::get_db] findMaster $master]
 }
 set inserted [list]
 foreach move $moves {
@@ -222,7 +347,7 @@ foreach move $moves {
 }
 puts "report: 5_eco3 hold_buffers [llength $inserted]"
 
-# Legalize the new buffers alone
+# Legalize the new buffers and the resized drivers alone
 # insert_buffer appends a number to the names it is given, so the new cells
 # are those that were not there before.
 set new_cells [list]
@@ -230,7 +355,7 @@ set locked [list]
 foreach inst [$top getInsts] {
   if {![dict exists $names_before [$inst getName]]} {
     lappend new_cells [$inst getName]
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $resized [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

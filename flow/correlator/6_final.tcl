@@ -3,7 +3,7 @@
 source flow/common/setup.tcl
 set stage_start [clock milliseconds]
 set ::clock_tree_built 1
-open_stage 5_eco3
+open_stage 5_eco4
 
 # Rename nets that share a cell's name
 # A Verilog netlist cannot declare a wire and an instance of one name, and
