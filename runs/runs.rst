@@ -308,5 +308,15 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,564 standard cells outside macros
+   * - top-eco-slew-setup
+     - 2729837
+     - top
+     - trial of 5_eco3's tile-input sizing and 5_eco4 on copies of the 7b61014 build, flow's timer only
+     - +20.1
+     - 0
+     - +3.4
+     - 0
+     - 0 router markers
+     - 5,564 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
