@@ -211,11 +211,16 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 # Place in rows
 # Legalization can push a register at a strip's edge out by more than its
 # width where repair buffers crowd the edge, so such registers are set back
-# 1 um inside and legalized once more.
+# inside and legalized once more, 1 um deeper in each of up to three rounds.
+# With the tile of commit 2729837 one register of u_bank_odd_0 still lay
+# 2.1 um out after a single round.
 detailed_placement
-set pulled [pull_registers $strip_tolerance 1.0]
-puts "place: pulled $pulled bank registers back after legalization"
-if {$pulled > 0} {
+for {set round 1} {$round <= 3} {incr round} {
+  set pulled [pull_registers $strip_tolerance [expr {1.0 * $round}]]
+  puts "place: pulled $pulled bank registers back after legalization, round $round"
+  if {$pulled == 0} {
+    break
+  }
   detailed_placement
 }
 check_placement -verbose
