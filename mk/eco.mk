@@ -19,16 +19,18 @@ eco: eco-views eco-measure eco-fanout eco-clocks
 
 # Run one ECO session with its log and resource record
 # $(1) script under eco/$(TILE), $(2) log name, $(3) environment
-define run_eco
-	@mkdir -p $(ECO)/logs $(ECO)/reports
-	@echo "eco: $(2)"
-	@cp eco/$(TILE)/$(1).tcl $(ECO)/logs/$(2).tcl
-	@BLOCK=$(TILE) BUILD_DIR=$(ECO) $(3) $(TIME) -f "$(TILE)_eco $(2) wall %e s peak %M kB" \
+eco_session = echo "eco: $(2)"; \
+	cp eco/$(TILE)/$(1).tcl $(ECO)/logs/$(2).tcl; \
+	BLOCK=$(TILE) BUILD_DIR=$(ECO) $(3) $(TIME) -f "$(TILE)_eco $(2) wall %e s peak %M kB" \
 	  -o $(ECO)/reports/$(2).resources \
 	  $(OPENROAD) -threads $(THREADS) -exit -no_init $(ECO)/logs/$(2).tcl \
 	  > $(ECO)/logs/$(2).log 2>&1 \
-	  || { tail -n 40 $(ECO)/logs/$(2).log; exit 1; }
-	@cat $(ECO)/reports/$(2).resources
+	  || { tail -n 40 $(ECO)/logs/$(2).log; exit 1; }; \
+	cat $(ECO)/reports/$(2).resources
+
+define run_eco
+	@mkdir -p $(ECO)/logs $(ECO)/reports
+	@$(call eco_session,$(1),$(2),$(3))
 endef
 
 # Copy the frozen tile's final database and its parasitics
@@ -44,12 +46,20 @@ $(ECO)/frozen.odb $(ECO)/frozen.spef &: $(ECO)/stamps/frozen.hash
 	cp $(ECO_FROZEN)/6_final.spef $(ECO)/frozen.spef
 
 # Copy the registers, link them into the chains, repair hold and route
-$(ECO)/stamps/copies.hash: $(ECO)/frozen.odb eco/$(TILE)/copies.tcl eco/$(TILE)/broadcast.tcl $(COMMON_TCL) \
-		$(wildcard constraints/$(TILE).*.sdc) FORCE
+# The copies session ends without copies.odb where its incremental route
+# stops on DRT-1231 or leaves markers, and reroute.tcl then routes its placed
+# database from fresh global routes. The plan stays as the copies wrote it.
+$(ECO)/stamps/copies.hash: $(ECO)/frozen.odb eco/$(TILE)/copies.tcl eco/$(TILE)/broadcast.tcl \
+		eco/$(TILE)/reroute.tcl $(COMMON_TCL) $(wildcard constraints/$(TILE).*.sdc) FORCE
 	$(write_stamp)
 
 $(ECO)/copies.odb $(ECO_PLAN) &: $(ECO)/stamps/copies.hash
+	@rm -f $(ECO)/copies.odb $(ECO)/copies_placed.odb
 	$(call run_eco,copies,copies)
+	@if [ ! -f $(ECO)/copies.odb ]; then \
+	  grep '^eco: the route' $(ECO)/logs/copies.log; \
+	  $(call eco_session,reroute,reroute); \
+	fi
 
 # Swap threshold voltages where setup needs it, on the routed wires
 $(ECO)/swaps.odb: $(ECO)/copies.odb eco/$(TILE)/swaps.tcl

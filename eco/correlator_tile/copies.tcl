@@ -570,42 +570,45 @@ proc strip_wires {nets} {
   return $stripped
 }
 
-# Route in detail, and strip every wire if a pin has no access
-# DRT-1231 can stop the router on nets that the ECO did not touch. Every
-# wire is then stripped, the guides kept, and the route run again.
+# Route in detail on the incremental guides
+# DRT-1231 can stop the router on nets that the ECO did not touch, and a
+# second route on these guides stalled at 878 markers on the closed tile.
+# Either way the stage ends here without copies.odb, and make runs
+# reroute.tcl on copies_placed.odb, which routes from fresh global routes.
 puts "report: copies nets_stripped [strip_wires $touched]"
 set drc_file $reports/copies_drc.rpt
+file delete $drc_file
+set fallback ""
 if {[catch {detailed_route -output_drc $drc_file -drc_report_iter_step 5 -save_guide_updates -verbose 1} message]} {
   puts "eco: detailed route stopped: $message"
   if {![string match *DRT-1231* $message]} {
     utl::error FLW 965 "eco: detailed route failed"
   }
-  set all [list]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      lappend all $net
+  set fallback "the route stopped on DRT-1231"
+} else {
+
+  # Count what the router left
+  set violations 0
+  if {[file exists $drc_file]} {
+    set channel [open $drc_file]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type:*" $line]} {
+        incr violations
+      }
     }
+    close $channel
   }
-  puts "report: copies nets_stripped [strip_wires $all], every wire"
-  detailed_route -output_drc $drc_file -drc_report_iter_step 5 -save_guide_updates -verbose 1
+  puts "report: copies router_violations $violations"
+  if {$violations > 0} {
+    set fallback "the route left $violations markers"
+  }
 }
 
-# Count what the router left
-set violations 0
-if {[file exists $drc_file]} {
-  set channel [open $drc_file]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type:*" $line]} {
-      incr violations
-    }
-  }
-  close $channel
+# Hand the route to reroute.tcl, or save the routed database
+if {$fallback ne ""} {
+  puts [format "eco: %s, placed copies in %s after %.0f s" $fallback $build_dir/copies_placed.odb \
+    [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+  exit
 }
-puts "report: copies router_violations $violations"
-if {$violations > 0} {
-  utl::error FLW 966 "eco: the router left $violations violations"
-}
-
-# Save the routed database before extraction
 write_db $build_dir/copies.odb
 puts [format "eco: done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]

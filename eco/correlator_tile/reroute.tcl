@@ -17,8 +17,9 @@ foreach net [$db_block getNets] {
 puts "report: reroute nets_stripped $stripped"
 
 # Route globally with the tile's own settings, then in detail
-# The incremental route stopped on DRT-1231 and the route on its guides kept
-# 878 markers, so the guides are made again as in the tile's own route.
+# The guides of the incremental route are dropped, because a second route on
+# them kept 878 markers on the closed tile. Pin access and the global routes
+# are made again as in the tile's own route.
 set_global_routing_layer_adjustment [setting bottom_layer]-[setting top_layer] 0.25
 pin_access
 global_route -allow_congestion -verbose
@@ -39,7 +40,7 @@ if {[file exists $drc_file]} {
 }
 puts "report: reroute router_violations $violations"
 if {$violations > 0} {
-  utl::error FLW 968 "eco: the router left $violations violations"
+  utl::error FLW 966 "eco: the router left $violations violations"
 }
 write_db $build_dir/copies.odb
 puts [format "eco: reroute done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
