@@ -18,10 +18,10 @@ start = "build/correlator_tile/6_final.odb"
 keep = ["pins", "pin_order", "outline"]
 
 # The ECO keeps the closed tile's slack, from the sign-off run of the clean
-# build at commit 7b61014 (build/signoff/correlator_tile, 49.032 x 130.680 um)
+# build at commit 2729837 (build/signoff/correlator_tile, 49.032 x 130.680 um)
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.000752
+min = 0.013253
 
 [[goal]]
 figure = "hold_slack_ns"
