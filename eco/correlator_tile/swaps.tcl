@@ -9,12 +9,13 @@ set setup_swaps $build_dir/reports/swaps_setup.txt
 set hold_swaps $build_dir/reports/swaps_hold.txt
 
 # Setup goal and hold goal of this timer
-# The closed tile signed off at 0.8 ps of setup, on the input path from
-# history_odd_rd[2] to current2_0[5], which this timer reads at 7.8 ps, and
-# at 3.5 ps of hold, which it reads equal. The setup margin covers that gap. Each corner is timed in a session
-# of its own for hold, as the sign-off does, because the port budgets follow
-# the register mean of the corner that is loaded.
-set setup_margin 16
+# The closed tile signed off at 13.3 ps of setup, on the input path from
+# column_in_index[1] to column_out_data[12], which this timer reads at 20.3 ps,
+# and at 3.5 ps of hold, which it reads equal. The setup margin covers that
+# gap with 1.7 ps to spare. Each corner is timed in a session of its own for
+# hold, as the sign-off does, because the port budgets follow the register
+# mean of the corner that is loaded.
+set setup_margin 22
 set hold_target 4.0
 
 proc read_swaps {files} {
