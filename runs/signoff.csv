@@ -30,15 +30,15 @@ correlator_tile,timed_endpoints,15996
 correlator_tile,wire_length_um,167067
 correlator_tile_eco,bench_frame_rate_khz,2075
 correlator_tile_eco,bench_readout_cycles_per_window,249
-correlator_tile_eco,cell_area_um2,3503.33
-correlator_tile_eco,core_area_um2,5492.46
-correlator_tile_eco,die_area_um2,5851.48
+correlator_tile_eco,cell_area_um2,3486.63
+correlator_tile_eco,core_area_um2,6023.99
+correlator_tile_eco,die_area_um2,6407.5
 correlator_tile_eco,excepted_endpoints,0
 correlator_tile_eco,exceptions,2
-correlator_tile_eco,hold_slack_ns,0.003362
+correlator_tile_eco,hold_slack_ns,0.003708
 correlator_tile_eco,period_ns,0.941
-correlator_tile_eco,power_mw,12.2191
-correlator_tile_eco,setup_slack_ns,0.019051
-correlator_tile_eco,synth_cells,21603
-correlator_tile_eco,timed_endpoints,16752
-correlator_tile_eco,wire_length_um,160124
+correlator_tile_eco,power_mw,12.0579
+correlator_tile_eco,setup_slack_ns,0.019243
+correlator_tile_eco,synth_cells,22413
+correlator_tile_eco,timed_endpoints,16560
+correlator_tile_eco,wire_length_um,172177
