@@ -308,5 +308,18 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,564 standard cells outside macros
+   * - tile-eco-clean
+     - 21963ed
+     - tile
+     - broadcast-register copies on the closed tile of the clean build at
+       2729837, with the route from fresh global routes run by make, whole
+       sign-off of the ECO'd tile (FAIL on ``record`` only, then PASS with
+       --record)
+     - +19.2
+     - 0
+     - +3.7
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 3,487
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
