@@ -23,8 +23,8 @@ correlator_tile,excepted_endpoints,0
 correlator_tile,exceptions,2
 correlator_tile,hold_slack_ns,0.003499
 correlator_tile,period_ns,0.941
-correlator_tile,power_mw,11.6688
-correlator_tile,setup_slack_ns,0.000752
+correlator_tile,power_mw,11.6691
+correlator_tile,setup_slack_ns,0.013253
 correlator_tile,synth_cells,22413
 correlator_tile,timed_endpoints,15996
 correlator_tile,wire_length_um,167067
