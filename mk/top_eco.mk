@@ -1,0 +1,150 @@
+# Top on the ECO'd tile
+
+# The routed top is reused as it stands, with the ECO'd tile's GDS streamed
+# in and its views written against the ECO'd tile's. Both levels' files are
+# named rather than made, so that these rules never start a stage of either
+# level's flow.
+TOP_ECO := build/$(TOP)_eco
+TOP_ECO_FROZEN ?= build/$(TOP)
+TOP_ECO_TILE ?= build/$(TILE)_eco
+TOP_ECO_FROZEN_TILE ?= build/$(TILE)
+TOP_ECO_FROZEN_FILES = $(foreach file,odb v spef def,$(TOP_ECO_FROZEN)/6_final.$(file))
+TOP_ECO_TILE_FILES = $(TOP_ECO_TILE)/6_final.gds $(TOP_ECO_TILE)/abstract/$(TILE).lef \
+	$(foreach corner,slow typical fast,$(TOP_ECO_TILE)/abstract/$(TILE)_$(corner).lib)
+TOP_ECO_VIEWS := $(TOP_ECO)/abstract/$(TOP).lef \
+	$(foreach corner,slow typical fast,$(TOP_ECO)/abstract/$(TOP)_$(corner).lib)
+TOP_ECO_PYTHON := $(or $(PYTHON_EXE),python3)
+TOP_ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: top-eco top-eco-copy top-eco-gds top-eco-views top-eco-check-gds top-eco-check-gds-negative \
+	top-eco-count top-eco-count-negative flat-timing-eco
+
+top-eco: top-eco-views top-eco-check-gds
+
+# Hash the named inputs of each level
+# $(1) stamp, $(2) files
+define input_stamp
+	@mkdir -p $(@D)
+	@for file in $(2); do [ -f $$file ] || { echo "top-eco: $$file is missing"; exit 1; }; done
+	@hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
+	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then \
+	  echo "$$hash" > $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
+
+$(TOP_ECO)/stamps/frozen.hash: FORCE
+	$(call input_stamp,$@,$(TOP_ECO_FROZEN_FILES))
+
+$(TOP_ECO)/stamps/tile.hash: FORCE
+	$(call input_stamp,$@,$(TOP_ECO_TILE_FILES))
+
+# Copy the routed top's database, DEF, netlist and parasitics
+# The top is not repaired for the ECO'd tile. On the build of 7b61014 its hold
+# at FF moved from +4.0 to +3.3 ps and nothing failed (runs/top-eco-tile.rst),
+# so its final database stays the closed top's.
+$(foreach file,odb v spef def,$(TOP_ECO)/6_final.$(file)) &: $(TOP_ECO)/stamps/frozen.hash
+	@mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports
+	for file in $(TOP_ECO_FROZEN_FILES); do cp $$file $(TOP_ECO)/; done
+
+top-eco-copy: $(TOP_ECO)/6_final.odb
+
+# Stream the top GDS again with the ECO'd tile's layout
+# The banks have no GDS in the kit and stay outlines, as in the top's final stage.
+TOP_ECO_STREAM_VIEWS = $(TOP_ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(TOP_ECO_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef $(TOP_ECO_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(TOP_ECO_PLATFORM)/lef/fakeram7_256x256.lef $(abspath $(TOP_ECO_TILE)/abstract/$(TILE).lef $(TOP_ECO_TILE)/6_final.gds)
+
+$(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.def $(TOP_ECO)/stamps/tile.hash flow/$(TOP)/stream_gds.py
+	@echo "top-eco: stream $@ with $(TOP_ECO_TILE)/6_final.gds"
+	@$(TIME) -f "$(TOP)_eco stream wall %e s peak %M kB" -o $(TOP_ECO)/reports/stream.resources \
+	  $(TOP_ECO_PYTHON) flow/$(TOP)/stream_gds.py $(TOP_ECO_PLATFORM)/KLayout/asap7.lyt $< $(TOP) $@ $(TOP_ECO_STREAM_VIEWS) \
+	  > $(TOP_ECO)/logs/stream.log 2>&1 || { tail -n 20 $(TOP_ECO)/logs/stream.log; exit 1; }
+	@grep '^stream:' $(TOP_ECO)/logs/stream.log
+	@cat $(TOP_ECO)/reports/stream.resources
+
+top-eco-gds: $(TOP_ECO)/6_final.gds
+
+# Check that the tile cell of the streamed top is the ECO'd tile's layout
+TOP_ECO_CHECK_GDS = $(TOP_ECO_PYTHON) eco/$(TOP)/check_tile_gds.py
+
+top-eco-check-gds: $(TOP_ECO)/6_final.gds eco/$(TOP)/check_tile_gds.py
+	$(TOP_ECO_CHECK_GDS) $< $(TOP_ECO_TILE)/6_final.gds
+
+# The check must reject the closed top's GDS, which holds the closed tile.
+top-eco-check-gds-negative: eco/$(TOP)/check_tile_gds.py
+	@mkdir -p $(TOP_ECO)/verif
+	@if $(TOP_ECO_CHECK_GDS) $(TOP_ECO_FROZEN)/6_final.gds $(TOP_ECO_TILE)/6_final.gds \
+	    > $(TOP_ECO)/verif/tile_gds_negative.log 2>&1; then \
+	  echo "top-eco-check-gds-negative: FAIL, the check passed the closed top's GDS"; exit 1; \
+	elif ! grep -q '^tile-gds: FAIL $(TILE) in .* differs' $(TOP_ECO)/verif/tile_gds_negative.log; then \
+	  tail -n 5 $(TOP_ECO)/verif/tile_gds_negative.log; \
+	  echo "top-eco-check-gds-negative: FAIL, the check failed without finding the closed tile"; exit 1; \
+	else grep '^tile-gds:' $(TOP_ECO)/verif/tile_gds_negative.log; \
+	  echo "top-eco-check-gds-negative: PASS, the check rejected the closed top's GDS"; fi
+
+# Write the top's views against the ECO'd tile's, one corner a session
+$(TOP_ECO_VIEWS) &: $(TOP_ECO)/6_final.odb $(TOP_ECO)/stamps/tile.hash eco/$(TOP)/views.tcl flow/$(TOP)/abstract.tcl \
+		$(COMMON_TCL) constraints/$(TOP).func.sdc constraints/environment.sdc
+	@mkdir -p $(TOP_ECO)/abstract $(TOP_ECO)/logs $(TOP_ECO)/reports
+	@for corner in slow typical fast; do \
+	  echo "top-eco: abstract $$corner"; \
+	  BLOCK=$(TOP) BUILD_DIR=$(TOP_ECO) CORNERS=$$corner TILE_VIEWS=$(TOP_ECO_TILE)/abstract \
+	    $(TIME) -f "$(TOP)_eco abstract_$$corner wall %e s peak %M kB" \
+	    -o $(TOP_ECO)/reports/abstract_$$corner.resources \
+	    $(OPENROAD) -threads $(THREADS) -exit -no_init eco/$(TOP)/views.tcl \
+	    > $(TOP_ECO)/logs/abstract_$$corner.log 2>&1 \
+	    || { tail -n 40 $(TOP_ECO)/logs/abstract_$$corner.log; exit 1; }; \
+	  grep '^views:' $(TOP_ECO)/logs/abstract_$$corner.log; \
+	  cat $(TOP_ECO)/reports/abstract_$$corner.resources; \
+	done
+
+top-eco-views: $(TOP_ECO_VIEWS)
+
+# Load and slack of the tile's count pins in the top, on the closed and the ECO'd tile's views
+# Both sides time the same top netlist and parasitics, which the ECO leaves as they are.
+COUNT_PARASITICS ?= build/signoff/$(TOP)/parasitics
+TOP_ECO_COUNT := $(foreach side,closed eco,$(foreach corner,SS FF,$(TOP_ECO)/reports/count_$(side)_$(corner).tsv))
+count_view = $(1)/abstract/$(TILE)_$(if $(filter SS,$(2)),slow,fast).lib
+
+# $(1) side, $(2) corner, $(3) tile Liberty
+define count_session
+	@echo "top-eco: count pins, $(1) tile at $(2), $(3)"
+	@CORNER=$(2) NETLIST=$(TOP_ECO)/6_final.v SPEF=$(COUNT_PARASITICS)/$(2).spef TILE_LIBERTY=$(3) OUT=$@.part \
+	  sta -no_splash -exit eco/$(TOP)/count_timing.tcl > $(TOP_ECO)/logs/count_$(1)_$(2).log 2>&1; \
+	status=$$?; grep '^count:' $(TOP_ECO)/logs/count_$(1)_$(2).log; \
+	[ $$status -eq 0 ] && grep -q '^count: $(2) done' $(TOP_ECO)/logs/count_$(1)_$(2).log \
+	  || { tail -n 5 $(TOP_ECO)/logs/count_$(1)_$(2).log; echo "top-eco: FAIL count pins, $(1) tile at $(2)"; exit 1; }
+	@mv $@.part $@
+endef
+
+$(TOP_ECO)/reports/count_closed_%.tsv: $(TOP_ECO)/6_final.v eco/$(TOP)/count_timing.tcl
+	$(call count_session,closed,$*,$(call count_view,$(TOP_ECO_FROZEN_TILE),$*))
+
+$(TOP_ECO)/reports/count_eco_%.tsv: $(TOP_ECO)/6_final.v $(TOP_ECO)/stamps/tile.hash eco/$(TOP)/count_timing.tcl
+	$(call count_session,eco,$*,$(call count_view,$(TOP_ECO_TILE),$*))
+
+top-eco-count: $(TOP_ECO_COUNT) eco/$(TOP)/count_table.py
+	$(TOP_ECO_PYTHON) eco/$(TOP)/count_table.py $(TOP_ECO)/reports | tee $(TOP_ECO)/reports/count_pins.txt
+
+# The table must reject a session that lost one count pin.
+TOP_ECO_COUNT_NEGATIVE := $(TOP_ECO)/verif/count_negative
+
+top-eco-count-negative: $(TOP_ECO_COUNT) eco/$(TOP)/count_table.py
+	@rm -rf $(TOP_ECO_COUNT_NEGATIVE)
+	@mkdir -p $(TOP_ECO_COUNT_NEGATIVE)
+	@cp $(TOP_ECO_COUNT) $(TOP_ECO_COUNT_NEGATIVE)/
+	@sed -i '/^u_tile_3\/count\[5\]\t/d' $(TOP_ECO_COUNT_NEGATIVE)/count_eco_FF.tsv
+	@if $(TOP_ECO_PYTHON) eco/$(TOP)/count_table.py $(TOP_ECO_COUNT_NEGATIVE) > $(TOP_ECO_COUNT_NEGATIVE).log 2>&1; then \
+	  echo "top-eco-count-negative: FAIL, the table passed a session without u_tile_3/count[5]"; exit 1; \
+	elif ! grep -q '^count-table: FAIL .* 63 count pins' $(TOP_ECO_COUNT_NEGATIVE).log; then \
+	  tail -n 5 $(TOP_ECO_COUNT_NEGATIVE).log; \
+	  echo "top-eco-count-negative: FAIL, the table failed without missing the pin"; exit 1; \
+	else cat $(TOP_ECO_COUNT_NEGATIVE).log; \
+	  echo "top-eco-count-negative: PASS, the table rejected the session without the pin"; fi
+
+# Flat timing on the ECO'd tile's netlist and parasitics, and the top signed off on it
+FLAT_ECO_TILE_SIGNOFF ?= build/signoff/$(TILE)_eco
+FLAT_ECO_TOP_SIGNOFF ?= build/signoff/$(TOP)_eco
+
+flat-timing-eco:
+	TILE_SIGNOFF=$(FLAT_ECO_TILE_SIGNOFF) TOP_SIGNOFF=$(FLAT_ECO_TOP_SIGNOFF) JOBS=$(FLAT_TIMING_JOBS) \
+	  OUT=build/flat_timing_eco scripts/run_flat_timing.sh
