@@ -80,14 +80,16 @@ fi
 
 # Sign the tile off and check it beside the top's build
 # The tile's run takes fewer jobs while the top routes. Flat timing reads the
-# tile's sign-off folder, so it waits for this run.
+# tile's sign-off folder, so it waits for this run. The tile ECO starts from
+# the tile's final database and runs beside them.
 begin signoff_correlator_tile whole_run correlator_tile $tile_jobs
 begin check_final_tile make check-final-tile
 begin scan_shift_tile make scan-shift-tile
+begin eco make eco
 step build_top make top
 collect four_state_rtl reset_race check_final_tile scan_shift_tile
 if [[ " ${failures[*]} " == *" build_top "* ]]; then
-    collect signoff_correlator_tile
+    collect signoff_correlator_tile eco
     echo "signoff: the top's build failed, the top is not signed off"
     echo "signoff: ${failures[*]:-no step} failed"
     echo "signoff: $passed passed, $failed failed"
@@ -101,15 +103,37 @@ begin scan_shift_top make scan-shift-top
 begin check_loop make check-loop
 begin check_final_top make check-final-top
 collect signoff_correlator_tile
+
+# Sign the ECO'd tile off beside the top's run
+collect eco
+eco_built=1
+if [[ " ${failures[*]} " == *" eco "* ]]; then
+    eco_built=0
+    echo "signoff: the tile ECO failed, neither ECO'd level is signed off"
+else
+    begin signoff_correlator_tile_eco whole_run correlator_tile_eco $tile_jobs
+fi
 step signoff_correlator whole_run correlator $jobs
 for name in correlator_tile correlator; do
     grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
 done
 
-# Run flat timing, which reads both sign-off folders, and collect the views
+# Run flat timing, which reads both sign-off folders
 step flat_timing make flat-timing
-step handoff make top-views handoff HANDOFF_TILE=build/correlator_tile HANDOFF_TOP=build/correlator \
-    HANDOFF_TILE_SIGNOFF=build/signoff/correlator_tile HANDOFF_TOP_SIGNOFF=build/signoff/correlator
+
+# Sign the top off again on the ECO'd tile, and collect the ECO'd views
+# The top's run needs the ECO'd tile's sign-off for its levels check, and the
+# count pins' report reads the closed top's sign-off parasitics.
+if [ $eco_built -eq 1 ]; then
+    step top_eco make top-eco top-eco-count
+    collect signoff_correlator_tile_eco
+    step signoff_correlator_eco whole_run correlator_eco $jobs
+    for name in correlator_tile_eco correlator_eco; do
+        grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
+    done
+    step flat_timing_eco make flat-timing-eco
+    step handoff make handoff
+fi
 collect four_state_gates scan_shift_top check_loop check_final_top
 
 echo "signoff: ${failures[*]:-no step} failed"
