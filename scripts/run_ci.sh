@@ -52,7 +52,7 @@ flow() {
     make check-tile check-negative
 }
 
-# Lock check of the tile's ECO configuration, which needs no build
+# Lock check of the ECO configurations, which needs no build
 # Where no lock stands beside the checkout, the lock check has nothing to
 # judge and a run of it alone fails, so the design check runs with it.
 eco_lock() {
@@ -60,8 +60,14 @@ eco_lock() {
         --only lock,design --out build/signoff/ci_tile_eco_lock
 }
 
+top_eco_lock() {
+    signoff_step build/ci/top_eco_lock.out signoff run signoff/correlator_eco.toml \
+        --only lock,design --out build/signoff/ci_top_eco_lock
+}
+
 step model python3 -m unittest discover -s model
 step eco_lock eco_lock
+step top_eco_lock top_eco_lock
 step cases python3 model/make_cases.py --check
 
 bench correlator_tile > build/ci/signoff_correlator_tile.log 2>&1 &
