@@ -276,6 +276,9 @@ say "reported the worst paths in [expr {[clock seconds] - $started}] s"
 
 # Sort each endpoint's worst path by level
 # The path ends are read before any other search, which would free them.
+# Every hold endpoint under HOLD_FLOOR_PS (0 unless set) is listed for repair.
+set hold_floor [expr {[info exists ::env(HOLD_FLOOR_PS)] ? $::env(HOLD_FLOOR_PS) : 0.0}]
+set hold_under {}
 foreach {side word} {max setup min hold} {
   set worst [sta::worst_slack_cmd $side]
   set total 0.0
@@ -298,6 +301,9 @@ foreach {side word} {max setup min hold} {
     }
     if {![info exists class_worst($class)] || $slack < [$class_worst($class) slack]} {
       set class_worst($class) $end
+    }
+    if {$side eq "min" && [ps $slack] < $hold_floor} {
+      lappend hold_under [list [get_full_name [$end pin]] [ps $slack] [get_full_name [get_property $end startpoint]] $class]
     }
   }
   if {![array size class_worst]} {
@@ -322,6 +328,14 @@ foreach {side word} {max setup min hold} {
   sta::report_path_ends $worst_ends
   sta::redirect_file_end
 }
+
+set channel [open $report_dir/hold_under.tsv w]
+puts $channel [join {endpoint slack_ps startpoint class} \t]
+foreach row $hold_under {
+  puts $channel [join $row \t]
+}
+close $channel
+say "hold [llength $hold_under] endpoints under $hold_floor ps, listed in $report_dir/hold_under.tsv"
 
 # Compare clock insertion across the hierarchy
 # Each register's insertion is the midpoint of its early and late arrival, the sign-off measure of latency.
