@@ -1,14 +1,20 @@
 # Top on the ECO'd tile
 
-# The routed top is reused as it stands, with the ECO'd tile's GDS streamed
-# in and its views written against the ECO'd tile's. Both levels' files are
-# named rather than made, so that these rules never start a stage of either
+# The routed top is reused with its wires as they stand. Registers that the
+# ECO'd tile leaves short of hold get slower threshold voltages, the GDS is
+# streamed again with the ECO'd tile's layout, and the views are written
+# against the ECO'd tile's. Both levels' files and sign-off folders are named
+# rather than made, so that these rules never start a stage of either
 # level's flow.
 TOP_ECO := build/$(TOP)_eco
 TOP_ECO_FROZEN ?= build/$(TOP)
+TOP_ECO_FROZEN_SIGNOFF ?= build/signoff/$(TOP)
 TOP_ECO_TILE ?= build/$(TILE)_eco
+TOP_ECO_TILE_SIGNOFF ?= build/signoff/$(TILE)_eco
 TOP_ECO_FROZEN_TILE ?= build/$(TILE)
-TOP_ECO_FROZEN_FILES = $(foreach file,odb v spef def,$(TOP_ECO_FROZEN)/6_final.$(file))
+TOP_ECO_FROZEN_FILES = $(foreach file,odb v spef,$(TOP_ECO_FROZEN)/6_final.$(file))
+TOP_ECO_FLAT_FILES = $(foreach signoff,$(TOP_ECO_FROZEN_SIGNOFF) $(TOP_ECO_TILE_SIGNOFF),\
+	$(signoff)/layout/final.v $(signoff)/parasitics/FF.spef)
 TOP_ECO_TILE_FILES = $(TOP_ECO_TILE)/6_final.gds $(TOP_ECO_TILE)/abstract/$(TILE).lef \
 	$(foreach corner,slow typical fast,$(TOP_ECO_TILE)/abstract/$(TILE)_$(corner).lib)
 TOP_ECO_VIEWS := $(TOP_ECO)/abstract/$(TOP).lef \
@@ -16,8 +22,8 @@ TOP_ECO_VIEWS := $(TOP_ECO)/abstract/$(TOP).lef \
 TOP_ECO_PYTHON := $(or $(PYTHON_EXE),python3)
 TOP_ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: top-eco top-eco-copy top-eco-gds top-eco-views top-eco-check-gds top-eco-check-gds-negative \
-	top-eco-count top-eco-count-negative flat-timing-eco
+.PHONY: top-eco top-eco-copy top-eco-swaps top-eco-gds top-eco-views top-eco-check-gds \
+	top-eco-check-gds-negative top-eco-count top-eco-count-negative flat-timing-eco
 
 top-eco: top-eco-views top-eco-check-gds
 
@@ -37,15 +43,51 @@ $(TOP_ECO)/stamps/frozen.hash: FORCE
 $(TOP_ECO)/stamps/tile.hash: FORCE
 	$(call input_stamp,$@,$(TOP_ECO_TILE_FILES))
 
-# Copy the routed top's database, DEF, netlist and parasitics
-# The top is not repaired for the ECO'd tile. On the build of 7b61014 its hold
-# at FF moved from +4.0 to +3.3 ps and nothing failed (runs/top-eco-tile.rst),
-# so its final database stays the closed top's.
-$(foreach file,odb v spef def,$(TOP_ECO)/6_final.$(file)) &: $(TOP_ECO)/stamps/frozen.hash
-	@mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports
-	for file in $(TOP_ECO_FROZEN_FILES); do cp $$file $(TOP_ECO)/; done
+$(TOP_ECO)/stamps/flat.hash: FORCE
+	$(call input_stamp,$@,$(TOP_ECO_FLAT_FILES))
 
-top-eco-copy: $(TOP_ECO)/6_final.odb
+# Copy the routed top's database, netlist and parasitics
+# The swaps below change no wire, so the parasitics are the closed top's.
+$(TOP_ECO)/frozen.odb $(TOP_ECO)/frozen.v $(TOP_ECO)/6_final.spef &: $(TOP_ECO)/stamps/frozen.hash
+	@mkdir -p $(TOP_ECO)/logs $(TOP_ECO)/reports
+	cp $(TOP_ECO_FROZEN)/6_final.odb $(TOP_ECO)/frozen.odb
+	cp $(TOP_ECO_FROZEN)/6_final.v $(TOP_ECO)/frozen.v
+	cp $(TOP_ECO_FROZEN)/6_final.spef $(TOP_ECO)/6_final.spef
+
+top-eco-copy: $(TOP_ECO)/frozen.odb
+
+# Time the closed top flat on the ECO'd tile at FF, and list the hold endpoints under the floor
+# The floor keeps a picosecond over the flat run's own zero. Flat timing is
+# expected to fail here, so only a session that did not finish stops the rule.
+TOP_ECO_HOLD_FLOOR := 1.0
+TOP_ECO_FLAT := $(TOP_ECO)/flat_closed_top
+TOP_ECO_HOLD_LISTS := $(foreach mode,func shift,$(TOP_ECO_FLAT)/$(mode)_FF/hold_under.tsv)
+
+$(TOP_ECO_HOLD_LISTS) &: $(TOP_ECO)/frozen.v $(TOP_ECO)/stamps/flat.hash scripts/flat_timing.tcl scripts/run_flat_timing.sh
+	@echo "top-eco: flat hold of the closed top on $(TOP_ECO_TILE_SIGNOFF), floor $(TOP_ECO_HOLD_FLOOR) ps"
+	-@HOLD_FLOOR_PS=$(TOP_ECO_HOLD_FLOOR) TILE_SIGNOFF=$(TOP_ECO_TILE_SIGNOFF) TOP_SIGNOFF=$(TOP_ECO_FROZEN_SIGNOFF) \
+	  TOP_NETLIST=$(TOP_ECO)/frozen.v MODES="func shift" CORNERS=FF OUT=$(TOP_ECO_FLAT) JOBS=$(FLAT_TIMING_JOBS) \
+	  scripts/run_flat_timing.sh > $(TOP_ECO)/logs/flat_closed_top.log 2>&1
+	@sed -n '/^mode /,$$p' $(TOP_ECO)/logs/flat_closed_top.log
+	@for mode in func shift; do \
+	  grep -q "^flat: $$mode FF done" $(TOP_ECO_FLAT)/$${mode}_FF/flat.log && \
+	  grep "^flat: $$mode FF hold .* endpoints under" $(TOP_ECO_FLAT)/$${mode}_FF/flat.log \
+	  || { echo "top-eco: FAIL the flat session $$mode FF did not finish, see $(TOP_ECO_FLAT)"; exit 1; }; \
+	done
+
+# Give the registers under the floor the regular threshold voltage
+$(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/reports/hold_swaps.tsv &: \
+		$(TOP_ECO)/frozen.odb $(TOP_ECO_HOLD_LISTS) $(TOP_ECO)/stamps/tile.hash eco/$(TOP)/hold_swaps.tcl \
+		eco/$(TOP)/tile_views.tcl $(COMMON_TCL)
+	@echo "top-eco: hold swaps"
+	@BLOCK=$(TOP) BUILD_DIR=$(TOP_ECO) TILE_VIEWS=$(TOP_ECO_TILE)/abstract HOLD_LISTS="$(TOP_ECO_HOLD_LISTS)" \
+	  $(TIME) -f "$(TOP)_eco hold_swaps wall %e s peak %M kB" -o $(TOP_ECO)/reports/hold_swaps.resources \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init eco/$(TOP)/hold_swaps.tcl > $(TOP_ECO)/logs/hold_swaps.log 2>&1 \
+	  || { tail -n 20 $(TOP_ECO)/logs/hold_swaps.log; exit 1; }
+	@grep '^swaps:' $(TOP_ECO)/logs/hold_swaps.log
+	@cat $(TOP_ECO)/reports/hold_swaps.resources
+
+top-eco-swaps: $(TOP_ECO)/6_final.odb
 
 # Stream the top GDS again with the ECO'd tile's layout
 # The banks have no GDS in the kit and stay outlines, as in the top's final stage.
@@ -82,8 +124,8 @@ top-eco-check-gds-negative: eco/$(TOP)/check_tile_gds.py
 	  echo "top-eco-check-gds-negative: PASS, the check rejected the closed top's GDS"; fi
 
 # Write the top's views against the ECO'd tile's, one corner a session
-$(TOP_ECO_VIEWS) &: $(TOP_ECO)/6_final.odb $(TOP_ECO)/stamps/tile.hash eco/$(TOP)/views.tcl flow/$(TOP)/abstract.tcl \
-		$(COMMON_TCL) constraints/$(TOP).func.sdc constraints/environment.sdc
+$(TOP_ECO_VIEWS) &: $(TOP_ECO)/6_final.odb $(TOP_ECO)/stamps/tile.hash eco/$(TOP)/views.tcl eco/$(TOP)/tile_views.tcl \
+		flow/$(TOP)/abstract.tcl $(COMMON_TCL) constraints/$(TOP).func.sdc constraints/environment.sdc
 	@mkdir -p $(TOP_ECO)/abstract $(TOP_ECO)/logs $(TOP_ECO)/reports
 	@for corner in slow typical fast; do \
 	  echo "top-eco: abstract $$corner"; \
@@ -99,16 +141,16 @@ $(TOP_ECO_VIEWS) &: $(TOP_ECO)/6_final.odb $(TOP_ECO)/stamps/tile.hash eco/$(TOP
 
 top-eco-views: $(TOP_ECO_VIEWS)
 
-# Load and slack of the tile's count pins in the top, on the closed and the ECO'd tile's views
-# Both sides time the same top netlist and parasitics, which the ECO leaves as they are.
-COUNT_PARASITICS ?= build/signoff/$(TOP)/parasitics
+# Load and slack of the tile's count pins in the top, closed top on the closed tile against the top on the ECO'd tile
+# Both sides read the closed top's sign-off parasitics, since the swaps change no wire.
+COUNT_PARASITICS ?= $(TOP_ECO_FROZEN_SIGNOFF)/parasitics
 TOP_ECO_COUNT := $(foreach side,closed eco,$(foreach corner,SS FF,$(TOP_ECO)/reports/count_$(side)_$(corner).tsv))
 count_view = $(1)/abstract/$(TILE)_$(if $(filter SS,$(2)),slow,fast).lib
 
-# $(1) side, $(2) corner, $(3) tile Liberty
+# $(1) side, $(2) corner, $(3) tile Liberty, $(4) top netlist
 define count_session
 	@echo "top-eco: count pins, $(1) tile at $(2), $(3)"
-	@CORNER=$(2) NETLIST=$(TOP_ECO)/6_final.v SPEF=$(COUNT_PARASITICS)/$(2).spef TILE_LIBERTY=$(3) OUT=$@.part \
+	@CORNER=$(2) NETLIST=$(4) SPEF=$(COUNT_PARASITICS)/$(2).spef TILE_LIBERTY=$(3) OUT=$@.part \
 	  sta -no_splash -exit eco/$(TOP)/count_timing.tcl > $(TOP_ECO)/logs/count_$(1)_$(2).log 2>&1; \
 	status=$$?; grep '^count:' $(TOP_ECO)/logs/count_$(1)_$(2).log; \
 	[ $$status -eq 0 ] && grep -q '^count: $(2) done' $(TOP_ECO)/logs/count_$(1)_$(2).log \
@@ -116,11 +158,11 @@ define count_session
 	@mv $@.part $@
 endef
 
-$(TOP_ECO)/reports/count_closed_%.tsv: $(TOP_ECO)/6_final.v eco/$(TOP)/count_timing.tcl
-	$(call count_session,closed,$*,$(call count_view,$(TOP_ECO_FROZEN_TILE),$*))
+$(TOP_ECO)/reports/count_closed_%.tsv: $(TOP_ECO)/frozen.v eco/$(TOP)/count_timing.tcl
+	$(call count_session,closed,$*,$(call count_view,$(TOP_ECO_FROZEN_TILE),$*),$(TOP_ECO)/frozen.v)
 
 $(TOP_ECO)/reports/count_eco_%.tsv: $(TOP_ECO)/6_final.v $(TOP_ECO)/stamps/tile.hash eco/$(TOP)/count_timing.tcl
-	$(call count_session,eco,$*,$(call count_view,$(TOP_ECO_TILE),$*))
+	$(call count_session,eco,$*,$(call count_view,$(TOP_ECO_TILE),$*),$(TOP_ECO)/6_final.v)
 
 top-eco-count: $(TOP_ECO_COUNT) eco/$(TOP)/count_table.py
 	$(TOP_ECO_PYTHON) eco/$(TOP)/count_table.py $(TOP_ECO)/reports | tee $(TOP_ECO)/reports/count_pins.txt
@@ -142,9 +184,10 @@ top-eco-count-negative: $(TOP_ECO_COUNT) eco/$(TOP)/count_table.py
 	  echo "top-eco-count-negative: PASS, the table rejected the session without the pin"; fi
 
 # Flat timing on the ECO'd tile's netlist and parasitics, and the top signed off on it
-FLAT_ECO_TILE_SIGNOFF ?= build/signoff/$(TILE)_eco
 FLAT_ECO_TOP_SIGNOFF ?= build/signoff/$(TOP)_eco
+FLAT_ECO_TOP_NETLIST ?=
 
 flat-timing-eco:
-	TILE_SIGNOFF=$(FLAT_ECO_TILE_SIGNOFF) TOP_SIGNOFF=$(FLAT_ECO_TOP_SIGNOFF) JOBS=$(FLAT_TIMING_JOBS) \
+	TILE_SIGNOFF=$(TOP_ECO_TILE_SIGNOFF) TOP_SIGNOFF=$(FLAT_ECO_TOP_SIGNOFF) TOP_NETLIST=$(FLAT_ECO_TOP_NETLIST) \
+	  JOBS=$(FLAT_TIMING_JOBS) \
 	  OUT=build/flat_timing_eco scripts/run_flat_timing.sh

@@ -21,8 +21,9 @@ input_pct = [0.0, 20.0]
 output_pct = [0.0, 20.0]
 
 # The top keeps the closed top's routed database
-# The ECO'd tile has the closed tile's LEF, so the top's pins, pin order,
-# outline and logic all stand. Only its GDS and views are written again.
+# The ECO'd tile has the closed tile's LEF, so the top's pins, pin order and
+# outline stand. Logic stands too, because the only edits are threshold-voltage
+# swaps of registers whose flat hold the ECO'd tile took under 1 ps.
 [frozen]
 start = "build/correlator/6_final.odb"
 keep = ["pins", "pin_order", "outline", "logic"]

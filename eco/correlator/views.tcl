@@ -1,29 +1,5 @@
 # Top views on the ECO'd tile
 
-# Point the tile's LEF and Liberty reads at the ECO'd tile
-# The common setup names build/correlator_tile/abstract, and editing it would
-# change the stamp of every stage of both levels, so the two read commands
-# are wrapped for this session only.
-set tile_views [file normalize $::env(TILE_VIEWS)]
-set tile_reads {}
-foreach command {read_lef read_liberty} {
-  rename $command ${command}_as_named
-  proc $command {args} [string map [list COMMAND ${command}_as_named] {
-    set args [string map [list build/correlator_tile/abstract $::tile_views] $args]
-    if {[string match correlator_tile* [file tail [lindex $args end]]]} {
-      lappend ::tile_reads [lindex $args end]
-      puts "views: tile view [lindex $args end]"
-    }
-    COMMAND {*}$args
-  }]
-}
-
-# Write the views with the top's own recipe
+source eco/correlator/tile_views.tcl
 source flow/correlator/abstract.tcl
-
-# Check that the session read the ECO'd tile's LEF and Liberty and no other
-set expected [list $tile_views/correlator_tile.lef $tile_views/correlator_tile_[lindex $corners 0].lib]
-if {$tile_reads ne $expected} {
-  utl::error FLW 985 "views: read the tile views {$tile_reads}, expected {$expected}"
-}
-puts "views: timed against $tile_views"
+check_tile_reads
