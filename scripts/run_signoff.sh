@@ -122,11 +122,12 @@ done
 step flat_timing make flat-timing
 
 # Sign the top off again on the ECO'd tile, and collect the ECO'd views
-# The top's run needs the ECO'd tile's sign-off for its levels check, and the
-# count pins' report reads the closed top's sign-off parasitics.
+# The top's ECO times the closed top flat on the ECO'd tile, from both
+# sign-off folders, and the top's run needs the ECO'd tile's run for its
+# levels check.
 if [ $eco_built -eq 1 ]; then
-    step top_eco make top-eco top-eco-count
     collect signoff_correlator_tile_eco
+    step top_eco make top-eco top-eco-count
     step signoff_correlator_eco whole_run correlator_eco $jobs
     for name in correlator_tile_eco correlator_eco; do
         grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
