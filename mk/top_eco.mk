@@ -22,16 +22,16 @@ TOP_ECO_VIEWS := $(TOP_ECO)/abstract/$(TOP).lef \
 TOP_ECO_PYTHON := $(or $(PYTHON_EXE),python3)
 TOP_ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: top-eco top-eco-copy top-eco-swaps top-eco-gds top-eco-views top-eco-check-gds \
-	top-eco-check-gds-negative top-eco-count top-eco-count-negative flat-timing-eco
+.PHONY: eco-top eco-top-copy eco-top-swaps eco-top-gds eco-top-views eco-top-check-gds \
+	eco-top-check-gds-negative eco-top-count eco-top-count-negative flat-timing-eco
 
-top-eco: top-eco-views top-eco-check-gds
+eco-top: eco-top-views eco-top-check-gds
 
 # Hash the named inputs of each level
 # $(1) stamp, $(2) files
 define input_stamp
 	@mkdir -p $(@D)
-	@for file in $(2); do [ -f $$file ] || { echo "top-eco: $$file is missing"; exit 1; }; done
+	@for file in $(2); do [ -f $$file ] || { echo "eco-top: $$file is missing"; exit 1; }; done
 	@hash=$$(sha256sum $(2) | sha256sum | cut -d' ' -f1); \
 	if [ ! -f $(1) ] || [ "$$(cat $(1))" != "$$hash" ]; then \
 	  echo "$$hash" > $(1); echo "stamp: $(notdir $(1)) changed"; fi
@@ -54,7 +54,7 @@ $(TOP_ECO)/frozen.odb $(TOP_ECO)/frozen.v $(TOP_ECO)/6_final.spef &: $(TOP_ECO)/
 	cp $(TOP_ECO_FROZEN)/6_final.v $(TOP_ECO)/frozen.v
 	cp $(TOP_ECO_FROZEN)/6_final.spef $(TOP_ECO)/6_final.spef
 
-top-eco-copy: $(TOP_ECO)/frozen.odb
+eco-top-copy: $(TOP_ECO)/frozen.odb
 
 # Time the closed top flat on the ECO'd tile at FF, and list the hold endpoints under the floor
 # The floor keeps a picosecond over the flat run's own zero. Flat timing is
@@ -64,7 +64,7 @@ TOP_ECO_FLAT := $(TOP_ECO)/flat_closed_top
 TOP_ECO_HOLD_LISTS := $(foreach mode,func shift,$(TOP_ECO_FLAT)/$(mode)_FF/hold_under.tsv)
 
 $(TOP_ECO_HOLD_LISTS) &: $(TOP_ECO)/frozen.v $(TOP_ECO)/stamps/flat.hash scripts/flat_timing.tcl scripts/run_flat_timing.sh
-	@echo "top-eco: flat hold of the closed top on $(TOP_ECO_TILE_SIGNOFF), floor $(TOP_ECO_HOLD_FLOOR) ps"
+	@echo "eco-top: flat hold of the closed top on $(TOP_ECO_TILE_SIGNOFF), floor $(TOP_ECO_HOLD_FLOOR) ps"
 	-@HOLD_FLOOR_PS=$(TOP_ECO_HOLD_FLOOR) TILE_SIGNOFF=$(TOP_ECO_TILE_SIGNOFF) TOP_SIGNOFF=$(TOP_ECO_FROZEN_SIGNOFF) \
 	  TOP_NETLIST=$(TOP_ECO)/frozen.v MODES="func shift" CORNERS=FF OUT=$(TOP_ECO_FLAT) JOBS=$(FLAT_TIMING_JOBS) \
 	  scripts/run_flat_timing.sh > $(TOP_ECO)/logs/flat_closed_top.log 2>&1
@@ -72,14 +72,14 @@ $(TOP_ECO_HOLD_LISTS) &: $(TOP_ECO)/frozen.v $(TOP_ECO)/stamps/flat.hash scripts
 	@for mode in func shift; do \
 	  grep -q "^flat: $$mode FF done" $(TOP_ECO_FLAT)/$${mode}_FF/flat.log && \
 	  grep "^flat: $$mode FF hold .* endpoints under" $(TOP_ECO_FLAT)/$${mode}_FF/flat.log \
-	  || { echo "top-eco: FAIL the flat session $$mode FF did not finish, see $(TOP_ECO_FLAT)"; exit 1; }; \
+	  || { echo "eco-top: FAIL the flat session $$mode FF did not finish, see $(TOP_ECO_FLAT)"; exit 1; }; \
 	done
 
 # Give the registers under the floor the regular threshold voltage
 $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/reports/hold_swaps.tsv &: \
 		$(TOP_ECO)/frozen.odb $(TOP_ECO_HOLD_LISTS) $(TOP_ECO)/stamps/tile.hash eco/$(TOP)/hold_swaps.tcl \
 		eco/$(TOP)/tile_views.tcl $(COMMON_TCL)
-	@echo "top-eco: hold swaps"
+	@echo "eco-top: hold swaps"
 	@BLOCK=$(TOP) BUILD_DIR=$(TOP_ECO) TILE_VIEWS=$(TOP_ECO_TILE)/abstract HOLD_LISTS="$(TOP_ECO_HOLD_LISTS)" \
 	  $(TIME) -f "$(TOP)_eco hold_swaps wall %e s peak %M kB" -o $(TOP_ECO)/reports/hold_swaps.resources \
 	  $(OPENROAD) -threads $(THREADS) -exit -no_init eco/$(TOP)/hold_swaps.tcl > $(TOP_ECO)/logs/hold_swaps.log 2>&1 \
@@ -87,7 +87,7 @@ $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/re
 	@grep '^swaps:' $(TOP_ECO)/logs/hold_swaps.log
 	@cat $(TOP_ECO)/reports/hold_swaps.resources
 
-top-eco-swaps: $(TOP_ECO)/6_final.odb
+eco-top-swaps: $(TOP_ECO)/6_final.odb
 
 # Stream the top GDS again with the ECO'd tile's layout
 # The banks have no GDS in the kit and stay outlines, as in the top's final stage.
@@ -96,39 +96,39 @@ TOP_ECO_STREAM_VIEWS = $(TOP_ECO_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(TOP_ECO_PLATFORM)/lef/fakeram7_256x256.lef $(abspath $(TOP_ECO_TILE)/abstract/$(TILE).lef $(TOP_ECO_TILE)/6_final.gds)
 
 $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_final.def $(TOP_ECO)/stamps/tile.hash flow/$(TOP)/stream_gds.py
-	@echo "top-eco: stream $@ with $(TOP_ECO_TILE)/6_final.gds"
+	@echo "eco-top: stream $@ with $(TOP_ECO_TILE)/6_final.gds"
 	@$(TIME) -f "$(TOP)_eco stream wall %e s peak %M kB" -o $(TOP_ECO)/reports/stream.resources \
 	  $(TOP_ECO_PYTHON) flow/$(TOP)/stream_gds.py $(TOP_ECO_PLATFORM)/KLayout/asap7.lyt $< $(TOP) $@ $(TOP_ECO_STREAM_VIEWS) \
 	  > $(TOP_ECO)/logs/stream.log 2>&1 || { tail -n 20 $(TOP_ECO)/logs/stream.log; exit 1; }
 	@grep '^stream:' $(TOP_ECO)/logs/stream.log
 	@cat $(TOP_ECO)/reports/stream.resources
 
-top-eco-gds: $(TOP_ECO)/6_final.gds
+eco-top-gds: $(TOP_ECO)/6_final.gds
 
 # Check that the tile cell of the streamed top is the ECO'd tile's layout
 TOP_ECO_CHECK_GDS = $(TOP_ECO_PYTHON) eco/$(TOP)/check_tile_gds.py
 
-top-eco-check-gds: $(TOP_ECO)/6_final.gds eco/$(TOP)/check_tile_gds.py
+eco-top-check-gds: $(TOP_ECO)/6_final.gds eco/$(TOP)/check_tile_gds.py
 	$(TOP_ECO_CHECK_GDS) $< $(TOP_ECO_TILE)/6_final.gds
 
 # The check must reject the closed top's GDS, which holds the closed tile.
-top-eco-check-gds-negative: eco/$(TOP)/check_tile_gds.py
+eco-top-check-gds-negative: eco/$(TOP)/check_tile_gds.py
 	@mkdir -p $(TOP_ECO)/verif
 	@if $(TOP_ECO_CHECK_GDS) $(TOP_ECO_FROZEN)/6_final.gds $(TOP_ECO_TILE)/6_final.gds \
 	    > $(TOP_ECO)/verif/tile_gds_negative.log 2>&1; then \
-	  echo "top-eco-check-gds-negative: FAIL, the check passed the closed top's GDS"; exit 1; \
+	  echo "eco-top-check-gds-negative: FAIL, the check passed the closed top's GDS"; exit 1; \
 	elif ! grep -q '^tile-gds: FAIL $(TILE) in .* differs' $(TOP_ECO)/verif/tile_gds_negative.log; then \
 	  tail -n 5 $(TOP_ECO)/verif/tile_gds_negative.log; \
-	  echo "top-eco-check-gds-negative: FAIL, the check failed without finding the closed tile"; exit 1; \
+	  echo "eco-top-check-gds-negative: FAIL, the check failed without finding the closed tile"; exit 1; \
 	else grep '^tile-gds:' $(TOP_ECO)/verif/tile_gds_negative.log; \
-	  echo "top-eco-check-gds-negative: PASS, the check rejected the closed top's GDS"; fi
+	  echo "eco-top-check-gds-negative: PASS, the check rejected the closed top's GDS"; fi
 
 # Write the top's views against the ECO'd tile's, one corner a session
 $(TOP_ECO_VIEWS) &: $(TOP_ECO)/6_final.odb $(TOP_ECO)/stamps/tile.hash eco/$(TOP)/views.tcl eco/$(TOP)/tile_views.tcl \
 		flow/$(TOP)/abstract.tcl $(COMMON_TCL) constraints/$(TOP).func.sdc constraints/environment.sdc
 	@mkdir -p $(TOP_ECO)/abstract $(TOP_ECO)/logs $(TOP_ECO)/reports
 	@for corner in slow typical fast; do \
-	  echo "top-eco: abstract $$corner"; \
+	  echo "eco-top: abstract $$corner"; \
 	  BLOCK=$(TOP) BUILD_DIR=$(TOP_ECO) CORNERS=$$corner TILE_VIEWS=$(TOP_ECO_TILE)/abstract \
 	    $(TIME) -f "$(TOP)_eco abstract_$$corner wall %e s peak %M kB" \
 	    -o $(TOP_ECO)/reports/abstract_$$corner.resources \
@@ -139,7 +139,7 @@ $(TOP_ECO_VIEWS) &: $(TOP_ECO)/6_final.odb $(TOP_ECO)/stamps/tile.hash eco/$(TOP
 	  cat $(TOP_ECO)/reports/abstract_$$corner.resources; \
 	done
 
-top-eco-views: $(TOP_ECO_VIEWS)
+eco-top-views: $(TOP_ECO_VIEWS)
 
 # Load and slack of the tile's count pins in the top, closed top on the closed tile against the top on the ECO'd tile
 # Both sides read the closed top's sign-off parasitics, since the swaps change no wire.
@@ -149,12 +149,12 @@ count_view = $(1)/abstract/$(TILE)_$(if $(filter SS,$(2)),slow,fast).lib
 
 # $(1) side, $(2) corner, $(3) tile Liberty, $(4) top netlist
 define count_session
-	@echo "top-eco: count pins, $(1) tile at $(2), $(3)"
+	@echo "eco-top: count pins, $(1) tile at $(2), $(3)"
 	@CORNER=$(2) NETLIST=$(4) SPEF=$(COUNT_PARASITICS)/$(2).spef TILE_LIBERTY=$(3) OUT=$@.part \
 	  sta -no_splash -exit eco/$(TOP)/count_timing.tcl > $(TOP_ECO)/logs/count_$(1)_$(2).log 2>&1; \
 	status=$$?; grep '^count:' $(TOP_ECO)/logs/count_$(1)_$(2).log; \
 	[ $$status -eq 0 ] && grep -q '^count: $(2) done' $(TOP_ECO)/logs/count_$(1)_$(2).log \
-	  || { tail -n 5 $(TOP_ECO)/logs/count_$(1)_$(2).log; echo "top-eco: FAIL count pins, $(1) tile at $(2)"; exit 1; }
+	  || { tail -n 5 $(TOP_ECO)/logs/count_$(1)_$(2).log; echo "eco-top: FAIL count pins, $(1) tile at $(2)"; exit 1; }
 	@mv $@.part $@
 endef
 
@@ -164,24 +164,24 @@ $(TOP_ECO)/reports/count_closed_%.tsv: $(TOP_ECO)/frozen.v eco/$(TOP)/count_timi
 $(TOP_ECO)/reports/count_eco_%.tsv: $(TOP_ECO)/6_final.v $(TOP_ECO)/stamps/tile.hash eco/$(TOP)/count_timing.tcl
 	$(call count_session,eco,$*,$(call count_view,$(TOP_ECO_TILE),$*),$(TOP_ECO)/6_final.v)
 
-top-eco-count: $(TOP_ECO_COUNT) eco/$(TOP)/count_table.py
+eco-top-count: $(TOP_ECO_COUNT) eco/$(TOP)/count_table.py
 	$(TOP_ECO_PYTHON) eco/$(TOP)/count_table.py $(TOP_ECO)/reports | tee $(TOP_ECO)/reports/count_pins.txt
 
 # The table must reject a session that lost one count pin.
 TOP_ECO_COUNT_NEGATIVE := $(TOP_ECO)/verif/count_negative
 
-top-eco-count-negative: $(TOP_ECO_COUNT) eco/$(TOP)/count_table.py
+eco-top-count-negative: $(TOP_ECO_COUNT) eco/$(TOP)/count_table.py
 	@rm -rf $(TOP_ECO_COUNT_NEGATIVE)
 	@mkdir -p $(TOP_ECO_COUNT_NEGATIVE)
 	@cp $(TOP_ECO_COUNT) $(TOP_ECO_COUNT_NEGATIVE)/
 	@sed -i '/^u_tile_3\/count\[5\]\t/d' $(TOP_ECO_COUNT_NEGATIVE)/count_eco_FF.tsv
 	@if $(TOP_ECO_PYTHON) eco/$(TOP)/count_table.py $(TOP_ECO_COUNT_NEGATIVE) > $(TOP_ECO_COUNT_NEGATIVE).log 2>&1; then \
-	  echo "top-eco-count-negative: FAIL, the table passed a session without u_tile_3/count[5]"; exit 1; \
+	  echo "eco-top-count-negative: FAIL, the table passed a session without u_tile_3/count[5]"; exit 1; \
 	elif ! grep -q '^count-table: FAIL .* 63 count pins' $(TOP_ECO_COUNT_NEGATIVE).log; then \
 	  tail -n 5 $(TOP_ECO_COUNT_NEGATIVE).log; \
-	  echo "top-eco-count-negative: FAIL, the table failed without missing the pin"; exit 1; \
+	  echo "eco-top-count-negative: FAIL, the table failed without missing the pin"; exit 1; \
 	else cat $(TOP_ECO_COUNT_NEGATIVE).log; \
-	  echo "top-eco-count-negative: PASS, the table rejected the session without the pin"; fi
+	  echo "eco-top-count-negative: PASS, the table rejected the session without the pin"; fi
 
 # Flat timing on the ECO'd tile's netlist and parasitics, and the top signed off on it
 FLAT_ECO_TOP_SIGNOFF ?= build/signoff/$(TOP)_eco

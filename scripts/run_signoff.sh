@@ -127,7 +127,7 @@ step flat_timing make flat-timing
 # levels check.
 if [ $eco_built -eq 1 ]; then
     collect signoff_correlator_tile_eco
-    step top_eco make top-eco top-eco-count
+    step top_eco make eco-top eco-top-count
     step signoff_correlator_eco whole_run correlator_eco $jobs
     for name in correlator_tile_eco correlator_eco; do
         grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
