@@ -22,7 +22,7 @@ TOP_ECO_VIEWS := $(TOP_ECO)/abstract/$(TOP).lef \
 TOP_ECO_PYTHON := $(or $(PYTHON_EXE),python3)
 TOP_ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-.PHONY: eco-top eco-top-copy eco-top-swaps eco-top-gds eco-top-views eco-top-check-gds \
+.PHONY: eco-top eco-top-copy eco-top-swaps eco-top-gds eco-top-views eco-top-views-negative eco-top-check-gds \
 	eco-top-check-gds-negative eco-top-count eco-top-count-negative flat-timing-eco
 
 eco-top: eco-top-views eco-top-check-gds
@@ -140,6 +140,19 @@ $(TOP_ECO_VIEWS) &: $(TOP_ECO)/6_final.odb $(TOP_ECO)/stamps/tile.hash eco/$(TOP
 	done
 
 eco-top-views: $(TOP_ECO_VIEWS)
+
+# The view check must reject a session that read the closed tile's Liberty.
+eco-top-views-negative: tests/cases/eco_top_stray_tile_view.tcl eco/$(TOP)/tile_views.tcl
+	@mkdir -p $(TOP_ECO)/verif
+	@if TILE_VIEWS=$(TOP_ECO_TILE)/abstract STRAY_LIBERTY=$(TOP_ECO_FROZEN_TILE)/abstract/$(TILE)_fast.lib \
+	    $(OPENROAD) -threads $(THREADS) -exit -no_init tests/cases/eco_top_stray_tile_view.tcl \
+	    > $(TOP_ECO)/verif/views_negative.log 2>&1; then \
+	  echo "eco-top-views-negative: FAIL, the check passed the closed tile's Liberty"; exit 1; \
+	elif ! grep -q 'FLW-0985' $(TOP_ECO)/verif/views_negative.log; then \
+	  tail -n 5 $(TOP_ECO)/verif/views_negative.log; \
+	  echo "eco-top-views-negative: FAIL, the session failed outside the check"; exit 1; \
+	else grep -E '^(case|views):|FLW-0985' $(TOP_ECO)/verif/views_negative.log; \
+	  echo "eco-top-views-negative: PASS, the check rejected the closed tile's Liberty"; fi
 
 # Load and slack of the tile's count pins in the top, closed top on the closed tile against the top on the ECO'd tile
 # Both sides read the closed top's sign-off parasitics, since the swaps change no wire.

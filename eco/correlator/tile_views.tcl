@@ -9,12 +9,15 @@ set tile_reads {}
 foreach command {read_lef read_liberty} {
   rename $command ${command}_as_named
   proc $command {args} [string map [list COMMAND ${command}_as_named] {
-    set args [string map [list build/correlator_tile/abstract $::tile_views] $args]
-    if {[string match correlator_tile* [file tail [lindex $args end]]]} {
-      lappend ::tile_reads [lindex $args end]
-      puts "views: tile view [lindex $args end]"
+    set path [lindex $args end]
+    if {[string first build/correlator_tile/abstract/ $path] == 0} {
+      set path $::tile_views/[file tail $path]
     }
-    COMMAND {*}$args
+    if {[string match correlator_tile* [file tail $path]]} {
+      lappend ::tile_reads $path
+      puts "views: tile view $path"
+    }
+    COMMAND {*}[lreplace $args end end $path]
   }]
 }
 
