@@ -262,3 +262,27 @@ P4 changed the plan. P5 and P6 did not hold, for the reasons given.
        the sign-off, so the project's own fanout check measures it.
      - ``--only lock`` on the ECO configuration in CI, and ``make
        eco-fanout`` with its negative case
+
+Outcomes on the ECO'd tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These come from the top built again on the ECO'd tile of the clean build of
+7b61014 (record ``top-eco-tile``).
+
+P2 held for the ``count`` pins. Their largest load in the fast view fell
+from 1.0352 to 1.0153 fF, and the top's worst hold at FF on the ``count``
+paths went from +49.5 to +50.4 ps. The tile's input arcs thus moved against a
+margin of about 50 ps, not a few ps. The thin margin lay at the tile's history
+write outputs instead. Flat timing of the closed top on the ECO'd tile read
+-1.7 ps of hold at FF into the top's write-back registers, where the top's
+timer on the tile's Liberty read +3.3 ps. The five top registers under 1 ps
+were given the regular threshold voltage with no new wire, and flat hold at
+FF then read +1.1 ps in both modes.
+
+P4 is done as far as the views go. The top's GDS was streamed again with the
+ECO'd tile's layout, which ``make eco-top-check-gds`` finds in its tile cell
+(and not in the closed top's GDS), and the top's Liberty was written again
+against the ECO'd tile's views. The top's LEF is unchanged. The sign-off of
+``correlator_eco`` passed design and frozen (pins, pin order, outline and
+logic). Its levels, drc and lvs checks and ``make handoff`` from the ECO'd
+views have not been run.

@@ -308,5 +308,17 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,564 standard cells outside macros
+   * - top-eco-tile
+     - c081f33
+     - top
+     - closed top of 7b61014 on the ECO'd tile, five hold swaps, GDS and views
+       written again, sign-off of lock, design, frozen and macros only
+       (figures of flat timing)
+     - -0.2
+     - -0.2
+     - +1.1
+     - n/a
+     - not run
+     - 5,564 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
