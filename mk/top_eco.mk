@@ -65,9 +65,10 @@ TOP_ECO_HOLD_LISTS := $(foreach mode,func shift,$(TOP_ECO_FLAT)/$(mode)_FF/hold_
 
 $(TOP_ECO_HOLD_LISTS) &: $(TOP_ECO)/frozen.v $(TOP_ECO)/stamps/flat.hash scripts/flat_timing.tcl scripts/run_flat_timing.sh
 	@echo "eco-top: flat hold of the closed top on $(TOP_ECO_TILE_SIGNOFF), floor $(TOP_ECO_HOLD_FLOOR) ps"
-	-@HOLD_FLOOR_PS=$(TOP_ECO_HOLD_FLOOR) TILE_SIGNOFF=$(TOP_ECO_TILE_SIGNOFF) TOP_SIGNOFF=$(TOP_ECO_FROZEN_SIGNOFF) \
+	@HOLD_FLOOR_PS=$(TOP_ECO_HOLD_FLOOR) TILE_SIGNOFF=$(TOP_ECO_TILE_SIGNOFF) TOP_SIGNOFF=$(TOP_ECO_FROZEN_SIGNOFF) \
 	  TOP_NETLIST=$(TOP_ECO)/frozen.v MODES="func shift" CORNERS=FF OUT=$(TOP_ECO_FLAT) JOBS=$(FLAT_TIMING_JOBS) \
-	  scripts/run_flat_timing.sh > $(TOP_ECO)/logs/flat_closed_top.log 2>&1
+	  scripts/run_flat_timing.sh > $(TOP_ECO)/logs/flat_closed_top.log 2>&1 \
+	  || echo "eco-top: the closed top fails flat timing on the ECO'd tile"
 	@sed -n '/^mode /,$$p' $(TOP_ECO)/logs/flat_closed_top.log
 	@for mode in func shift; do \
 	  grep -q "^flat: $$mode FF done" $(TOP_ECO_FLAT)/$${mode}_FF/flat.log && \
