@@ -2,14 +2,14 @@ Top on the ECO'd tile
 =====================
 
 The top was built again on the broadcast-register ECO'd tile by ``make
-eco-top`` at commit c081f33. The inputs were the closed top of the clean
-``make signoff`` at commit 7b61014 (its ``6_final.odb``, netlist and SPEF, and
-its sign-off folder) and the ECO'd tile made from the closed tile of that
-build (record ``tile-eco-closed``, its ``6_final.gds``, views and sign-off
-folder). No stage of either level's flow was run. The checks below ran on an
-earlier build of the same branch whose database, netlist, DEF and Liberty
-files are the same bytes (database SHA-256 ``69fe625c``). Every figure here
-is from that pair.
+eco-top eco-top-count`` at commit ce7792b, in 8 min 42 s. The inputs were the
+closed top of the clean ``make signoff`` at commit 7b61014 (its
+``6_final.odb``, netlist and SPEF, and its sign-off folder) and the ECO'd tile
+made from the closed tile of that build (record ``tile-eco-closed``, its
+``6_final.gds``, views and sign-off folder). No stage of either level's flow
+was run. The checks below ran on an earlier build of the same branch whose
+database, netlist, DEF and Liberty files are the same bytes (database
+SHA-256 ``69fe625c``). Every figure here is from that pair.
 
 What was built
 --------------
