@@ -23,7 +23,7 @@ TOP_ECO_PYTHON := $(or $(PYTHON_EXE),python3)
 TOP_ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: eco-top eco-top-copy eco-top-swaps eco-top-gds eco-top-views eco-top-views-negative eco-top-check-gds \
-	eco-top-check-gds-negative eco-top-count eco-top-count-negative flat-timing-eco
+	eco-top-check-gds-negative eco-top-count eco-top-count-negative eco-top-swaps-case flat-timing-eco
 
 eco-top: eco-top-views eco-top-check-gds
 
@@ -89,6 +89,24 @@ $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/re
 	@cat $(TOP_ECO)/reports/hold_swaps.resources
 
 eco-top-swaps: $(TOP_ECO)/6_final.odb
+
+# The stage must swap a top register and leave a tile register and an SRAM pin, naming both.
+TOP_ECO_SWAPS_CASE := $(TOP_ECO)/verif/swaps_case
+
+eco-top-swaps-case: $(TOP_ECO)/frozen.odb tests/cases/eco_top_unmendable.tsv eco/$(TOP)/hold_swaps.tcl
+	@rm -rf $(TOP_ECO_SWAPS_CASE)
+	@mkdir -p $(TOP_ECO_SWAPS_CASE)/reports
+	@ln -s $(abspath $(TOP_ECO)/frozen.odb) $(TOP_ECO_SWAPS_CASE)/frozen.odb
+	@BLOCK=$(TOP) BUILD_DIR=$(TOP_ECO_SWAPS_CASE) TILE_VIEWS=$(TOP_ECO_TILE)/abstract \
+	  HOLD_LISTS=tests/cases/eco_top_unmendable.tsv \
+	  $(OPENROAD) -threads $(THREADS) -exit -no_init eco/$(TOP)/hold_swaps.tcl > $(TOP_ECO_SWAPS_CASE).log 2>&1 \
+	  || { tail -n 20 $(TOP_ECO_SWAPS_CASE).log; exit 1; }
+	@grep -E '^(swaps|report):' $(TOP_ECO_SWAPS_CASE).log
+	@if grep -q '^report: top_eco hold_swaps 1$$' $(TOP_ECO_SWAPS_CASE).log && \
+	    grep -q '^swaps: NOT MENDED u_tile_4/.*not on a cell of the top' $(TOP_ECO_SWAPS_CASE).log && \
+	    grep -q '^swaps: NOT MENDED u_bank_even_7.u_sram.*not a register' $(TOP_ECO_SWAPS_CASE).log; then \
+	  echo "eco-top-swaps-case: PASS, one register swapped and the tile and SRAM endpoints named"; \
+	else echo "eco-top-swaps-case: FAIL, the stage did not sort the endpoints"; exit 1; fi
 
 # Stream the top GDS again with the ECO'd tile's layout
 # The banks have no GDS in the kit and stay outlines, as in the top's final stage.

@@ -1,10 +1,9 @@
 # Top hold swaps at the ECO'd tile's outputs
 
 # Flat timing of the closed top on the ECO'd tile lists each hold endpoint
-# under the floor. Each one must be a register of the top, and it gets the
-# regular threshold voltage of its cell. The swap keeps the footprint and the
-# pins, so no wire is routed again. An endpoint inside a tile or on an SRAM
-# stops the stage, since only routing could mend it.
+# under the floor. Each one that is a register of the top gets the regular
+# threshold voltage of its cell. The swap keeps the footprint and the pins,
+# so no wire is routed again.
 source eco/correlator/tile_views.tcl
 source flow/common/setup.tcl
 check_tile_reads
@@ -33,7 +32,14 @@ foreach list $::env(HOLD_LISTS) {
 puts "swaps: [dict size $endpoints] endpoints under the floor in $::env(HOLD_LISTS)"
 
 # Swap each endpoint's register to the regular flavour
+# An endpoint that the top cannot mend is listed and left, so that the top is
+# still built and signed off, and flat timing of the swapped top fails on it.
+proc leave {pin slack reason} {
+  lappend ::left $pin
+  puts "swaps: NOT MENDED $pin, hold $slack ps, $reason"
+}
 set swaps {}
+set left {}
 dict for {pin slack} $endpoints {
   set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
   set inst [$top findInst $name]
@@ -41,14 +47,17 @@ dict for {pin slack} $endpoints {
     set inst [$top findInst [string map {[ \\[ ] \\]} $name]]
   }
   if {$inst eq "NULL"} {
-    utl::error FLW 987 "swaps: $pin is not on a cell of the top, so the top cannot mend its hold"
+    leave $pin $slack "not on a cell of the top"
+    continue
   }
   set master [[$inst getMaster] getName]
   if {![regexp {^((?:SDFH|DFFH)\w*_ASAP7_75t)_(L|SL|R)$} $master -> base flavour]} {
-    utl::error FLW 987 "swaps: $pin is on $master, not a register of the top"
+    leave $pin $slack "on $master, not a register"
+    continue
   }
-  if {$flavour eq "R"} {
-    utl::error FLW 987 "swaps: $pin is on $master, already the slowest flavour"
+  if {$flavour eq "R" && ![dict exists $swaps $name]} {
+    leave $pin $slack "on $master, already the slowest flavour"
+    continue
   }
   if {[dict exists $swaps $name]} {
     continue
@@ -62,6 +71,7 @@ dict for {pin slack} $endpoints {
   puts "swaps: $name $master to ${base}_R, hold $slack ps"
 }
 puts "report: top_eco hold_swaps [dict size $swaps]"
+puts "report: top_eco hold_left [llength $left]"
 
 # Save the database, DEF and netlist
 set channel [open $build_dir/reports/hold_swaps.tsv w]
