@@ -309,7 +309,7 @@ area without taps and fill.
      - 0 rules beyond stock, LVS clean
      - 5,564 standard cells outside macros
    * - top-eco-tile
-     - ce7792b
+     - e1d0631
      - top
      - closed top of 7b61014 on the ECO'd tile, five hold swaps, GDS and views
        written again, sign-off of lock, design, frozen and macros only

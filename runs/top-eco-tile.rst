@@ -1,15 +1,16 @@
 Top on the ECO'd tile
 =====================
 
-The top was built again on the broadcast-register ECO'd tile by ``make
-eco-top eco-top-count`` at commit ce7792b, in 8 min 42 s. The inputs were the
-closed top of the clean ``make signoff`` at commit 7b61014 (its
-``6_final.odb``, netlist and SPEF, and its sign-off folder) and the ECO'd tile
-made from the closed tile of that build (record ``tile-eco-closed``, its
-``6_final.gds``, views and sign-off folder). No stage of either level's flow
-was run. The checks below ran on an earlier build of the same branch whose
-database, netlist, DEF and Liberty files are the same bytes (database
-SHA-256 ``69fe625c``). Every figure here is from that pair.
+The top was built again on the broadcast-register ECO'd tile by ``make eco-top
+eco-top-count``, in 8 min 42 s from the copy at commit ce7792b and again from
+the swaps on at e1d0631. The inputs were the closed top of the clean ``make
+signoff`` at commit 7b61014 (its ``6_final.odb``, netlist and SPEF, and its
+sign-off folder) and the ECO'd tile made from the closed tile of that build
+(record ``tile-eco-closed``, its ``6_final.gds``, views and sign-off folder).
+No stage of either level's flow was run. The checks below ran on an earlier
+build of the same branch whose database, netlist, DEF and Liberty files are
+the same bytes (database SHA-256 ``69fe625c``). Every figure here is from that
+pair.
 
 What was built
 --------------
@@ -204,6 +205,9 @@ Checks
    * - ``make eco-top-count-negative``, a session that lost
        ``u_tile_3/count[5]``
      - rejected (63 count pins)
+   * - ``make eco-top-swaps-case``, a list with a top register, a tile
+       register and an SRAM pin
+     - PASS, one swap and the other two named as not mended
 
 The sign-off's partial run read::
 
