@@ -5,7 +5,6 @@ set netlist $::env(NETLIST)
 set spef $::env(SPEF)
 set tile_liberty $::env(TILE_LIBERTY)
 set out $::env(OUT)
-set failures 0
 
 proc say {text} {
   puts "count: $::corner $text"
