@@ -283,6 +283,6 @@ P4 is done as far as the views go. The top's GDS was streamed again with the
 ECO'd tile's layout, which ``make eco-top-check-gds`` finds in its tile cell
 (and not in the closed top's GDS), and the top's Liberty was written again
 against the ECO'd tile's views. The top's LEF is unchanged. The sign-off of
-``correlator_eco`` passed design and frozen (pins, pin order, outline and
-logic). Its levels, drc and lvs checks and ``make handoff`` from the ECO'd
-views have not been run.
+``correlator_eco`` passed design, frozen (pins, pin order, outline and
+logic) and macros in a partial run. Its levels, drc and lvs checks and
+``make handoff`` from the ECO'd views have not been run.
