@@ -191,6 +191,9 @@ Checks
    * - ``signoff run signoff/correlator_eco.toml --only lock,design,frozen,macros``
        (``build/signoff/topeco_try``, 446 s at ``-j 4``, 8.8 GB peak)
      - PARTIAL, with design, frozen and macros passed (lines below)
+   * - ``signoff run signoff/correlator_eco.toml --only slack,electrical``
+       (``build/signoff/topeco_timing``, 994 s at ``-j 4``, 7.1 GB peak)
+     - FAIL on the closed top's own two misses (lines below)
    * - ``signoff run signoff/correlator_eco.toml --only lock,design``, the
        new step of ``scripts/run_ci.sh`` run by hand
      - PARTIAL, design passed in 49 s
@@ -216,15 +219,29 @@ The sign-off's partial run read::
     PASS  frozen       4 of 4 items passed, 237 s
     PASS  macros       11 of 11 items passed, 440 s
 
-Frozen counted 5 cells resized and none added, removed or moved, and no net
+The timing run failed on the same two items as the closed top's whole run.
+Setup and hold in ``func`` and hold in ``shift`` read the same worst figures
+at every corner, with hold at FF at +3.978 ps on the SRAM path. Output setup,
+pulse width and setup in ``shift`` moved by 0.1 to 12.7 ps, each with more
+than 90 ps to spare::
+
+    FAIL  electrical   11 of 13 items passed, 991 s
+            fail slew/func/SS: 1 pins over; worst u_tile_7/control_valid 0.09299 ns (at most 0.08)
+            fail slew/shift/SS: 1 pins over; worst u_tile_7/control_valid 0.09299 ns (at most 0.08)
+    FAIL  slack        35 of 36 items passed, 992 s
+            fail setup/func/SS: -0.000187 ns (at least 0), readout_ready to readout_data[52]$_DFFE_PP_/D; 1 of 29494 endpoints miss, by 0.000187 ns in all
+
+Both misses lie in the closed top of 7b61014, which the build of 2729837
+addresses in its own stages. Frozen counted 5 cells resized and none added, removed or moved, and no net
 rerouted. Macros found no difference between the ECO'd tile's LEF, Liberty
 and model.
 
 What was not run
 ----------------
 
-- The whole sign-off of ``signoff/correlator_eco.toml``, so its slack,
-  ``levels``, ``drc`` and ``lvs`` on the ECO'd tile are not known. Its
+- The whole sign-off of ``signoff/correlator_eco.toml``, so its
+  ``levels``, ``drc``, ``lvs``, ``ir`` and function checks on the ECO'd tile
+  are not known. Its
   ``levels`` check will fail until the ECO'd tile's own run passes, and that
   run of record ``tile-eco-closed`` failed on ``record``.
 - ``make handoff`` from the ECO'd folders, which needs both whole runs.
