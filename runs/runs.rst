@@ -312,8 +312,9 @@ area without taps and fill.
      - e1d0631
      - top
      - closed top of 7b61014 on the ECO'd tile, five hold swaps, GDS and views
-       written again, sign-off of lock, design, frozen and macros only
-       (figures of flat timing)
+       written again, partial sign-off: design, frozen and macros passed,
+       slack and electrical failed on the closed top's own misses (figures
+       of flat timing)
      - -0.2
      - -0.2
      - +1.1
