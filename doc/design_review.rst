@@ -285,5 +285,6 @@ ECO'd tile's layout, which ``make eco-top-check-gds`` finds in its tile cell
 against the ECO'd tile's views. The top's LEF is unchanged. The sign-off of
 ``correlator_eco`` passed design, frozen (pins, pin order, outline and
 logic) and macros in partial runs, and its slack and electrical checks failed
-only on the closed top's own setup and slew misses. Its levels, drc and lvs
-checks and ``make handoff`` from the ECO'd views have not been run.
+only on the closed top's own setup and slew misses. Its drc and lvs checks
+passed on the streamed GDS. Its levels check and ``make handoff`` from the
+ECO'd views have not been run.

@@ -312,14 +312,14 @@ area without taps and fill.
      - e1d0631
      - top
      - closed top of 7b61014 on the ECO'd tile, five hold swaps, GDS and views
-       written again, partial sign-off: design, frozen and macros passed,
-       slack and electrical failed on the closed top's own misses (figures
-       of flat timing)
+       written again, partial sign-off: design, frozen, macros, drc and lvs
+       passed, slack and electrical failed on the closed top's own misses
+       (figures of flat timing)
      - -0.2
      - -0.2
      - +1.1
      - n/a
-     - not run
+     - 0 rules beyond stock, LVS clean
      - 5,564 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -194,6 +194,9 @@ Checks
    * - ``signoff run signoff/correlator_eco.toml --only slack,electrical``
        (``build/signoff/topeco_timing``, 994 s at ``-j 4``, 7.1 GB peak)
      - FAIL on the closed top's own two misses (lines below)
+   * - ``signoff run signoff/correlator_eco.toml --only drc,lvs``
+       (``build/signoff/topeco_decks``, 3,938 s at ``-j 4``, 18.1 GB peak)
+     - PARTIAL, with drc and lvs passed (lines below)
    * - ``signoff run signoff/correlator_eco.toml --only lock,design``, the
        new step of ``scripts/run_ci.sh`` run by hand
      - PARTIAL, design passed in 49 s
@@ -231,7 +234,15 @@ than 90 ps to spare::
     FAIL  slack        35 of 36 items passed, 992 s
             fail setup/func/SS: -0.000187 ns (at least 0), readout_ready to readout_data[52]$_DFFE_PP_/D; 1 of 29494 endpoints miss, by 0.000187 ns in all
 
-Both misses lie in the closed top of 7b61014, which the build of 2729837
+The deck run read the streamed GDS against the swapped database. The tile
+is traced to its pins there, and its inside rests on its own run::
+
+    PASS  lvs          7 of 7 items passed, 685 s
+            note: traced to their pins, and not checked inside: correlator_tile
+    PASS  drc          3 of 3 items passed, 3934 s
+            note: the deck ran on 382 of the die's 1908 windows; --seed draws others
+
+Both timing misses lie in the closed top of 7b61014, which the build of 2729837
 addresses in its own stages. Frozen counted 5 cells resized and none added, removed or moved, and no net
 rerouted. Macros found no difference between the ECO'd tile's LEF, Liberty
 and model.
@@ -240,8 +251,8 @@ What was not run
 ----------------
 
 - The whole sign-off of ``signoff/correlator_eco.toml``, so its
-  ``levels``, ``drc``, ``lvs``, ``ir`` and function checks on the ECO'd tile
-  are not known. Its
+  ``levels``, ``ir``, ``routing`` and function checks on the ECO'd tile are
+  not known, and the deck saw 382 of 1,908 windows. Its
   ``levels`` check will fail until the ECO'd tile's own run passes, and that
   run of record ``tile-eco-closed`` failed on ``record``.
 - ``make handoff`` from the ECO'd folders, which needs both whole runs.
