@@ -258,5 +258,6 @@ What was not run
 - ``make handoff`` from the ECO'd folders, which needs both whole runs.
 - ``make signoff`` with the new steps, and ``scripts/run_ci.sh``.
 - The swaps rest on this pair. The build of 2729837 has a new top and a new
-  ECO'd tile, so its registers under the floor may differ, and an endpoint
-  inside a tile or on an SRAM would stop the stage.
+  ECO'd tile, so its registers under the floor may differ. An endpoint inside
+  a tile or on an SRAM is only listed as not mended, and flat timing of the
+  swapped top then fails on it.
