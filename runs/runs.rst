@@ -344,5 +344,26 @@ area without taps and fill.
      - n/a
      - 0 rules beyond stock, LVS clean
      - 5,564 standard cells outside macros
+   * - clean-signoff-third
+     - ce777d4
+     - tile
+     - clean make signoff, whole sign-off SIGNOFF PASS (26 passed), then PASS with --record
+     - +13.25
+     - 0
+     - +3.5
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 3,432
+   * - clean-signoff-third
+     - ce777d4
+     - top
+     - clean make signoff, whole sign-off: 28 checks passed, record failed on the old outline's rows, then
+       SIGNOFF PASS with --record
+     - +18.67
+     - 0
+     - +4.37
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 5,564 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -1,19 +1,19 @@
 name,figure,value
 correlator,bench_frame_rate_khz,2075
 correlator,bench_readout_cycles_per_window,249
-correlator,cell_area_um2,5550.99
-correlator,core_area_um2,180221
-correlator,die_area_um2,182099
+correlator,cell_area_um2,5554.44
+correlator,core_area_um2,185861
+correlator,die_area_um2,187763
 correlator,excepted_endpoints,188
 correlator,exceptions,19
-correlator,hold_slack_ns,0.003799
+correlator,hold_slack_ns,0.004373
 correlator,max_delays_ns,10.941
 correlator,period_ns,0.941
-correlator,power_mw,286.563
-correlator,setup_slack_ns,0.037152
+correlator,power_mw,285.67
+correlator,setup_slack_ns,0.01867
 correlator,synth_cells,15583
 correlator,timed_endpoints,59208
-correlator,wire_length_um,780825
+correlator,wire_length_um,780552
 correlator_tile,bench_frame_rate_khz,2075
 correlator_tile,bench_readout_cycles_per_window,249
 correlator_tile,cell_area_um2,3432.51

@@ -14,75 +14,75 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 
 The routed top, 524.4 x 358.0 um, drawn on M2 to M6 from the GDS of the
 clean build of commit 7b61014 (record `runs/clean-signoff-second.rst`, drawn
-by `flow/correlator_tile/draw_gds.py`): eight tiles across the middle, their
-even banks north and odd banks south in pairs around shared register strips,
-the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
-south-east. The routed tile is in `runs/tile-layout.png`, drawn from the same
-build.
+by `flow/correlator_tile/draw_gds.py`; the build of ce777d4 has the same
+floorplan): eight tiles across the middle, their even banks north and odd
+banks south in pairs around shared register strips, the readout FIFO in the
+south-west and the 40 x 40 um keep-out empty in the south-east. The routed
+tile is in `runs/tile-layout.png`, drawn from the same build.
 
 ## Status
 
 Only `SIGNOFF PASS` of the `signoff` command signs a level off. The figures
 below come from one `make signoff` run from a fresh clone of commit
-7b61014 (record `runs/clean-signoff-second.rst`) unless a row says
+ce777d4 (record `runs/clean-signoff-third.rst`) unless a row says
 otherwise. Earlier figures are in `runs/runs.rst`.
 
-- `make signoff` ran from a fresh clone of 7b61014: tile to GDS in 1,860 s,
-  top to GDS in 8,004 s, the tile's whole sign-off beside the top's build,
-  then the top's whole sign-off (3,426 s) and the own checks beside it. It
-  ended with 9 steps passed and 5 failed: both sign-offs, flat timing,
-  the top's final-database check and the hand-off.
-- `correlator_tile`: every design check passed (25), and only `record`
-  failed, because `runs/signoff.csv` still held the frozen tile's figures. A
-  second whole run with `--record` on the same build gave SIGNOFF PASS and
-  wrote the tile's rows. Setup +0.75 ps at SS, hold +3.5 ps at FF.
-- `correlator`: the top's whole sign-off in that run gave SIGNOFF FAIL, 26
-  checks passed and three failed. `slack`: setup -0.19 ps at SS at one of
-  59,208 endpoints (`readout_ready` to `readout_data[52]`, through four hold
-  buffers that `5_eco` placed on the input); hold +3.4 ps at FF.
-  `electrical`: one tile input, `u_tile_7/control_valid`, at 93 ps of slew
-  against the tile view's 80 ps. `record`: the die and setup moved from
-  the recorded figures. Static drop 0.95% on VDD and 0.89% on VSS, power
-  285.9 mW, DRC and LVS clean, 0 router markers.
+- `make signoff` ran from a fresh clone of ce777d4: tile to GDS in 1,845 s,
+  top to GDS in 9,481 s, the tile's whole sign-off beside the top's build,
+  then the top's whole sign-off and the own checks beside it. Flat timing
+  and the hand-off of that run had not ended when this README was written.
+- `correlator_tile`: SIGNOFF PASS in that run, 26 checks passed, `record`
+  included. A second whole run with `--record` on the same build gave
+  SIGNOFF PASS and wrote the tile's rows. Setup +13.25 ps at SS, hold
+  +3.5 ps at FF.
+- `correlator`: the whole sign-off in that run passed all 28 checks of the
+  design and failed only `record`, whose die and core area were still the
+  rows of the 119.34 um tile's outline. A whole run with `--record` on the
+  same build (folder `build/signoff/correlator_record`) gave SIGNOFF PASS
+  correlator, 28 passed, and wrote the top's rows. Setup +18.67 ps at SS
+  (`readout_ready` to the FIFO's read select), hold +4.37 ps at FF, 59,208
+  endpoints, no slew over a limit (worst tile input 69.1 ps against 80 ps),
+  static drop 0.87% on VDD and 0.82% on VSS, power 285.7 mW, DRC and LVS
+  clean, 0 router markers.
 - Own checks in that run: four-state on the RTL and on the final netlists of
   both levels, reset race, scan shift of both levels, loop latency and the
   tile's final-database check passed. The top's final-database check failed
-  on the tiles' clock alignment at SS (`top_tile_clock_slow`), and flat
-  timing on the sign-off's setup miss (-0.2 ps at SS in `func`; tile paths
-  +34.6 ps, hold +0.6 ps at FF, `shift` passes). The hand-off step stops,
-  as it should, because the sign-off verdicts are not PASS.
-- The RTL is frozen at 5abbe8a. The tap masks are now mapped apart from the
-  multipliers in synthesis, which removed the unknown of result word 26 in
-  the four-state run on the final netlists (record
-  `runs/four-state-netlists.rst`).
+  only on the tiles' clock alignment at SS (`top_tile_clock_slow`).
+- The tile ECO ran by `make eco` on the closed tile of the same tile build
+  (commit 2729837, identical database) and its whole sign-off gave SIGNOFF
+  PASS with `--record` (`runs/tile-eco-clean.rst`). The top on the ECO'd
+  tile (`make eco-top`, `signoff/correlator_eco.toml`) is tried on the build
+  of 7b61014 only (`runs/top-eco-tile.rst`).
+- The RTL is frozen at 5abbe8a.
 
 ## Targets and results
 
 | target | specification | result |
 |---|---|---|
-| core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +0.75 ps (SS), hold +3.5 ps (FF), 15,996 endpoints; the frozen tile held +10.3 and +2.9 ps (open) |
-| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup -0.19 ps (SS) at 1 of 59,208 endpoints, hold +3.4 ps (FF) (open) |
-| flat timing, top and tiles | as above, across both levels | func setup -0.2 ps at SS (the same endpoint), hold +0.6 ps at FF; shift passes (open) |
-| port registers of the top | within 5% of the period (47.05 ps) of the mean | 34.1 ps at SS; the tree left 4 for `5_eco3` to move |
-| SRAM input hold | positive at FF with the 8 ps uncertainty | +4.3 ps at FF after the top's tree repair |
-| static IR drop, top | 2% | 0.95% VDD (6.68 mV), 0.89% VSS (6.20 mV), each tile at its own run's power |
-| static IR drop, tile | 1% | 0.40% VDD, 0.49% VSS |
-| power | none | top 285.9 mW, tile 11.67 mW, on the workload at TT |
+| core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +13.25 ps (SS), hold +3.5 ps (FF), 15,996 endpoints |
+| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup +18.67 ps (SS), hold +4.37 ps (FF), 59,208 endpoints |
+| flat timing, top and tiles | as above, across both levels | not ended when this README was written (the build of 7b61014 read -0.2 ps at SS on the path that `5_eco4` now mends) |
+| port registers of the top | within 5% of the period (47.05 ps) of the mean | 33.3 ps at SS (sign-off); the tree and `5_eco2` left none for `5_eco3` to move |
+| SRAM input hold | positive at FF with the 8 ps uncertainty | +3.7 ps at FF after the top's tree repair |
+| static IR drop, top | 2% | 0.87% VDD (6.08 mV), 0.82% VSS (5.75 mV), each tile at its own run's power |
+| static IR drop, tile | 1% | 0.40% VDD (2.8 mV), 0.49% VSS (3.45 mV) |
+| power | none | top 285.7 mW, tile 11.67 mW, on the workload at TT |
 | throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) |
 | window readout | 249 cycles with ready held high | 249 cycles |
 | tile cells | about 23,000 (ceiling 46,000) | 22,413 at synthesis, 24,692 final |
 | tile outline and utilization | 58% | 49.032 x 130.680 um, 57.0% final (3,432.5 um2 in 6,024.0 um2) |
 | die outline | about 3:2 wide, 40 x 40 um SE keep-out, at most 188,000 um2 | 524.448 x 358.020 um (1.465:1, 187,763 um2), keep-out clear |
 | channels between tiles | at most 10 um | 9.86 um |
-| SLVT share | at most 25% at each level | tile 8.5%, top 3.0% |
-| top electrical | Liberty's limits, tile inputs at most 80 ps | one tile input at 93 ps (open) |
+| SLVT share | at most 25% at each level | tile 8.5%, top 2.7% |
+| top electrical | Liberty's limits, tile inputs at most 80 ps | none over; worst tile input 69.1 ps (`u_tile_6/scan_in[1]`) after `5_eco3` sized up three drivers |
 | history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks |
 | tap pipeline | two stages after the tile's input register | product register and accumulator (RTL) |
-| scan chains | four a tile, eight in the top, ring_clk alone | tile 920 and 921 flops, 66 hold buffers ahead of SI pins (642 in the frozen tile); shift passes at both levels |
-| tile clock alignment in the top | tile registers within 47 ps of the top's mean | FF within 30.0 ps; SS up to 63.9 ps (open) |
-| four-state after reset | no output unknown | RTL and final netlists pass, 852 words with 4 headers |
+| scan chains | four a tile, eight in the top, ring_clk alone | tile 920 and 921 flops, 66 hold buffers ahead of SI pins; shift passes at both levels |
+| tile clock alignment in the top | tile registers within 47 ps of the top's mean | FF within 30.6 ps; SS up to 61.5 ps (open) |
+| four-state after reset | no output unknown | RTL and final netlists pass |
 | coverage | 90% of lines and branches | tile 100% and 100% |
 | mutants | 85% of 30, 70% of 20 in control | tile 90% and 90% |
+| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile of the 2729837 tile: setup +19.2 ps, hold +3.7 ps, SIGNOFF PASS with `--record` (`runs/tile-eco-clean.rst`) |
 
 ## What is closed and what is open
 
@@ -92,40 +92,38 @@ S1 to S5 and P1 to P6 (`doc/design_review.rst`), the reference model with
 its tests, the RTL of both levels, the self-checking testbench, coverage,
 mutants and gate-level runs at both levels, the SDC of both levels in `func`
 and `shift`, the pin order files, the tile's outline at 58%, the tiles'
-chains stitched by clock leaf, the four-state run on the final netlists, and
-these own checks, each shown failing once on a bad input: floorplan and
-settings, final-database checks, history loop latency, flat timing,
-four-state simulation, reset race, scan shift, the hand-off SDC check and
-the ECO's fanout and clock-leaf checks.
+chains stitched by clock leaf, the four-state run on the final netlists, the
+tile ECO run by `make eco` alone (its route falls back to fresh global routes
+within make), and these own checks, each shown failing once on a bad input:
+floorplan and settings, final-database checks, history loop latency, flat
+timing, four-state simulation, reset race, scan shift, the hand-off SDC
+check and the ECO's fanout and clock-leaf checks.
 
 Open, with a row in `signoff/pending` for each check that misses:
 
-- The top's sign-off fails on one setup endpoint (-0.19 ps) and one tile
-  input's slew (93 ps against 80 ps). Both are to be mended by a scripted
-  threshold-voltage and sizing ECO on the routed top after `5_eco3`, which
-  is not written yet. The first clean run after a rebuild also fails
-  `record` until `--record` is run on it; the top's rows are not recorded.
 - The top's final-database check fails on the tiles' clock alignment at SS
-  (`top_tile_clock_slow`): tile registers 2 to 64 ps after the top's mean
-  against 47 ps, while FF lies within 30 ps.
-- The tile's setup margin is +0.75 ps against the frozen tile's +10.3 ps, on
-  the long `history_odd_rd` inputs of the taller tile. Commit 9490c90 lets
-  the routed ECO swap threshold voltage up to 12 ps of margin, which read
-  +20.3 ps on the same routes in the flow's timer; it is not in the clean
-  build.
-- The chains' first and last flops now sit on the latest and earliest
-  leaves wherever they are, so a tile's `scan_out` pins are reached by long
-  wires (one func-mode path was -7.3 ps at the top's global route and met
-  after the ECO).
-- The tile ECO (`make eco`, record `runs/tile-eco-closed.rst`) passed every
-  design check and both goals on this build's tile, but its `record` rows
-  are the first try's, and its route needed `eco/correlator_tile/reroute.tcl`
-  by hand; the frozen table keeps pins, pin order and outline but not logic,
-  because the logic comparison names every register that reads a copy as
-  changed. The top's sign-off on the ECO'd tile (`correlator_eco`), the
-  hand-off from the ECO'd views and release 1.0 are not done.
+  (`top_tile_clock_slow`): tile registers -16 to +62 ps from the top's mean
+  against 47 ps, while FF lies within 30.6 ps. The tile chains are aimed on
+  placement estimates and tuned at SS only.
+- Flat timing on the build of ce777d4 had not ended when this README was
+  written; its result is in `runs/clean-signoff-third.rst` once recorded.
+- The top signed off on the ECO'd tile (`correlator_eco`) has been run only
+  in part, on the build of 7b61014, where its design, frozen, macros, DRC
+  and LVS checks passed and flat timing needed five hold swaps.
+- The chains' first and last flops sit on the latest and earliest leaves
+  wherever they are, so a tile's `scan_out` pins are reached by long wires;
+  two `scan_in` drivers of `u_tile_7` needed the size-up of `5_eco3`.
+- The ECO'd tile's frozen table keeps pins, pin order and outline but not
+  logic, because the logic comparison names every register that reads a
+  copy as changed; equivalence proves function instead. Strobes behind a
+  gate and the tap masks were not copied.
+- Release 1.0 (a clean `make signoff` of the release commit with the ECO
+  steps in it, `--release` and `--record` on every configuration, and the
+  hand-off from the ECO'd levels) is not done. `doc/integration.rst` still
+  gives the figures of the build of 34ead96.
 - Surviving mutants that no short test reaches are listed with their reasons
-  in `runs/mutants-second.rst` and `runs/clean-signoff-first.rst`.
+  in `runs/mutants-second.rst` and `runs/clean-signoff-first.rst`. DRC is
+  sampled by the sign-off (382 of 1,908 windows at the top).
 
 ## Tools
 
@@ -144,7 +142,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests, checks the committed bench cases against the model,
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels
-and `--only lock,design` on the tile's ECO configuration, takes the tile
+and `--only lock,design` on both ECO configurations, takes the tile
 through synthesis and placement, runs `signoff run --early` on the placed
 tile and on the top's synthesized netlist, and runs the floorplan check with
 its negative cases. It closes with a count of passed and failed steps and
@@ -154,8 +152,12 @@ takes about 10 minutes.
 whole `signoff run` of the tile beside the top's build and then of the top,
 runs the own checks beside the builds and sign-off runs (RTL checks with the
 tile's build, the tile's checks with the top's build, the top's gate-level
-checks with its sign-off, flat timing after both sign-offs) and writes the
-hand-off. It fails unless every step passes. The top's run needs about 22 GB
+checks with its sign-off, flat timing after both sign-offs). Beside the top's
+build it runs the tile ECO (`make eco`) and then the ECO'd tile's whole
+sign-off; after the top's sign-off it builds the top on the ECO'd tile
+(`make eco-top eco-top-count`), signs it off (`signoff/correlator_eco.toml`),
+runs flat timing on the ECO'd tile (`make flat-timing-eco`) and writes the
+hand-off from the ECO'd levels. It fails unless every step passes. The top's run needs about 22 GB
 of memory at its peak, so nothing else large should run beside it.
 
 Stage targets: `make tile` (synthesis, floorplan, power grid, placement with
@@ -163,11 +165,17 @@ the scan swap and stitch, clock tree, global and detailed route, ECO and GDS),
 `make abstract` (the tile's LEF and Liberty at slow, typical and fast, one
 session a corner), `make top` (the top the same way, on the tile's views,
 with an ECO stage that retunes the macro clock chains and repairs slew, setup
-and hold on the extracted wires, a threshold-voltage ECO, and a clock ECO
-that moves late port registers to earlier leaves), `make eco` (the tile's
+and hold on the extracted wires, a threshold-voltage ECO, a clock ECO that
+moves late port registers to earlier leaves and sizes up drivers of tile
+inputs near their slew limit, and a last threshold-voltage ECO `5_eco4` on
+the final wires), `make eco` (the tile's
 broadcast-register copies on a copy of its final database, with views,
 before-and-after measures and the fanout check, in `build/correlator_tile_eco`,
-signed off by `signoff/correlator_tile_eco.toml`), `make top-views` (the top's LEF and
+signed off by `signoff/correlator_tile_eco.toml`), `make eco-top` (the routed
+top on the ECO'd tile in `build/correlator_eco`: hold swaps where flat timing
+needs them, the GDS streamed again with the ECO'd tile and the top's views
+written against the ECO'd tile's, signed off by `signoff/correlator_eco.toml`),
+`make top-views` (the top's LEF and
 Liberty) and `make handoff` (GDS, LEF, Liberty, netlist, SPEF, a standalone SDC of each
 mode and corner and the pin order file of both levels in `build/handoff`, described for the
 integrator in `doc/integration.rst`). The hand-off builds nothing and takes the ECO'd levels
