@@ -162,8 +162,41 @@ Own checks
        within 30.6 ps. Port registers at most 33.3 ps (SS) and 39.4 ps (FF)
        from the mean
 
-Flat timing and the hand-off of this run had not ended when this record
-was first written; the hand-off step of this ``make signoff`` takes the
-closed levels and stops because the top's verdict in the run is FAIL
-(``record``).
+Flat timing
+-----------
 
+Flat timing (``make flat-timing``, both levels' final netlists and the
+sign-off's SPEF) failed hold at FF in both modes::
+
+    flat: pass func SS setup 18.7
+    flat: FAIL func FF hold -0.7
+    flat: func FF hold TNS -0.8 ps over 4 endpoints
+    flat: func FF hold boundary -0.7 ps, TNS -0.8 ps over 7286 endpoints, u_tile_0/column_out_data[62]$_SDFF_PP0_/QN to u_tile_1/column_out_data[62]$_SDFF_PP0_/D
+    flat: func FF hold tile 3.8 ps, TNS 0.0 ps over 56146 endpoints
+    flat: func FF hold top 4.4 ps, TNS 0.0 ps over 20617 endpoints
+
+The failing paths run along the column bus between abutting tiles, from
+``u_tile_0``'s output register through its output buffer straight into
+``u_tile_1``'s input buffer, with no cell of the top. ``u_tile_0``'s
+register is clocked at 291.2 ps at FF and ``u_tile_1``'s chain comes off
+another branch of the top's tree, about 30 ps later, which the tile's views
+carry only as one arc per pin. The top's sign-off reads the design's worst
+hold at +4.37 ps. The build of 7b61014 read +0.6 ps here. The miss is listed
+as ``flat_timing_fast_hold`` in ``signoff/pending``; mending it needs the
+late tiles' chains earlier at FF, which is also what ``top_tile_clock_slow``
+asks for at SS.
+
+Hand-off
+--------
+
+The hand-off step of this ``make signoff`` took the closed levels, wrote
+the top's views and then refused the top, as it should::
+
+    handoff: correlator_tile from build/correlator_tile, signed off in build/signoff/correlator_tile (PASS)
+    handoff: FAIL build/signoff/correlator ended FAIL, not PASS
+
+``make signoff`` ended with 10 steps passed and 4 failed: the top's sign-off
+(``record`` only), flat timing, the hand-off and ``check-final-top``. The
+steps took: tile build 1,845 s, top build 9,481 s, tile sign-off 985 s, top
+sign-off 4,068 s, flat timing 438 s, four-state on the netlists 1,205 s,
+scan shift of the top 613 s.

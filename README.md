@@ -30,7 +30,10 @@ otherwise. Earlier figures are in `runs/runs.rst`.
 - `make signoff` ran from a fresh clone of ce777d4: tile to GDS in 1,845 s,
   top to GDS in 9,481 s, the tile's whole sign-off beside the top's build,
   then the top's whole sign-off and the own checks beside it. Flat timing
-  and the hand-off of that run had not ended when this README was written.
+  failed on hold at FF (below), and the hand-off refused the top, whose
+  verdict in the run was FAIL on `record`. The run ended with 10 steps
+  passed and 4 failed (top sign-off, flat timing, hand-off,
+  `check-final-top`).
 - `correlator_tile`: SIGNOFF PASS in that run, 26 checks passed, `record`
   included. A second whole run with `--record` on the same build gave
   SIGNOFF PASS and wrote the tile's rows. Setup +13.25 ps at SS, hold
@@ -47,7 +50,8 @@ otherwise. Earlier figures are in `runs/runs.rst`.
 - Own checks in that run: four-state on the RTL and on the final netlists of
   both levels, reset race, scan shift of both levels, loop latency and the
   tile's final-database check passed. The top's final-database check failed
-  only on the tiles' clock alignment at SS (`top_tile_clock_slow`).
+  only on the tiles' clock alignment at SS (`top_tile_clock_slow`), and flat
+  timing on hold at FF (-0.7 ps, `flat_timing_fast_hold`).
 - The tile ECO ran by `make eco` on the closed tile of the same tile build
   (commit 2729837, identical database) and its whole sign-off gave SIGNOFF
   PASS with `--record` (`runs/tile-eco-clean.rst`). The top on the ECO'd
@@ -61,7 +65,7 @@ otherwise. Earlier figures are in `runs/runs.rst`.
 |---|---|---|
 | core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +13.25 ps (SS), hold +3.5 ps (FF), 15,996 endpoints |
 | core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup +18.67 ps (SS), hold +4.37 ps (FF), 59,208 endpoints |
-| flat timing, top and tiles | as above, across both levels | not ended when this README was written (the build of 7b61014 read -0.2 ps at SS on the path that `5_eco4` now mends) |
+| flat timing, top and tiles | as above, across both levels | func setup +18.7 ps at SS; hold -0.7 ps at FF in both modes at 4 tile-to-tile column endpoints (open) |
 | port registers of the top | within 5% of the period (47.05 ps) of the mean | 33.3 ps at SS (sign-off); the tree and `5_eco2` left none for `5_eco3` to move |
 | SRAM input hold | positive at FF with the 8 ps uncertainty | +3.7 ps at FF after the top's tree repair |
 | static IR drop, top | 2% | 0.87% VDD (6.08 mV), 0.82% VSS (5.75 mV), each tile at its own run's power |
@@ -105,8 +109,13 @@ Open, with a row in `signoff/pending` for each check that misses:
   (`top_tile_clock_slow`): tile registers -16 to +62 ps from the top's mean
   against 47 ps, while FF lies within 30.6 ps. The tile chains are aimed on
   placement estimates and tuned at SS only.
-- Flat timing on the build of ce777d4 had not ended when this README was
-  written; its result is in `runs/clean-signoff-third.rst` once recorded.
+- Flat timing fails hold at FF by 0.7 ps in both modes, at 4 endpoints of
+  the column bus from `u_tile_0` to `u_tile_1` (`column_out_data[62]`, TNS
+  -0.8 ps; row `flat_timing_fast_hold`). The tiles abut, so the path has no
+  cell of the top, and `u_tile_1`'s clock arrives about 30 ps after
+  `u_tile_0`'s at FF. The top's sign-off, on the tile's views, reads the
+  worst hold of the design at +4.37 ps. Setup in flat timing is +18.7 ps at
+  SS, and `shift` at SS passes.
 - The top signed off on the ECO'd tile (`correlator_eco`) has been run only
   in part, on the build of 7b61014, where its design, frozen, macros, DRC
   and LVS checks passed and flat timing needed five hold swaps.
