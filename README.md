@@ -13,12 +13,12 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 ![Routed top](runs/top-layout.png)
 
 The routed top, 524.4 x 358.0 um, drawn on M2 to M6 from the GDS of the
-clean build of commit 7b61014 (record `runs/clean-signoff-second.rst`, drawn
-by `flow/correlator_tile/draw_gds.py`; the build of ce777d4 has the same
-floorplan): eight tiles across the middle, their even banks north and odd
-banks south in pairs around shared register strips, the readout FIFO in the
-south-west and the 40 x 40 um keep-out empty in the south-east. The routed
-tile is in `runs/tile-layout.png`, drawn from the same build.
+clean build of commit ce777d4 (record `runs/clean-signoff-third.rst`, drawn
+by `flow/correlator_tile/draw_gds.py`): eight tiles across the middle, their
+even banks north and odd banks south in pairs around shared register strips,
+the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
+south-east. The routed tile is in `runs/tile-layout.png`; its picture from
+this build is identical to the one of 7b61014.
 
 ## Status
 
