@@ -365,5 +365,16 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,564 standard cells outside macros
+   * - top-tile-clock-align
+     - bd458a7
+     - top
+     - trial of tile clock-chain VT swaps on a copy of the ce777d4 build (not in the flow), check-final-top and
+       flat timing
+     - +18.7
+     - 0
+     - -1.0 (flat)
+     - 0
+     - n/a
+     - 5,564 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
