@@ -108,7 +108,10 @@ Open, with a row in `signoff/pending` for each check that misses:
 - The top's final-database check fails on the tiles' clock alignment at SS
   (`top_tile_clock_slow`): tile registers -16 to +62 ps from the top's mean
   against 47 ps, while FF lies within 30.6 ps. The tile chains are aimed on
-  placement estimates and tuned at SS only.
+  placement estimates and tuned at SS only. A trial of clock-chain
+  threshold-voltage swaps after the route brought seven tiles within 42 ps
+  but not `u_tile_7`, and moved a flat hold miss to a history write path
+  (`runs/top-tile-clock-align.rst`); the flow is unchanged.
 - Flat timing fails hold at FF by 0.7 ps in both modes, at 4 endpoints of
   the column bus from `u_tile_0` to `u_tile_1` (`column_out_data[62]`, TNS
   -0.8 ps; row `flat_timing_fast_hold`). The tiles abut, so the path has no
