@@ -376,5 +376,16 @@ area without taps and fill.
      - 0
      - n/a
      - 5,564 standard cells outside macros
+   * - top-eco-clean
+     - bbbf324
+     - top
+     - top of ce777d4 on the ECO'd tile, two hold swaps, whole sign-off of correlator_eco with --record:
+       SIGNOFF PASS, 29 passed; flat timing -0.3 ps hold at FF
+     - +18.67
+     - 0
+     - +4.30
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 5,564 standard cells outside macros
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -14,6 +14,21 @@ correlator,setup_slack_ns,0.01867
 correlator,synth_cells,15583
 correlator,timed_endpoints,59208
 correlator,wire_length_um,780552
+correlator_eco,bench_frame_rate_khz,2075
+correlator_eco,bench_readout_cycles_per_window,249
+correlator_eco,cell_area_um2,5554.44
+correlator_eco,core_area_um2,185861
+correlator_eco,die_area_um2,187763
+correlator_eco,excepted_endpoints,188
+correlator_eco,exceptions,19
+correlator_eco,hold_slack_ns,0.004295
+correlator_eco,max_delays_ns,10.941
+correlator_eco,period_ns,0.941
+correlator_eco,power_mw,288.779
+correlator_eco,setup_slack_ns,0.01867
+correlator_eco,synth_cells,15583
+correlator_eco,timed_endpoints,59208
+correlator_eco,wire_length_um,780552
 correlator_tile,bench_frame_rate_khz,2075
 correlator_tile,bench_readout_cycles_per_window,249
 correlator_tile,cell_area_um2,3432.51

@@ -54,9 +54,13 @@ otherwise. Earlier figures are in `runs/runs.rst`.
   timing on hold at FF (-0.7 ps, `flat_timing_fast_hold`).
 - The tile ECO ran by `make eco` on the closed tile of the same tile build
   (commit 2729837, identical database) and its whole sign-off gave SIGNOFF
-  PASS with `--record` (`runs/tile-eco-clean.rst`). The top on the ECO'd
-  tile (`make eco-top`, `signoff/correlator_eco.toml`) is tried on the build
-  of 7b61014 only (`runs/top-eco-tile.rst`).
+  PASS with `--record` (`runs/tile-eco-clean.rst`): setup +19.2 ps, hold
+  +3.7 ps. The top of ce777d4 on that ECO'd tile (`make eco-top`, two top
+  registers to RVT for flat hold) gave SIGNOFF PASS correlator_eco, 29
+  passed, with `--record` (`runs/top-eco-clean.rst`): setup +18.67 ps, hold
+  +4.30 ps, frozen pins, pin order, outline and logic unchanged. These ECO
+  runs were made beside the clean run at commit bbbf324, not by its
+  `make signoff`.
 - The RTL is frozen at 5abbe8a.
 
 ## Targets and results
@@ -86,7 +90,7 @@ otherwise. Earlier figures are in `runs/runs.rst`.
 | four-state after reset | no output unknown | RTL and final netlists pass |
 | coverage | 90% of lines and branches | tile 100% and 100% |
 | mutants | 85% of 30, 70% of 20 in control | tile 90% and 90% |
-| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile of the 2729837 tile: setup +19.2 ps, hold +3.7 ps, SIGNOFF PASS with `--record` (`runs/tile-eco-clean.rst`) |
+| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.2 ps, hold +3.7 ps, SIGNOFF PASS; top on it: setup +18.67 ps, hold +4.30 ps, SIGNOFF PASS (both with `--record`) |
 
 ## What is closed and what is open
 
@@ -119,9 +123,9 @@ Open, with a row in `signoff/pending` for each check that misses:
   `u_tile_0`'s at FF. The top's sign-off, on the tile's views, reads the
   worst hold of the design at +4.37 ps. Setup in flat timing is +18.7 ps at
   SS, and `shift` at SS passes.
-- The top signed off on the ECO'd tile (`correlator_eco`) has been run only
-  in part, on the build of 7b61014, where its design, frozen, macros, DRC
-  and LVS checks passed and flat timing needed five hold swaps.
+- Flat timing on the ECO'd tile fails hold at FF by 0.3 ps on the same
+  column-bus class (three endpoints in `u_tile_1` with no cell of the top
+  on their path).
 - The chains' first and last flops sit on the latest and earliest leaves
   wherever they are, so a tile's `scan_out` pins are reached by long wires;
   two `scan_in` drivers of `u_tile_7` needed the size-up of `5_eco3`.
