@@ -286,5 +286,11 @@ against the ECO'd tile's views. The top's LEF is unchanged. The sign-off of
 ``correlator_eco`` passed design, frozen (pins, pin order, outline and
 logic) and macros in partial runs, and its slack and electrical checks failed
 only on the closed top's own setup and slew misses. Its drc and lvs checks
-passed on the streamed GDS. Its levels check and ``make handoff`` from the
-ECO'd views have not been run.
+passed on the streamed GDS. On the clean build of ce777d4 and the ECO'd
+tile of record ``tile-eco-clean``, two top registers took the RVT flavour
+for flat hold, and the whole run of ``correlator_eco`` gave SIGNOFF PASS
+with 29 checks passed, the frozen table finding no change to pins, pin
+order, outline or logic (record ``top-eco-clean``). Flat timing on that
+pair still misses hold at FF by 0.3 ps on the column bus between
+``u_tile_0`` and ``u_tile_1``, and ``make handoff`` from the ECO'd views
+has not been run.
