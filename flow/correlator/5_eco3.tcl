@@ -1,5 +1,6 @@
 # Top clock ECO on the routed database: late port registers onto earlier
-# leaves, and stronger drivers at tile inputs near their slew limit
+# leaves, stronger drivers at tile inputs near their slew limit, the tiles'
+# clocks aligned and hold repaired at the tiles' edges
 
 source flow/common/setup.tcl
 set stage_start [clock milliseconds]
@@ -305,10 +306,194 @@ foreach inst [$top getInsts] {
 }
 puts "report: 5_eco3 drivers_resized [dict size $resized]"
 
+# Read a tile view's register window at its clk pin, in ps
+proc tile_window {corner} {
+  set channel [open $::tile_abstract_dir/correlator_tile_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set window [dict create]
+  foreach side {min max} {
+    set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $side]
+    if {![regexp $pattern $text -> value]} {
+      utl::error FLW 985 "eco: no ${side}_clock_tree_path on the clk pin of the tile's $corner view"
+    }
+    dict set window $side $value
+  }
+  return $window
+}
+
+# Find a tile's register window against the top's register mean, by corner
+proc tile_offsets {tile} {
+  set arrival [pin_arrival [get_pins [$tile getName]/clk]]
+  set offsets [dict create]
+  foreach corner $::corners {
+    set window [dict get $::tile_windows $corner]
+    set at [expr {[dict get $arrival $corner] - $::register_mean($corner)}]
+    dict set offsets $corner [list [expr {$at + [dict get $window min]}] [expr {$at + [dict get $window max]}]]
+  }
+  return $offsets
+}
+
+# Align the tiles' clocks by their chain buffers' flavour
+# The chains were tuned in 4_cts and 5_eco, but 5_eco2 gives late port
+# registers SLVT tree buffers, up to the first level of the tree, and on the
+# clean build of ce777d4 that moved the register mean 13.5 ps earlier at SS
+# while the chains fed from the root stayed. Their long runs of LVT buffers
+# also scale more from FF to SS than the top's tree less the tile's own.
+# Each buffer that drives only its tile's chain goes one flavour faster (or
+# slower for an early tile), from the pin upward, until the tile's registers
+# lie within 38 ps of the mean at SS, 9 ps inside the sign-off's 5% of the
+# period. The one-flavour step moves SS about four times as far as FF. A swap
+# is undone, and the tile left, if it takes a register at FF past 38 ps or
+# setup under 5 ps. Hold is repaired below with buffers.
+global_route -start_incremental
+set tile_windows [dict create]
+foreach corner $corners {
+  dict set tile_windows $corner [tile_window $corner]
+}
+set setup_floor [expr {min(5.0, [sta::worst_slack -max])}]
+set bound 38.0
+set chain_swaps [dict create]
+set tiles [list]
+foreach inst [$top getInsts] {
+  if {[[$inst getMaster] getName] eq "correlator_tile"} {
+    lappend tiles $inst
+  }
+}
+foreach tile $tiles {
+  set offsets [tile_offsets $tile]
+  set before $offsets
+  lassign [dict get $offsets slow] early late
+  set direction [expr {$late > $bound ? "faster" : ($early < -$bound ? "slower" : "")}]
+  set net [[$tile findITerm clk] getNet]
+  while {$direction ne "" && $net ne "NULL"} {
+    lassign [dict get $offsets slow] early late
+    if {($direction eq "faster" && $late <= $bound) || ($direction eq "slower" && $early >= -$bound)} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} {
+      puts "eco: [$tile getName] chain ends at [$net getName], which is not the chain's own"
+      break
+    }
+    set buffer [$driver getInst]
+    set master [[$buffer getMaster] getName]
+    if {![regexp {^BUF} $master]} {
+      puts "eco: [$tile getName] chain ends at [$buffer getName] ($master)"
+      break
+    }
+    set next ""
+    if {$direction eq "faster"} {
+      if {![regsub {_L$} $master {_SL} next]} {
+        regsub {_R$} $master {_L} next
+      }
+    } elseif {![regsub {_L$} $master {_R} next]} {
+      regsub {_SL$} $master {_L} next
+    }
+    if {$next eq ""} {
+      set net [[$buffer findITerm A] getNet]
+      continue
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $next]
+    set trial [tile_offsets $tile]
+    lassign [dict get $trial fast] fast_early fast_late
+    if {$fast_early < -$bound || $fast_late > $bound || [sta::worst_slack -max] < $setup_floor} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      puts [format "eco: %s kept %s as %s: FF %+.1f to %+.1f ps, setup %.1f ps after the swap" \
+        [$tile getName] [$buffer getName] $master $fast_early $fast_late [sta::worst_slack -max]]
+      break
+    }
+    set offsets $trial
+    dict set chain_swaps [$buffer getName] [list $master $next]
+    if {[regexp {_(SL|R)$} $next]} {
+      set net [[$buffer findITerm A] getNet]
+    }
+  }
+  puts [format "eco: %s at SS %+.1f to %+.1f ps, then %+.1f to %+.1f ps; at FF %+.1f to %+.1f ps, then %+.1f to %+.1f ps" \
+    [$tile getName] {*}[dict get $before slow] {*}[dict get $offsets slow] {*}[dict get $before fast] {*}[dict get $offsets fast]]
+}
+puts "report: 5_eco3 tile_chain_swaps [dict size $chain_swaps]"
+
+# Find the side of a tile that a pin sits on, and a point outside it
+proc outside_point {tile iterm} {
+  set dbu $::dbu
+  set tile_box [$tile getBBox]
+  set pin_box [$iterm getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set sides [dict create \
+    west [expr {$x - [$tile_box xMin]}] east [expr {[$tile_box xMax] - $x}] \
+    south [expr {$y - [$tile_box yMin]}] north [expr {[$tile_box yMax] - $y}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $sides] 0]
+  switch $side {
+    west {set x [expr {[$tile_box xMin] - 2 * $dbu}]}
+    east {set x [expr {[$tile_box xMax] + $dbu}]}
+    south {set y [expr {[$tile_box yMin] - 2 * $dbu}]}
+    north {set y [expr {[$tile_box yMax] + $dbu}]}
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Repair hold at FF on the paths that leave or enter a tile
+# The top's timer reads the tiles through their views, and flat timing of
+# the clean build of ce777d4 read hold 4.5 ps worse on the history writes
+# into the top's write_back registers and 11.7 ps worse on the column bus
+# between tiles, where the view read +11.0 ps and flat timing -0.7 ps. A load
+# of a tile's output, and a tile input, keep 10 ps at FF in this timer, and a
+# tile input that another tile drives keeps 17 ps. Each short load gets
+# BUFx2 hold buffers ahead of it, counted as 12 ps at FF and 30 ps at SS,
+# if it keeps 10 ps of setup after them. A buffer ahead of a tile input
+# stands just outside the tile's edge at the pin.
+set tile_delays [list]
+set tile_loads [dict create]
+foreach tile $tiles {
+  foreach iterm [$tile getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          dict set tile_loads [[$load getInst] getName]/[[$load getMTerm] getName] $load
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      dict set tile_loads [$tile getName]/[[$iterm getMTerm] getName] $iterm
+    }
+  }
+}
+dict for {load_name iterm} $tile_loads {
+  set load_inst [$iterm getInst]
+  set into_tile [expr {[[$load_inst getMaster] getName] eq "correlator_tile"}]
+  set driver [[$iterm getNet] getFirstOutput]
+  set from_tile [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "correlator_tile"}]
+  set margin [expr {$into_tile && $from_tile ? 17.0 : 10.0}]
+  set pin [get_pins $load_name]
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$hold eq "INF" || $hold >= $margin} {
+    continue
+  }
+  set count [expr {int(ceil(($margin - $hold) / 12.0))}]
+  if {$setup ne "INF" && $setup - 30.0 * $count < 10.0} {
+    puts [format "eco: %s hold %.1f ps needs %d hold buffers, kept for %.1f ps of setup" $load_name $hold $count $setup]
+    continue
+  }
+  if {$into_tile} {
+    set location [outside_point $load_inst $iterm]
+  } else {
+    set box [$load_inst getBBox]
+    set location [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu)}]]
+  }
+  lappend tile_delays [list $load_name $count $location]
+}
+puts "report: 5_eco3 tile_hold_loads [llength $tile_delays]"
+
 # Keep the routed database when nothing moved
 # extract_parasitics has dropped the router's patches from the wires in
 # memory, so the routed database is copied rather than saved again.
-if {[llength $moves] == 0 && [dict size $resized] == 0} {
+if {[llength $moves] == 0 && [dict size $resized] == 0 && [dict size $chain_swaps] == 0 && [llength $tile_delays] == 0} {
   puts "report: 5_eco3 nets_stripped 0"
   file copy -force $build_dir/5_eco2.odb $build_dir/5_eco3.odb
   puts [format "eco: nothing to move, done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
@@ -318,7 +503,6 @@ if {[llength $moves] == 0 && [dict size $resized] == 0} {
 # Move the clock pins, then route every net again from its guides
 # A detailed route read from a database reroutes every net from its guides,
 # so the wires are stripped and the guides kept, as in 5_eco.
-global_route -start_incremental
 set names_before [dict create]
 foreach inst [$top getInsts] {
   dict set names_before [$inst getName] 1
@@ -343,6 +527,15 @@ foreach move $moves {
         -buffer_name $name -net_name ${name}_net
       lappend inserted $name
     }
+  }
+}
+foreach delay $tile_delays {
+  lassign $delay load_name count location
+  for {set index 0} {$index < $count} {incr index} {
+    set name eco3_hold_[llength $inserted]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $load_name] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    lappend inserted $name
   }
 }
 puts "report: 5_eco3 hold_buffers [llength $inserted]"
@@ -436,5 +629,19 @@ dict for {pin by_corner} $latency {
   }
 }
 puts [format "report: 5_eco3 port_register_offset_ps %.1f" $worst]
+
+# Measure the tiles' clocks again on the new wires
+set worst 0.0
+foreach tile $tiles {
+  set offsets [tile_offsets $tile]
+  puts [format "eco: %s after the route at SS %+.1f to %+.1f ps, at FF %+.1f to %+.1f ps" \
+    [$tile getName] {*}[dict get $offsets slow] {*}[dict get $offsets fast]]
+  foreach corner $corners {
+    foreach offset [dict get $offsets $corner] {
+      set worst [expr {max($worst, abs($offset))}]
+    }
+  }
+}
+puts [format "report: 5_eco3 tile_register_offset_ps %.1f" $worst]
 report_stage 5_eco3
 puts [format "eco: done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
