@@ -5,8 +5,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 log_dir=build/signoff_logs
-jobs=${SIGNOFF_JOBS:-8}
+jobs=${SIGNOFF_JOBS:-7}
 tile_jobs=${SIGNOFF_TILE_JOBS:-4}
+run_flags=${SIGNOFF_RUN_FLAGS:-}
+top_parasitics=build/signoff/correlator_parasitics
 passed=0
 failed=0
 failures=()
@@ -60,7 +62,7 @@ collect() {
 # Accept only a whole run's SIGNOFF PASS
 # $1 level, $2 parallel jobs
 whole_run() {
-    signoff run signoff/$1.toml -j $2 | tee $log_dir/signoff_$1.out
+    signoff run signoff/$1.toml -j $2 $run_flags | tee $log_dir/signoff_$1.out
     local status=$?
     [ $status -eq 0 ] && tail -n 1 $log_dir/signoff_$1.out | grep -q '^SIGNOFF PASS'
 }
@@ -113,22 +115,30 @@ if [[ " ${failures[*]} " == *" eco "* ]]; then
 else
     begin signoff_correlator_tile_eco whole_run correlator_tile_eco $tile_jobs
 fi
-step signoff_correlator whole_run correlator $jobs
+
+# Extract the top once for flat timing and the top's ECO
+# The whole run extracts the same layout again. Its parasitics and netlist
+# come from the same tools on the same files, so flat timing and the ECO'd
+# top need not wait for the whole run.
+step top_parasitics signoff run signoff/correlator.toml --only parasitics \
+    --out $top_parasitics -j $tile_jobs
+begin signoff_correlator whole_run correlator $jobs
+step flat_timing make flat-timing TOP_SIGNOFF=$top_parasitics
+
+# Sign the top off again on the ECO'd tile beside the top's own run
+# The top's ECO times the closed top flat on the ECO'd tile, and the top's
+# run needs the ECO'd tile's run for its levels check.
+if [ $eco_built -eq 1 ]; then
+    collect signoff_correlator_tile_eco
+    step top_eco make eco-top eco-top-count TOP_ECO_FROZEN_SIGNOFF=$top_parasitics
+    begin signoff_correlator_eco whole_run correlator_eco $jobs
+fi
+collect signoff_correlator
 for name in correlator_tile correlator; do
     grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
 done
-
-# Run flat timing, which reads both sign-off folders
-step flat_timing make flat-timing
-
-# Sign the top off again on the ECO'd tile, and collect the ECO'd views
-# The top's ECO times the closed top flat on the ECO'd tile, from both
-# sign-off folders, and the top's run needs the ECO'd tile's run for its
-# levels check.
-if [ $eco_built -eq 1 ]; then
-    collect signoff_correlator_tile_eco
-    step top_eco make eco-top eco-top-count
-    step signoff_correlator_eco whole_run correlator_eco $jobs
+if [ $eco_built -eq 1 ] && [[ " ${failures[*]} " != *" top_eco "* ]]; then
+    collect signoff_correlator_eco
     for name in correlator_tile_eco correlator_eco; do
         grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
     done

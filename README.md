@@ -166,15 +166,19 @@ takes about 10 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs a
 whole `signoff run` of the tile beside the top's build and then of the top,
-runs the own checks beside the builds and sign-off runs (RTL checks with the
-tile's build, the tile's checks with the top's build, the top's gate-level
-checks with its sign-off, flat timing after both sign-offs). Beside the top's
-build it runs the tile ECO (`make eco`) and then the ECO'd tile's whole
-sign-off; after the top's sign-off it builds the top on the ECO'd tile
-(`make eco-top eco-top-count`), signs it off (`signoff/correlator_eco.toml`),
-runs flat timing on the ECO'd tile (`make flat-timing-eco`) and writes the
-hand-off from the ECO'd levels. It fails unless every step passes. The top's run needs about 22 GB
-of memory at its peak, so nothing else large should run beside it.
+and runs the own checks beside the builds and sign-off runs (RTL checks with
+the tile's build, the tile's checks with the top's build, the top's
+gate-level checks with its sign-off). Beside the top's build it runs the
+tile ECO (`make eco`) and then the ECO'd tile's whole sign-off. Once the top
+is built, one `signoff run --only parasitics` extracts it for flat timing and
+for the top on the ECO'd tile, so that `make eco-top eco-top-count`, the
+whole run of `signoff/correlator_eco.toml`, flat timing on the ECO'd tile
+(`make flat-timing-eco`) and the hand-off from the ECO'd levels go on beside
+the top's own whole run. It fails unless every step passes. The two top runs
+take 7 cores each (`SIGNOFF_JOBS`), the tile's 4 (`SIGNOFF_TILE_JOBS`), and
+`SIGNOFF_RUN_FLAGS` passes flags such as `--record` or `--release` to every
+whole run. The top's build needs about 22 GB of memory at its peak in
+detailed route.
 
 Stage targets: `make tile` (synthesis, floorplan, power grid, placement with
 the scan swap and stitch, clock tree, global and detailed route, ECO and GDS),
