@@ -5,7 +5,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_logs
 log_dir=build/signoff_logs
-jobs=${SIGNOFF_JOBS:-7}
+jobs=${SIGNOFF_JOBS:-8}
 tile_jobs=${SIGNOFF_TILE_JOBS:-4}
 run_flags=${SIGNOFF_RUN_FLAGS:-}
 top_parasitics=build/signoff/correlator_parasitics
@@ -125,20 +125,20 @@ step top_parasitics signoff run signoff/correlator.toml --only parasitics \
 begin signoff_correlator whole_run correlator $jobs
 step flat_timing make flat-timing TOP_SIGNOFF=$top_parasitics
 
-# Sign the top off again on the ECO'd tile beside the top's own run
+# Build the top on the ECO'd tile beside the top's own run
 # The top's ECO times the closed top flat on the ECO'd tile, and the top's
-# run needs the ECO'd tile's run for its levels check.
+# run needs the ECO'd tile's run for its levels check. A top's whole run
+# takes over 20 GB at its peak, so the two top runs follow each other.
 if [ $eco_built -eq 1 ]; then
     collect signoff_correlator_tile_eco
     step top_eco make eco-top eco-top-count TOP_ECO_FROZEN_SIGNOFF=$top_parasitics
-    begin signoff_correlator_eco whole_run correlator_eco $jobs
 fi
 collect signoff_correlator
 for name in correlator_tile correlator; do
     grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
 done
 if [ $eco_built -eq 1 ] && [[ " ${failures[*]} " != *" top_eco "* ]]; then
-    collect signoff_correlator_eco
+    step signoff_correlator_eco whole_run correlator_eco $jobs
     for name in correlator_tile_eco correlator_eco; do
         grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
     done

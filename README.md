@@ -171,13 +171,14 @@ the tile's build, the tile's checks with the top's build, the top's
 gate-level checks with its sign-off). Beside the top's build it runs the
 tile ECO (`make eco`) and then the ECO'd tile's whole sign-off. Once the top
 is built, one `signoff run --only parasitics` extracts it for flat timing and
-for the top on the ECO'd tile, so that `make eco-top eco-top-count`, the
-whole run of `signoff/correlator_eco.toml`, flat timing on the ECO'd tile
-(`make flat-timing-eco`) and the hand-off from the ECO'd levels go on beside
-the top's own whole run. It fails unless every step passes. The two top runs
-take 7 cores each (`SIGNOFF_JOBS`), the tile's 4 (`SIGNOFF_TILE_JOBS`), and
-`SIGNOFF_RUN_FLAGS` passes flags such as `--record` or `--release` to every
-whole run. The top's build needs about 22 GB of memory at its peak in
+for the top on the ECO'd tile, so that flat timing and `make eco-top
+eco-top-count` go on beside the top's own whole run. The whole run of
+`signoff/correlator_eco.toml`, flat timing on the ECO'd tile (`make
+flat-timing-eco`) and the hand-off from the ECO'd levels follow the top's
+run, because a top's whole run takes over 20 GB of memory at its peak. It
+fails unless every step passes. The top runs take 8 cores (`SIGNOFF_JOBS`),
+the tile's 4 (`SIGNOFF_TILE_JOBS`), and `SIGNOFF_RUN_FLAGS` passes flags such
+as `--record` or `--release` to every whole run. The top's build needs about 22 GB of memory at its peak in
 detailed route.
 
 Stage targets: `make tile` (synthesis, floorplan, power grid, placement with
@@ -186,8 +187,9 @@ the scan swap and stitch, clock tree, global and detailed route, ECO and GDS),
 session a corner), `make top` (the top the same way, on the tile's views,
 with an ECO stage that retunes the macro clock chains and repairs slew, setup
 and hold on the extracted wires, a threshold-voltage ECO, a clock ECO that
-moves late port registers to earlier leaves and sizes up drivers of tile
-inputs near their slew limit, and a last threshold-voltage ECO `5_eco4` on
+moves late port registers to earlier leaves, sizes up drivers of tile
+inputs near their slew limit, aligns the tiles' clocks by the flavour of
+their chain buffers and repairs hold at the tiles' edges, and a last threshold-voltage ECO `5_eco4` on
 the final wires), `make eco` (the tile's
 broadcast-register copies on a copy of its final database, with views,
 before-and-after measures and the fanout check, in `build/correlator_tile_eco`,
