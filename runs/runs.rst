@@ -387,5 +387,16 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,564 standard cells outside macros
+   * - top-tile-clock-eco3
+     - 28a599e
+     - top
+     - new 5_eco3 (tile clock alignment, edge hold) on a copy of the ce777d4 build, 5_eco4, 6_final,
+       check-final-top and flat timing pass; whole sign-off stopped by the out-of-memory killer
+     - +19.8 (flat)
+     - 0
+     - +3.2 (flat)
+     - 0
+     - 0 router markers
+     - 5,575 (standard cells outside macros, check-final-top)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
