@@ -291,6 +291,11 @@ tile of record ``tile-eco-clean``, two top registers took the RVT flavour
 for flat hold, and the whole run of ``correlator_eco`` gave SIGNOFF PASS
 with 29 checks passed, the frozen table finding no change to pins, pin
 order, outline or logic (record ``top-eco-clean``). Flat timing on that
-pair still misses hold at FF by 0.3 ps on the column bus between
-``u_tile_0`` and ``u_tile_1``, and ``make handoff`` from the ECO'd views
-has not been run.
+pair still missed hold at FF by 0.3 ps on the column bus between
+``u_tile_0`` and ``u_tile_1``. Once ``5_eco3`` aligned the tiles' clocks and
+repaired hold at their edges, the clean ``make signoff`` of 89cb079 ran the
+whole chain (record ``clean-signoff-fourth``). ``make eco-top`` gave three
+``write_back`` registers the RVT flavour, ``correlator_eco`` gave SIGNOFF
+PASS with 29 checks passed and nothing frozen changed, flat timing on the
+ECO'd levels passed with +1.0 ps of hold at FF, and ``make handoff`` wrote
+the hand-off from the ECO'd levels.

@@ -398,5 +398,26 @@ area without taps and fill.
      - 0
      - 0 router markers
      - 5,575 (standard cells outside macros, check-final-top)
+   * - clean-signoff-fourth
+     - 89cb079
+     - tile
+     - clean make signoff, whole sign-off with --record: SIGNOFF PASS, 25 passed
+     - +13.25
+     - 0
+     - +3.50
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 3,433
+   * - clean-signoff-fourth
+     - 89cb079
+     - top
+     - clean make signoff, 20 steps passed: SIGNOFF PASS correlator (28 passed) and correlator_eco (29 passed)
+       with --record, flat timing and check-final-top pass
+     - +19.85
+     - 0
+     - +3.22
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - 5,575 (standard cells outside macros)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -13,7 +13,7 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 ![Routed top](runs/top-layout.png)
 
 The routed top, 524.4 x 358.0 um, drawn on M2 to M6 from the GDS of the
-clean build of commit ce777d4 (record `runs/clean-signoff-third.rst`, drawn
+clean build of commit 89cb079 (record `runs/clean-signoff-fourth.rst`, drawn
 by `flow/correlator_tile/draw_gds.py`): eight tiles across the middle, their
 even banks north and odd banks south in pairs around shared register strips,
 the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
@@ -23,74 +23,60 @@ this build is identical to the one of 7b61014.
 ## Status
 
 Only `SIGNOFF PASS` of the `signoff` command signs a level off. The figures
-below come from one `make signoff` run from a fresh clone of commit
-ce777d4 (record `runs/clean-signoff-third.rst`) unless a row says
-otherwise. Earlier figures are in `runs/runs.rst`.
+below come from one `make signoff` run from a fresh clone of commit 89cb079
+with `SIGNOFF_RUN_FLAGS=--record` (record `runs/clean-signoff-fourth.rst`).
+Earlier figures are in `runs/runs.rst`.
 
-- `make signoff` ran from a fresh clone of ce777d4: tile to GDS in 1,845 s,
-  top to GDS in 9,481 s, the tile's whole sign-off beside the top's build,
-  then the top's whole sign-off and the own checks beside it. Flat timing
-  failed on hold at FF (below), and the hand-off refused the top, whose
-  verdict in the run was FAIL on `record`. The run ended with 10 steps
-  passed and 4 failed (top sign-off, flat timing, hand-off,
-  `check-final-top`).
-- `correlator_tile`: SIGNOFF PASS in that run, 26 checks passed, `record`
-  included. A second whole run with `--record` on the same build gave
-  SIGNOFF PASS and wrote the tile's rows. Setup +13.25 ps at SS, hold
-  +3.5 ps at FF.
-- `correlator`: the whole sign-off in that run passed all 28 checks of the
-  design and failed only `record`, whose die and core area were still the
-  rows of the 119.34 um tile's outline. A whole run with `--record` on the
-  same build (folder `build/signoff/correlator_record`) gave SIGNOFF PASS
-  correlator, 28 passed, and wrote the top's rows. Setup +18.67 ps at SS
-  (`readout_ready` to the FIFO's read select), hold +4.37 ps at FF, 59,208
-  endpoints, no slew over a limit (worst tile input 69.1 ps against 80 ps),
-  static drop 0.87% on VDD and 0.82% on VSS, power 285.7 mW, DRC and LVS
+- The run took 4 h 36 min. It built the tile to GDS in 1,924 s and the top
+  in 8,457 s, and ended with 20 steps passed and none failed.
+- `correlator_tile`: SIGNOFF PASS, 25 checks passed. Setup +13.25 ps at SS,
+  hold +3.50 ps at FF.
+- `correlator`: SIGNOFF PASS, 28 checks passed. Setup +19.85 ps at SS
+  (`readout_ready` to the FIFO's read select), hold +3.22 ps at FF, 59,208
+  endpoints, no slew over a limit (worst tile input 69.2 ps against 80 ps),
+  static drop 0.87% on VDD and 0.82% on VSS, power 285.8 mW, DRC and LVS
   clean, 0 router markers.
-- Own checks in that run: four-state on the RTL and on the final netlists of
-  both levels, reset race, scan shift of both levels, loop latency and the
-  tile's final-database check passed. The top's final-database check failed
-  only on the tiles' clock alignment at SS (`top_tile_clock_slow`), and flat
-  timing on hold at FF (-0.7 ps, `flat_timing_fast_hold`).
-- The tile ECO ran by `make eco` on the closed tile of the same tile build
-  (commit 2729837, identical database) and its whole sign-off gave SIGNOFF
-  PASS with `--record` (`runs/tile-eco-clean.rst`): setup +19.2 ps, hold
-  +3.7 ps. The top of ce777d4 on that ECO'd tile (`make eco-top`, two top
-  registers to RVT for flat hold) gave SIGNOFF PASS correlator_eco, 29
-  passed, with `--record` (`runs/top-eco-clean.rst`): setup +18.67 ps, hold
-  +4.30 ps, frozen pins, pin order, outline and logic unchanged. These ECO
-  runs were made beside the clean run at commit bbbf324, not by its
-  `make signoff`.
+- `correlator_tile_eco`: SIGNOFF PASS, 27 checks passed. Setup +19.24 ps,
+  hold +3.71 ps.
+- `correlator_eco` (the top on the ECO'd tile, three `write_back` registers
+  given the RVT flavour for flat hold): SIGNOFF PASS, 29 checks passed,
+  the frozen pins, pin order, outline and logic unchanged. Setup +19.85 ps,
+  hold +3.22 ps, power 288.9 mW. The hand-off was written from the ECO'd
+  levels.
+- Own checks: four-state on the RTL and on the final netlists of both
+  levels, reset race, scan shift of both levels, loop latency, both
+  final-database checks, and flat timing on the closed and on the ECO'd
+  levels passed.
 - The RTL is frozen at 5abbe8a.
 
 ## Targets and results
 
 | target | specification | result |
 |---|---|---|
-| core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +13.25 ps (SS), hold +3.5 ps (FF), 15,996 endpoints |
-| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup +18.67 ps (SS), hold +4.37 ps (FF), 59,208 endpoints |
-| flat timing, top and tiles | as above, across both levels | func setup +18.7 ps at SS; hold -0.7 ps at FF in both modes at 4 tile-to-tile column endpoints (open) |
-| port registers of the top | within 5% of the period (47.05 ps) of the mean | 33.3 ps at SS (sign-off); the tree and `5_eco2` left none for `5_eco3` to move |
+| core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +13.25 ps (SS), hold +3.50 ps (FF), 15,996 endpoints |
+| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup +19.85 ps (SS), hold +3.22 ps (FF), 59,208 endpoints |
+| flat timing, top and tiles | as above, across both levels | func setup +19.8 ps at SS, hold +3.2 ps at FF; `shift` passes |
+| port registers of the top | within 5% of the period (47.05 ps) of the mean | 33.3 ps at SS (sign-off) |
+| tile clock alignment in the top | tile registers within 47 ps of the top's mean | 33.5 ps at SS, 31.9 ps at FF |
 | SRAM input hold | positive at FF with the 8 ps uncertainty | +3.7 ps at FF after the top's tree repair |
-| static IR drop, top | 2% | 0.87% VDD (6.08 mV), 0.82% VSS (5.75 mV), each tile at its own run's power |
+| static IR drop, top | 2% | 0.87% VDD (6.07 mV), 0.82% VSS (5.73 mV), each tile at its own run's power |
 | static IR drop, tile | 1% | 0.40% VDD (2.8 mV), 0.49% VSS (3.45 mV) |
-| power | none | top 285.7 mW, tile 11.67 mW, on the workload at TT |
+| power | none | top 285.8 mW, tile 11.67 mW, on the workload at TT |
 | throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) |
 | window readout | 249 cycles with ready held high | 249 cycles |
 | tile cells | about 23,000 (ceiling 46,000) | 22,413 at synthesis, 24,692 final |
 | tile outline and utilization | 58% | 49.032 x 130.680 um, 57.0% final (3,432.5 um2 in 6,024.0 um2) |
 | die outline | about 3:2 wide, 40 x 40 um SE keep-out, at most 188,000 um2 | 524.448 x 358.020 um (1.465:1, 187,763 um2), keep-out clear |
 | channels between tiles | at most 10 um | 9.86 um |
-| SLVT share | at most 25% at each level | tile 8.5%, top 2.7% |
-| top electrical | Liberty's limits, tile inputs at most 80 ps | none over; worst tile input 69.1 ps (`u_tile_6/scan_in[1]`) after `5_eco3` sized up three drivers |
+| SLVT share | at most 25% at each level | tile 8.5%, top 2.8% |
+| top electrical | Liberty's limits, tile inputs at most 80 ps | none over; worst tile input 69.2 ps (`u_tile_6/scan_in[1]`) |
 | history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks |
 | tap pipeline | two stages after the tile's input register | product register and accumulator (RTL) |
 | scan chains | four a tile, eight in the top, ring_clk alone | tile 920 and 921 flops, 66 hold buffers ahead of SI pins; shift passes at both levels |
-| tile clock alignment in the top | tile registers within 47 ps of the top's mean | FF within 30.6 ps; SS up to 61.5 ps (open) |
 | four-state after reset | no output unknown | RTL and final netlists pass |
 | coverage | 90% of lines and branches | tile 100% and 100% |
 | mutants | 85% of 30, 70% of 20 in control | tile 90% and 90% |
-| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.2 ps, hold +3.7 ps, SIGNOFF PASS; top on it: setup +18.67 ps, hold +4.30 ps, SIGNOFF PASS (both with `--record`) |
+| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS |
 
 ## What is closed and what is open
 
@@ -101,31 +87,26 @@ its tests, the RTL of both levels, the self-checking testbench, coverage,
 mutants and gate-level runs at both levels, the SDC of both levels in `func`
 and `shift`, the pin order files, the tile's outline at 58%, the tiles'
 chains stitched by clock leaf, the four-state run on the final netlists, the
-tile ECO run by `make eco` alone (its route falls back to fresh global routes
-within make), and these own checks, each shown failing once on a bad input:
+tiles' clock alignment in the top and flat timing across both levels (both
+mended in `5_eco3`, record `runs/top-tile-clock-eco3.rst`), the tile ECO
+run by `make eco` alone (its route falls back to fresh global routes within
+make), and these own checks, each shown failing once on a bad input:
 floorplan and settings, final-database checks, history loop latency, flat
 timing, four-state simulation, reset race, scan shift, the hand-off SDC
 check and the ECO's fanout and clock-leaf checks.
 
-Open, with a row in `signoff/pending` for each check that misses:
+Open:
 
-- The top's final-database check fails on the tiles' clock alignment at SS
-  (`top_tile_clock_slow`): tile registers -16 to +62 ps from the top's mean
-  against 47 ps, while FF lies within 30.6 ps. The tile chains are aimed on
-  placement estimates and tuned at SS only. A trial of clock-chain
-  threshold-voltage swaps after the route brought seven tiles within 42 ps
-  but not `u_tile_7`, and moved a flat hold miss to a history write path
-  (`runs/top-tile-clock-align.rst`); the flow is unchanged.
-- Flat timing fails hold at FF by 0.7 ps in both modes, at 4 endpoints of
-  the column bus from `u_tile_0` to `u_tile_1` (`column_out_data[62]`, TNS
-  -0.8 ps; row `flat_timing_fast_hold`). The tiles abut, so the path has no
-  cell of the top, and `u_tile_1`'s clock arrives about 30 ps after
-  `u_tile_0`'s at FF. The top's sign-off, on the tile's views, reads the
-  worst hold of the design at +4.37 ps. Setup in flat timing is +18.7 ps at
-  SS, and `shift` at SS passes.
-- Flat timing on the ECO'd tile fails hold at FF by 0.3 ps on the same
-  column-bus class (three endpoints in `u_tile_1` with no cell of the top
-  on their path).
+- Release 1.0 is not done: `signoff run --release` with `--record` on each
+  of the four configurations of this build has not finished, and
+  `doc/integration.rst` still gives the figures of the build of 34ead96.
+- Flat timing on the ECO'd levels passes with +1.0 ps of hold at FF, from
+  `u_tile_3`'s history output into `u_bank_even_3.write_back[36]`, the floor
+  that `make eco-top` repairs to; on the closed levels the same class keeps
+  +3.4 ps.
+- The tile clock alignment of `5_eco3` swaps flavours only. `u_tile_1`,
+  whose chain starts on a shared tree net, ran out of buffers at +40.6 ps
+  before the route (aim 38 ps) and came to +32.8 ps on the new wires.
 - The chains' first and last flops sit on the latest and earliest leaves
   wherever they are, so a tile's `scan_out` pins are reached by long wires;
   two `scan_in` drivers of `u_tile_7` needed the size-up of `5_eco3`.
@@ -133,10 +114,6 @@ Open, with a row in `signoff/pending` for each check that misses:
   logic, because the logic comparison names every register that reads a
   copy as changed; equivalence proves function instead. Strobes behind a
   gate and the tap masks were not copied.
-- Release 1.0 (a clean `make signoff` of the release commit with the ECO
-  steps in it, `--release` and `--record` on every configuration, and the
-  hand-off from the ECO'd levels) is not done. `doc/integration.rst` still
-  gives the figures of the build of 34ead96.
 - Surviving mutants that no short test reaches are listed with their reasons
   in `runs/mutants-second.rst` and `runs/clean-signoff-first.rst`. DRC is
   sampled by the sign-off (382 of 1,908 windows at the top).
