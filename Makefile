@@ -234,7 +234,7 @@ ci:
 
 # Four-state simulation of the top from power-up
 # Give FOUR_STATE_NETLIST (the top's netlist and the tile's) to run it on gates.
-.PHONY: four-state four-state-negative scan-shift-tile scan-shift-top scan-shift-negative
+.PHONY: four-state four-state-negative scan-shift-tile scan-shift-top scan-shift-tile-eco scan-shift-negative
 FOUR_STATE_NETLIST ?=
 
 four-state:
@@ -256,6 +256,11 @@ scan-shift-tile: $(SCAN_TILE_DATABASE)
 scan-shift-top: $(SCAN_TOP_DATABASE) $(SCAN_TILE_DATABASE)
 	BLOCK=$(TOP) DATABASE=$(SCAN_TOP_DATABASE) EXTRA_DATABASE=$(SCAN_TILE_DATABASE) \
 	  BUILD=build/verif/scan_shift/$(TOP) tests/scan_shift/run_scan_shift.sh
+
+# The ECO'd tile's chains, which carry the broadcast-register copies
+scan-shift-tile-eco:
+	BLOCK=$(TILE) DATABASE=build/$(TILE)_eco/6_final.odb BUILD=build/verif/scan_shift/$(TILE)_eco \
+	  tests/scan_shift/run_scan_shift.sh
 
 # The check must reject a tile chain with one flop's SI or SE tied low.
 scan-shift-negative: $(SCAN_TILE_DATABASE)

@@ -114,6 +114,7 @@ if [[ " ${failures[*]} " == *" eco "* ]]; then
     echo "signoff: the tile ECO failed, neither ECO'd level is signed off"
 else
     begin signoff_correlator_tile_eco whole_run correlator_tile_eco $tile_jobs
+    begin scan_shift_tile_eco make scan-shift-tile-eco
 fi
 
 # Extract the top once for flat timing and the top's ECO
@@ -144,8 +145,10 @@ if [ $eco_built -eq 1 ] && [[ " ${failures[*]} " != *" top_eco "* ]]; then
     done
     step flat_timing_eco make flat-timing-eco
     step handoff make handoff
+    step check_handoff_sdc make check-handoff-sdc
 fi
 collect four_state_gates scan_shift_top check_loop check_final_top
+[ $eco_built -eq 1 ] && collect scan_shift_tile_eco
 
 echo "signoff: ${failures[*]:-no step} failed"
 echo "signoff: $passed passed, $failed failed"

@@ -146,13 +146,14 @@ whole `signoff run` of the tile beside the top's build and then of the top,
 and runs the own checks beside the builds and sign-off runs (RTL checks with
 the tile's build, the tile's checks with the top's build, the top's
 gate-level checks with its sign-off). Beside the top's build it runs the
-tile ECO (`make eco`) and then the ECO'd tile's whole sign-off. Once the top
+tile ECO (`make eco`) and then the ECO'd tile's whole sign-off and scan
+shift (`make scan-shift-tile-eco`). Once the top
 is built, one `signoff run --only parasitics` extracts it for flat timing and
 for the top on the ECO'd tile, so that flat timing and `make eco-top
 eco-top-count` go on beside the top's own whole run. The whole run of
 `signoff/correlator_eco.toml`, flat timing on the ECO'd tile (`make
-flat-timing-eco`) and the hand-off from the ECO'd levels follow the top's
-run, because a top's whole run takes over 20 GB of memory at its peak. It
+flat-timing-eco`), the hand-off from the ECO'd levels and its SDC check
+(`make check-handoff-sdc`) follow the top's run, because a top's whole run takes over 20 GB of memory at its peak. It
 fails unless every step passes. The top runs take 8 cores (`SIGNOFF_JOBS`),
 the tile's 4 (`SIGNOFF_TILE_JOBS`), and `SIGNOFF_RUN_FLAGS` passes flags such
 as `--record` or `--release` to every whole run. The top's build needs about 22 GB of memory at its peak in
