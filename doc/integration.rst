@@ -12,12 +12,14 @@ behaviour at the ports is given in Machakos-COR interface, and the structure
 and the derivation of the sizes in Machakos-COR specification.
 
 Figures in this guide name the run that made them. Unless a row says
-otherwise they come from the previous closure of both levels: the tile of
-sign-off run ``correlator_tile`` (49.032 x 119.34 um) and the top of
-sign-off run ``correlator_final2`` (524.448 x 347.22 um, the clean build of
-commit 34ead96 after the clock ECO ``5_eco3``). The hand-off was written
-from copies of them by ``make handoff``, and the top's views by the recipe
-of ``make top-views`` on the database that ``correlator_final2`` signed off.
+otherwise they come from the clean build of commit 89cb079 (``make signoff``,
+record clean-signoff-fourth): the ECO'd tile of sign-off run
+``correlator_tile_eco`` (49.032 x 130.680 um) and the top on it of sign-off
+run ``correlator_eco`` (524.448 x 358.020 um). ``correlator_eco`` is the
+closed top with its wires as they stand and three registers given the RVT
+flavour for hold, and ``make eco-top`` wrote its views against the ECO'd
+tile's views. ``make handoff`` wrote the hand-off from these two levels in
+the same ``make signoff``.
 
 Views
 -----
@@ -83,8 +85,8 @@ by 10% at each corner (0.90 early, 1.10 late), and figures that rest on it
 are estimates. The tile's clock gates are timed with sign-off's mended copy
 of the kit's sequential Liberty, whose falling arc of ``ICGx1`` has no
 condition; with the stock file the timer disables the gate's rising arc.
-Use the same copy (the sign-off folder's ``liberty/``) when you time the
-tile's netlist.
+Use the same copy (``liberty/`` in the sign-off folder of
+``correlator_tile_eco``) when you time the tile's netlist.
 
 Clocks
 ------
@@ -128,44 +130,44 @@ mean arrival over the registers is the figure of each level's sign-off run.
      - mean register arrival
    * - top, ``clk``
      - SS
-     - 397.5 to 545.8 ps
-     - 483.3 ps
+     - 381.5 to 514.2 ps
+     - 490.5 ps
    * - top, ``clk``
      - TT
-     - 311.5 to 439.8 ps
-     - 376.9 ps
+     - 309.8 to 420.3 ps
+     - 387.3 ps
    * - top, ``clk``
      - FF
-     - 257.0 to 384.4 ps
-     - 317.5 ps
+     - 269.4 to 372.7 ps
+     - 330.3 ps
    * - top, ``ring_clk``
      - SS
-     - 63.2 to 72.6 ps
-     - 79.8 ps
+     - 64.2 to 74.6 ps
+     - 82.0 ps
    * - top, ``ring_clk``
      - TT
-     - 47.5 to 55.0 ps
-     - 58.7 ps
+     - 48.5 to 57.3 ps
+     - 60.2 ps
    * - top, ``ring_clk``
      - FF
-     - 38.8 to 45.2 ps
-     - 47.1 ps
+     - 39.6 to 47.8 ps
+     - 48.5 ps
    * - tile, ``clk``
      - SS
-     - 168.9 to 204.2 ps
-     - 212.9 ps
+     - 166.2 to 205.4 ps
+     - 213.2 ps
    * - tile, ``clk``
      - TT
-     - 126.7 to 152.9 ps
-     - 155.3 ps
+     - 127.7 to 154.8 ps
+     - 155.7 ps
    * - tile, ``clk``
      - FF
-     - 102.6 to 123.2 ps
-     - 123.1 ps
+     - 105.1 to 125.9 ps
+     - 124.1 ps
 
 The view figures are those of the hand-off's Liberty files, which are
 written on the flow's own extraction. The mean arrivals are those of runs
-``correlator_final2`` and ``correlator_tile`` on sign-off's extraction, so
+``correlator_eco`` and ``correlator_tile_eco`` on sign-off's extraction, so
 the two columns do not rest on the same parasitics.
 
 Resets
@@ -210,9 +212,9 @@ and a ``-min`` delay the budget plus the early arrival. An output delay is the
 budget less that arrival.
 
 Read against the clock pin, the numbers carry the tree's insertion delay. At
-SS, for example, an input may arrive up to 944.198 ps after the ``clk`` edge
-at the pin and must hold for 451.810 ps after it, and the outputs hold for at
-least 451.810 ps. A chip tree that clocks its interface registers later by
+SS, for example, an input may arrive up to 960.398 ps after the ``clk`` edge
+at the pin and must hold for 464.749 ps after it, and the outputs hold for at
+least 464.749 ps. A chip tree that clocks its interface registers later by
 the insertion delay, as the top does for the tiles, brings the budgets back
 to those of the first column.
 
@@ -232,57 +234,57 @@ SI pin whatever ``scan_en`` holds.
    * - ``sensor_count``, ``sensor_frame_start`` (in)
      - ``clk``
      - 425, 0
-     - 944.198, 451.810
-     - 769.043, 300.035
+     - 960.398, 464.749
+     - 769.959, 301.219
    * - ``window_start``, ``window_stop`` (in)
      - ``clk``
      - 375, 0
-     - 894.198, 451.810
-     - 719.043, 300.035
+     - 910.398, 464.749
+     - 719.959, 301.219
    * - ``readout_ready`` (in)
      - ``clk``
      - 470, 0
-     - 989.198, 451.810
-     - 814.043, 300.035
+     - 1005.398, 464.749
+     - 814.959, 301.219
    * - ``readout_data``, ``readout_valid`` (out)
      - ``clk``
      - 470, 0
-     - -49.198, -451.810
-     - 125.957, -300.035
+     - -65.398, -464.749
+     - 125.041, -301.219
    * - ``scan_in`` except bit 7 (in)
      - ``clk``
      - 188, 0
-     - 707.198, 451.810
-     - 532.043, 300.035
+     - 723.398, 464.749
+     - 532.959, 301.219
    * - ``scan_out`` except bit 7 (out)
      - ``clk``
      - 188, 0
-     - -331.198, -451.810
-     - -156.043, -300.035
+     - -347.398, -464.749
+     - -156.959, -301.219
    * - ``ring_in_valid``, ``ring_in_data`` (in)
      - ``ring_clk``
      - 4000, 0
-     - 4087.697, 73.298
-     - 4051.752, 43.938
+     - 4088.200, 74.127
+     - 4051.188, 43.681
    * - ``ring_out_valid``, ``ring_out_data`` (out)
      - ``ring_clk``
      - 4000, 0
-     - 3912.303, -73.298
-     - 3948.248, -43.938
+     - 3911.800, -74.127
+     - 3948.812, -43.681
    * - ``scan_in[7]`` (in)
      - ``ring_clk``
      - 2000, 0
-     - 2087.697, 73.298
-     - 2051.752, 43.938
+     - 2088.200, 74.127
+     - 2051.188, 43.681
    * - ``scan_out[7]`` (out)
      - ``ring_clk``
      - 2000, 0
-     - 1912.303, -73.298
-     - 1948.248, -43.938
+     - 1911.800, -74.127
+     - 1948.812, -43.681
 
 In ``shift`` every port has a budget of 4000 ps in and out against its
 chain's clock, and the numbers of the table move by the same arrivals
-(``clk`` inputs 4519.198 at SS and 4344.043 at FF).
+(``clk`` inputs 4535.398 at SS and 4344.959 at FF).
 
 The tile's ports are registered on both sides in the top, and its SDC splits
 each path between the two levels (Machakos-COR specification, sections
@@ -299,28 +301,28 @@ the top's place.
    * - ``history_even_rd``, ``history_odd_rd``, ``count``, ``control_*``,
        ``rst_n`` (in)
      - 300, 0
-     - 529.197, 199.004
-     - 432.302, 113.776
+     - 524.084, 193.025
+     - 428.964, 112.012
    * - ``column_in_*`` (in)
      - 270, 0
-     - 499.197, 199.004
-     - 402.302, 113.776
+     - 494.084, 193.025
+     - 398.964, 112.012
    * - ``scan_in`` (in)
      - 488, 0
-     - 717.197, 199.004
-     - 620.302, 113.776
+     - 712.084, 193.025
+     - 616.964, 112.012
    * - ``history_even_wr``, ``history_odd_wr`` (out)
      - 300, 0
-     - 70.803, -199.004
-     - 167.698, -113.776
+     - 75.916, -193.025
+     - 171.036, -112.012
    * - ``column_out_*`` (out)
      - 670, 0
-     - 440.803, -199.004
-     - 537.698, -113.776
+     - 445.916, -193.025
+     - 541.036, -112.012
    * - ``scan_out`` (out)
      - 488, 0
-     - 258.803, -199.004
-     - 355.698, -113.776
+     - 263.916, -193.025
+     - 359.036, -112.012
 
 The tile's views take setup at an input slew of 80 ps (400 ps at the history
 inputs) and hold at none, and each input pin carries that slew as its
@@ -332,7 +334,8 @@ in a fresh ``sta`` session under the hand-off SDC with the netlist and
 Liberty alone, and fails if the worst setup or hold slack of the level or of
 any port differs by more than 0.1 ps. ``make check-handoff-sdc-negative``
 shows it failing on a tile SDC that has lost the setup budget of
-``count[0]``.
+``count[0]``. ``make signoff`` does not run the check, and it has not been
+run on the hand-off of commit 89cb079.
 
 Pins
 ----
@@ -399,12 +402,8 @@ the west and east edges.
      - 73
      - M4, M6
 
-The tile file is written for the tile's next outline (130.680 um high), on
-which a west or east pin that would meet an M6 supply strap is given M4. The
-previous closure's tile was placed before the file existed, and its LEF has
-four pins on M4 that the file puts on M6 (``column_in_data[10]``,
-``column_in_data[38]``, ``column_out_data[10]`` and ``column_out_data[38]``).
-The top's LEF has every pin on the file's layer.
+In the tile file, a west or east pin that would meet an M6 supply strap is
+given M4. The LEF files of both levels have every pin on the file's layer.
 
 Supplies
 --------
@@ -423,7 +422,7 @@ Supplies
    * - tile
      - ``VDD``, ``VSS``
      - M6
-     - 22 horizontal straps each, 46.872 x 0.288 um
+     - 24 horizontal straps each, 46.872 x 0.288 um
 
 The top routes signals on M1 to M7 and its grid on M8 and M9, and its LEF
 obstructs M1 to M9, so the chip joins its grid to the M9 straps and routes
@@ -444,26 +443,25 @@ these figures.
      - ``VSS``
      - run
    * - top, from its M9 pins
-     - 5.82 mV, 0.83% of 0.7 V
-     - 5.65 mV, 0.81% of 0.7 V
-     - ``correlator_final2``
+     - 6.07 mV, 0.87% of 0.7 V
+     - 5.73 mV, 0.82% of 0.7 V
+     - ``correlator_eco``
    * - tile, from its M6 pins
-     - 2.9 mV, 0.42%
-     - 3.63 mV, 0.52%
-     - ``correlator_tile``
+     - 2.76 mV, 0.39%
+     - 3.44 mV, 0.49%
+     - ``correlator_tile_eco``
    * - both levels' worst points added
-     - 8.7 mV
-     - 9.3 mV
+     - 8.8 mV
+     - 9.2 mV
      - both
    * - left of 18.9 mV
-     - 10.2 mV
-     - 9.6 mV
+     - 10.1 mV
+     - 9.7 mV
      -
 
 If the chip holds the macro's supply to the same 3% from its own supply, its
 grid may drop the last row of the table up to the M9 pins. The top drew
-286.6 mW on the workload in run ``correlator_final2`` (runs
-top-tile-power).
+288.9 mW on the workload in run ``correlator_eco``.
 
 Keep-out
 --------
@@ -506,21 +504,23 @@ an odd number of flops delivers its input inverted at ``scan_out``.
      - ``ring_clk``
      - 116
      - not inverted
-   * - 8+4k, 10+4k
-     - tile k, chains 0 and 2
+   * - 8+4k, 9+4k, 10+4k
+     - tile k, chains 0, 1 and 2
      - ``clk``
-     - 920 each
-     - not inverted
-   * - 9+4k, 11+4k
-     - tile k, chains 1 and 3
-     - ``clk``
-     - 921 each
+     - 955 each
      - inverted
+   * - 11+4k
+     - tile k, chain 3
+     - ``clk``
+     - 958
+     - not inverted
 
-The lengths and polarities are those of the scan shift simulation of the
-clean build of commit 34ead96 (``make scan-shift-top``). The next tile, which
-is stitched again after its clock tree, keeps four balanced chains, but its
-lengths must be read from its own run.
+The top's chains are those of the scan shift simulation of the closed top in
+the same build (``make scan-shift-top``). ``correlator_eco`` keeps them,
+because the RVT swaps change no chain. The tile's lengths are the counts of
+the tile ECO (``make eco``), which stitches the chains again after its clock
+tree, and their polarities follow from those counts. No scan shift has been
+run on the ECO'd tile.
 
 .. list-table::
    :header-rows: 1
