@@ -181,6 +181,24 @@ Steps
 
 ``make signoff`` ended with ``signoff: 20 passed, 0 failed``.
 
+After the run
+-------------
+
+Two own checks that this commit's ``make signoff`` did not hold were run on
+the same build afterwards, and both passed. The scan shift of the ECO'd tile
+found four chains of 955, 955, 955 and 958 flops, and the hand-off SDC check
+(``make check-handoff-sdc``) passed in all eight sessions, the hand-off SDC
+within 0.002 ps of the project's SDC at every port. Both run in
+``make signoff`` from 5d00d4f on.
+
+The release bars (``signoff run --release``, which cannot be combined with
+``--record``) were then applied to each configuration on the same build,
+each in a folder of its own:
+
+::
+
+    SIGNOFF PASS correlator_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+
 Not done in this run
 --------------------
 

@@ -46,7 +46,11 @@ Earlier figures are in `runs/runs.rst`.
 - Own checks: four-state on the RTL and on the final netlists of both
   levels, reset race, scan shift of both levels, loop latency, both
   final-database checks, and flat timing on the closed and on the ECO'd
-  levels passed.
+  levels passed. The scan shift of the ECO'd tile and the hand-off SDC
+  check, which that commit's `make signoff` did not run, passed on the same
+  build afterwards.
+- `doc/integration.rst` gives the figures of this build's ECO'd levels and
+  hand-off.
 - The RTL is frozen at 5abbe8a.
 
 ## Targets and results
@@ -97,9 +101,10 @@ check and the ECO's fanout and clock-leaf checks.
 
 Open:
 
-- Release 1.0 is not done: `signoff run --release` with `--record` on each
-  of the four configurations of this build has not finished, and
-  `doc/integration.rst` still gives the figures of the build of 34ead96.
+- Release 1.0 is not done. The release runs (`signoff run --release`) on
+  this build go on after it: `correlator_tile` gave SIGNOFF PASS with 26
+  checks passed, `record` included; the other three configurations are
+  still running.
 - Flat timing on the ECO'd levels passes with +1.0 ps of hold at FF, from
   `u_tile_3`'s history output into `u_bank_even_3.write_back[36]`, the floor
   that `make eco-top` repairs to; on the closed levels the same class keeps
