@@ -198,6 +198,10 @@ each in a folder of its own:
 ::
 
     SIGNOFF PASS correlator_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS correlator_tile_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+
+The release runs of ``correlator`` and ``correlator_eco`` were stopped
+before they finished, so the release bars are not known at the top.
 
 Not done in this run
 --------------------

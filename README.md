@@ -101,10 +101,11 @@ check and the ECO's fanout and clock-leaf checks.
 
 Open:
 
-- Release 1.0 is not done. The release runs (`signoff run --release`) on
-  this build go on after it: `correlator_tile` gave SIGNOFF PASS with 26
-  checks passed, `record` included; the other three configurations are
-  still running.
+- Release 1.0 is not done. Of the release runs (`signoff run --release`)
+  on this build, `correlator_tile` and `correlator_tile_eco` gave SIGNOFF
+  PASS (26 and 28 checks passed, `record` included). The runs of
+  `correlator` and `correlator_eco` were stopped unfinished and are still
+  to be made.
 - Flat timing on the ECO'd levels passes with +1.0 ps of hold at FF, from
   `u_tile_3`'s history output into `u_bank_even_3.write_back[36]`, the floor
   that `make eco-top` repairs to; on the closed levels the same class keeps
