@@ -191,21 +191,37 @@ found four chains of 955, 955, 955 and 958 flops, and the hand-off SDC check
 within 0.002 ps of the project's SDC at every port. Both run in
 ``make signoff`` from 5d00d4f on.
 
+Release runs
+------------
+
 The release bars (``signoff run --release``, which cannot be combined with
 ``--record``) were then applied to each configuration on the same build,
-each in a folder of its own:
+from the same clone, one run at a time and each in a folder of its own
+(``build/signoff/release_<name>``; the two top runs with ``-j 7``).
+Each release run's report lists the same input files with the same SHA-256
+sums as the recorded whole run of its configuration, so the bars were
+applied to the build whose figures are recorded above.
 
 ::
 
     SIGNOFF PASS correlator_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
     SIGNOFF PASS correlator_tile_eco: 28 passed; not applicable: lock, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS correlator: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    SIGNOFF PASS correlator_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-The release runs of ``correlator`` and ``correlator_eco`` were stopped
-before they finished, so the release bars are not known at the top.
+The top's release run took 3,540 s and the ECO'd top's 4,007 s. Their
+figures equal the recorded ones (top: setup +19.85 ps, hold +3.22 ps,
+285.81 mW; ECO'd top: setup +19.85 ps, hold +3.22 ps, 288.92 mW). ``lock``
+is not applicable in the clone, which has no locked limits beside it to
+compare; the clone's two locked files are byte for byte those of the lock,
+and ``signoff lock`` in the project's own checkout gives ``LOCK PASS`` (0 of
+2 locked files missing or changed).
+
+The clone's ``signoff/pending`` still held the two rows that this run
+closed (``top_tile_clock_slow`` and ``flat_timing_fast_hold``, both own
+checks that passed above); the list was emptied after the run.
 
 Not done in this run
 --------------------
 
-The release bars (``signoff run --release``) were not applied by this run;
-they run afterwards on the same build. DRC is sampled by the sign-off (382
-of the top's 1,908 windows).
+DRC is sampled by the sign-off (382 of the top's 1,908 windows).

@@ -419,5 +419,16 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - 5,575 (standard cells outside macros)
+   * - clean-signoff-fourth
+     - 89cb079
+     - both
+     - release 1.0: signoff run --release on the same build, SIGNOFF PASS correlator_tile (26 passed),
+       correlator_tile_eco (28), correlator (29), correlator_eco (30 passed)
+     - +13.25 tile, +19.85 top
+     - 0
+     - +3.50 tile, +3.22 top
+     - 0
+     - 0 rules beyond stock, LVS clean
+     - as above
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -20,6 +20,21 @@ the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
 south-east. The routed tile is in `runs/tile-layout.png`; its picture from
 this build is identical to the one of 7b61014.
 
+## Release 1.0
+
+Release 1.0 is commit 89cb079 (local tag `v1.0`). One `make signoff` from
+a fresh clone of it, with `SIGNOFF_RUN_FLAGS=--record`, gave SIGNOFF PASS
+at all four configurations and passed every step, and `signoff run
+--release` on each configuration from that build then gave SIGNOFF PASS at
+all four (record `runs/clean-signoff-fourth.rst`). Every figure below comes
+from that build. The commits after 89cb079 change documents and run
+records, empty `signoff/pending` of the two rows that the run closed, and
+change `scripts/run_signoff.sh` and one `Makefile` target so that
+`make signoff` also runs the ECO'd tile's scan shift and the hand-off SDC
+check (both passed on the release build afterwards) and runs the two top
+whole runs one after the other. No RTL, test, constraint, flow script or
+sign-off configuration changed after 89cb079.
+
 ## Status
 
 Only `SIGNOFF PASS` of the `signoff` command signs a level off. The figures
@@ -29,6 +44,12 @@ Earlier figures are in `runs/runs.rst`.
 
 - The run took 4 h 36 min. It built the tile to GDS in 1,924 s and the top
   in 8,457 s, and ended with 20 steps passed and none failed.
+- Release runs (`signoff run --release`) on the same build, one at a time,
+  each in its own folder: SIGNOFF PASS `correlator_tile` (26 checks
+  passed), `correlator_tile_eco` (28), `correlator` (29) and
+  `correlator_eco` (30). Each judged the same input files, by
+  SHA-256, as the recorded whole run of its configuration. `lock` is not
+  applicable in a clone; `signoff lock` in the checkout gives LOCK PASS.
 - `correlator_tile`: SIGNOFF PASS, 25 checks passed. Setup +13.25 ps at SS,
   hold +3.50 ps at FF.
 - `correlator`: SIGNOFF PASS, 28 checks passed. Setup +19.85 ps at SS
@@ -84,7 +105,8 @@ Earlier figures are in `runs/runs.rst`.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/specification.rst`), the port and register
+Closed: release 1.0 (commit 89cb079, above), the specification
+(`doc/specification.rst`), the port and register
 specification (`doc/interface.rst`), the design review table with R1 to R10,
 S1 to S5 and P1 to P6 (`doc/design_review.rst`), the reference model with
 its tests, the RTL of both levels, the self-checking testbench, coverage,
@@ -101,11 +123,6 @@ check and the ECO's fanout and clock-leaf checks.
 
 Open:
 
-- Release 1.0 is not done. Of the release runs (`signoff run --release`)
-  on this build, `correlator_tile` and `correlator_tile_eco` gave SIGNOFF
-  PASS (26 and 28 checks passed, `record` included). The runs of
-  `correlator` and `correlator_eco` were stopped unfinished and are still
-  to be made.
 - Flat timing on the ECO'd levels passes with +1.0 ps of hold at FF, from
   `u_tile_3`'s history output into `u_bank_even_3.write_back[36]`, the floor
   that `make eco-top` repairs to; on the closed levels the same class keeps
