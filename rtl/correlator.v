@@ -64,9 +64,11 @@ module correlator (
     // Row count, framing and bank accesses
     wire       even_enable;
     wire       even_write;
+    wire       even_write_ahead;
     wire [7:0] even_address;
     wire       odd_enable;
     wire       odd_write;
+    wire       odd_write_ahead;
     wire [7:0] odd_address;
     wire       row_valid;
     wire       row_bank;
@@ -80,9 +82,11 @@ module correlator (
         .frame_start  (frame_start),
         .even_enable  (even_enable),
         .even_write   (even_write),
+        .even_write_ahead (even_write_ahead),
         .even_address (even_address),
         .odd_enable   (odd_enable),
         .odd_write    (odd_write),
+        .odd_write_ahead (odd_write_ahead),
         .odd_address  (odd_address),
         .row_valid    (row_valid),
         .row_bank     (row_bank),
@@ -171,6 +175,7 @@ module correlator (
     readout_fifo u_readout_fifo (
         .clk           (clk),
         .reset_n       (core_reset_n),
+        .scan_en       (scan_en),
         .push          (fifo_push),
         .push_data     (fifo_push_data),
         .occupancy     (fifo_occupancy),
@@ -226,8 +231,10 @@ module correlator (
     history_bank u_bank_even_0 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (even_enable),
         .write      (even_write),
+        .write_ahead (even_write_ahead),
         .address    (even_address),
         .write_data (history_even_wr_0),
         .read_data  (history_even_rd_0)
@@ -236,8 +243,10 @@ module correlator (
     history_bank u_bank_odd_0 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (odd_enable),
         .write      (odd_write),
+        .write_ahead (odd_write_ahead),
         .address    (odd_address),
         .write_data (history_odd_wr_0),
         .read_data  (history_odd_rd_0)
@@ -277,8 +286,10 @@ module correlator (
     history_bank u_bank_even_1 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (even_enable),
         .write      (even_write),
+        .write_ahead (even_write_ahead),
         .address    (even_address),
         .write_data (history_even_wr_1),
         .read_data  (history_even_rd_1)
@@ -287,8 +298,10 @@ module correlator (
     history_bank u_bank_odd_1 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (odd_enable),
         .write      (odd_write),
+        .write_ahead (odd_write_ahead),
         .address    (odd_address),
         .write_data (history_odd_wr_1),
         .read_data  (history_odd_rd_1)
@@ -328,8 +341,10 @@ module correlator (
     history_bank u_bank_even_2 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (even_enable),
         .write      (even_write),
+        .write_ahead (even_write_ahead),
         .address    (even_address),
         .write_data (history_even_wr_2),
         .read_data  (history_even_rd_2)
@@ -338,8 +353,10 @@ module correlator (
     history_bank u_bank_odd_2 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (odd_enable),
         .write      (odd_write),
+        .write_ahead (odd_write_ahead),
         .address    (odd_address),
         .write_data (history_odd_wr_2),
         .read_data  (history_odd_rd_2)
@@ -379,8 +396,10 @@ module correlator (
     history_bank u_bank_even_3 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (even_enable),
         .write      (even_write),
+        .write_ahead (even_write_ahead),
         .address    (even_address),
         .write_data (history_even_wr_3),
         .read_data  (history_even_rd_3)
@@ -389,8 +408,10 @@ module correlator (
     history_bank u_bank_odd_3 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (odd_enable),
         .write      (odd_write),
+        .write_ahead (odd_write_ahead),
         .address    (odd_address),
         .write_data (history_odd_wr_3),
         .read_data  (history_odd_rd_3)
@@ -430,8 +451,10 @@ module correlator (
     history_bank u_bank_even_4 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (even_enable),
         .write      (even_write),
+        .write_ahead (even_write_ahead),
         .address    (even_address),
         .write_data (history_even_wr_4),
         .read_data  (history_even_rd_4)
@@ -440,8 +463,10 @@ module correlator (
     history_bank u_bank_odd_4 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (odd_enable),
         .write      (odd_write),
+        .write_ahead (odd_write_ahead),
         .address    (odd_address),
         .write_data (history_odd_wr_4),
         .read_data  (history_odd_rd_4)
@@ -481,8 +506,10 @@ module correlator (
     history_bank u_bank_even_5 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (even_enable),
         .write      (even_write),
+        .write_ahead (even_write_ahead),
         .address    (even_address),
         .write_data (history_even_wr_5),
         .read_data  (history_even_rd_5)
@@ -491,8 +518,10 @@ module correlator (
     history_bank u_bank_odd_5 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (odd_enable),
         .write      (odd_write),
+        .write_ahead (odd_write_ahead),
         .address    (odd_address),
         .write_data (history_odd_wr_5),
         .read_data  (history_odd_rd_5)
@@ -532,8 +561,10 @@ module correlator (
     history_bank u_bank_even_6 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (even_enable),
         .write      (even_write),
+        .write_ahead (even_write_ahead),
         .address    (even_address),
         .write_data (history_even_wr_6),
         .read_data  (history_even_rd_6)
@@ -542,8 +573,10 @@ module correlator (
     history_bank u_bank_odd_6 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (odd_enable),
         .write      (odd_write),
+        .write_ahead (odd_write_ahead),
         .address    (odd_address),
         .write_data (history_odd_wr_6),
         .read_data  (history_odd_rd_6)
@@ -583,8 +616,10 @@ module correlator (
     history_bank u_bank_even_7 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (even_enable),
         .write      (even_write),
+        .write_ahead (even_write_ahead),
         .address    (even_address),
         .write_data (history_even_wr_7),
         .read_data  (history_even_rd_7)
@@ -593,8 +628,10 @@ module correlator (
     history_bank u_bank_odd_7 (
         .clk        (clk),
         .reset_n    (core_reset_n),
+        .scan_en    (scan_en),
         .enable     (odd_enable),
         .write      (odd_write),
+        .write_ahead (odd_write_ahead),
         .address    (odd_address),
         .write_data (history_odd_wr_7),
         .read_data  (history_odd_rd_7)

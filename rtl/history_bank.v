@@ -3,8 +3,10 @@
 module history_bank (
     input  wire         clk,
     input  wire         reset_n,
+    input  wire         scan_en,
     input  wire         enable,
     input  wire         write,
+    input  wire         write_ahead,
     input  wire [7:0]   address,
     input  wire [255:0] write_data,
     output wire [255:0] read_data
@@ -13,9 +15,13 @@ module history_bank (
     reg         sram_enable;
     reg         sram_write;
     reg [7:0]   sram_address;
+    reg         read_open;
+    reg         write_open;
     reg [255:0] write_back;
     reg [255:0] read_inverted;
     wire [255:0] sram_read_data;
+    wire        read_clk;
+    wire        write_clk;
 
     // Register the access at S1
     always @(posedge clk) begin
@@ -32,9 +38,41 @@ module history_bank (
         sram_address <= address;
     end
 
-    // Register the read data at E1 and the tile's word at E4
+    // Open the read-data gate for the edge after the SRAM's read, and the
+    // write-back gate for the edge that registers the write. The write
+    // strobe comes a cycle ahead of the framing check, so the write-back
+    // register may load once with no write at a framing error or a reset;
+    // the next write of that row loads it again.
     always @(posedge clk) begin
+        if (!reset_n) begin
+            read_open <= 1'b0;
+            write_open <= 1'b0;
+        end else begin
+            read_open <= sram_enable & ~sram_write;
+            write_open <= write_ahead;
+        end
+    end
+
+    clock_gate u_gate_read (
+        .clk         (clk),
+        .enable      (read_open),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    clock_gate u_gate_write (
+        .clk         (clk),
+        .enable      (write_open),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    // Register the read data at E1 and the tile's word at E4
+    always @(posedge read_clk) begin
         read_inverted <= sram_read_data;
+    end
+
+    always @(posedge write_clk) begin
         write_back <= write_data;
     end
 

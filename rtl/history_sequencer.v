@@ -6,9 +6,11 @@ module history_sequencer (
     input  wire       frame_start,
     output wire       even_enable,
     output wire       even_write,
+    output wire       even_write_ahead,
     output wire [7:0] even_address,
     output wire       odd_enable,
     output wire       odd_write,
+    output wire       odd_write_ahead,
     output wire [7:0] odd_address,
     output reg        row_valid,
     output wire       row_bank,
@@ -54,6 +56,12 @@ module history_sequencer (
     assign odd_write = write_valid & write_row[0] & ~odd_read;
     assign odd_enable = odd_read | odd_write;
     assign odd_address = odd_read ? next_row[8:1] : write_row[8:1];
+
+    // Announce each bank's write a cycle early, before its framing check
+    wire write_valid_next = write_valid_3 & ~framing_error;
+
+    assign even_write_ahead = write_valid_next & ~write_row_3[0];
+    assign odd_write_ahead = write_valid_next & write_row_3[0];
 
     assign row_bank = row_number[0];
 

@@ -3,6 +3,7 @@
 module readout_fifo (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
     input  wire        push,
     input  wire [63:0] push_data,
     output wire [4:0]  occupancy,
@@ -36,12 +37,27 @@ module readout_fifo (
         end
     end
 
-    // Store a word
-    always @(posedge clk) begin
-        if (push) begin
-            entry[write_pointer] <= push_data;
+    // Store a word behind each entry's own clock gate
+    // The FIFO is written only during a window's readout, so the gates keep
+    // its storage still for most of the frame.
+    genvar index;
+
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : storage
+            wire entry_clk;
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (push & (write_pointer == index)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                entry[index] <= push_data;
+            end
         end
-    end
+    endgenerate
 
     // Move the oldest word to the port register
     always @(posedge clk) begin
