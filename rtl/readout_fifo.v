@@ -12,7 +12,6 @@ module readout_fifo (
     output reg  [63:0] readout_data
 );
 
-    reg [63:0] entry [0:15];
     reg [3:0]  write_pointer;
     reg [15:0] read_select;
     reg [4:0]  count;
@@ -26,25 +25,16 @@ module readout_fifo (
 
     assign occupancy = count;
 
-    // Select the oldest word by the one-hot read select
-    reg [63:0] head;
-    integer slot;
-
-    always @(*) begin
-        head = 64'd0;
-        for (slot = 0; slot < 16; slot = slot + 1) begin
-            head = head | (entry[slot] & {64{read_select[slot]}});
-        end
-    end
-
     // Store a word behind each entry's own clock gate
     // The FIFO is written only during a window's readout, so the gates keep
     // its storage still for most of the frame.
+    wire [1023:0] selected;
     genvar index;
 
     generate
         for (index = 0; index < 16; index = index + 1) begin : storage
-            wire entry_clk;
+            wire       entry_clk;
+            reg [63:0] entry;
 
             clock_gate u_gate (
                 .clk         (clk),
@@ -54,10 +44,23 @@ module readout_fifo (
             );
 
             always @(posedge entry_clk) begin
-                entry[index] <= push_data;
+                entry <= push_data;
             end
+
+            assign selected[index * 64 +: 64] = entry & {64{read_select[index]}};
         end
     endgenerate
+
+    // Select the oldest word by the one-hot read select
+    reg [63:0] head;
+    integer slot;
+
+    always @(*) begin
+        head = 64'd0;
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+            head = head | selected[slot * 64 +: 64];
+        end
+    end
 
     // Move the oldest word to the port register
     always @(posedge clk) begin

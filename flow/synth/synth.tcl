@@ -104,6 +104,8 @@ set duplicated [dict create correlator {
     u_bank_*.sram_enable
     u_bank_*.sram_write
     u_bank_*.sram_address
+    u_bank_*.read_open
+    u_bank_*.write_open
 } correlator_tile {}]
 
 proc flop_bits {args} {
