@@ -69,6 +69,8 @@ step model python3 -m unittest discover -s model
 step eco_lock eco_lock
 step top_eco_lock top_eco_lock
 step cases python3 model/make_cases.py --check
+step gate_activity make check-gate-activity
+step gate_activity_negative make check-gate-activity-negative
 
 bench correlator_tile > build/ci/signoff_correlator_tile.log 2>&1 &
 tile_job=$!

@@ -230,5 +230,41 @@ SPEF in `sta`, at SS and FF in `func` and `shift`), `make four-state` (with
 `FOUR_STATE_NETLIST` for gates), `make reset-race`, `make scan-shift-tile`,
 `make scan-shift-top` and `make eco-fanout`.
 
+The gate-activity check shows that the top's 48 clock gates close, which the
+testbench cannot see because a gate held open gives the same function. A
+monitor bound into the testbench counts the pulses at the clock pin of every
+gated register in each cycle and compares them with what the group needs:
+
+| group | a pulse is needed at | a pulse is also allowed at |
+|---|---|---|
+| read data (`read_inverted` of each bank) | the edge after each read of its SRAM (`ce_in` high, `we_in` low) | no other edge |
+| write-back (`write_back` of each bank) | the edge before each write of its SRAM (`ce_in` and `we_in` high) | one edge per bank at each framing error and at each core reset |
+| FIFO entry (`storage[i]` of `u_readout_fifo`) | the edge of each push into that entry | one edge per entry at each core reset |
+
+Every register of a group must get the same pulses, and `scan_en` must stay
+low. A read-data group may also miss one load at each core reset, because the
+reset clears the gate's enable flop (`read_open`) at the edge of the SRAM's
+last read, so the word read there is never loaded.
+Framing errors are taken from the `row_error` flop, pushes from the steps of
+the FIFO's write pointer and core resets from the `rst_n` port, so that the
+RTL and a netlist are judged alike. A push at the first edge of a core reset
+loads its entry without moving the pointer, which is why a FIFO entry may open
+once in a reset.
+
+`make check-gate-activity` runs all twelve bench tests on the RTL in under two
+minutes, and CI runs it with its negative. `make check-gate-activity-netlist`
+runs `workload`, `framing` and `resets` on the top's and the tile's final
+netlists, or on the files that `GATE_ACTIVITY_NETLIST` names. Its build takes
+about 15 minutes on two cores and its runs under a minute. In a netlist the
+read-data registers are the flops whose D pins the SRAM's `rd_out` pins
+reach, the write-back registers are those that drive its `wd_in` pins, through
+buffers and inverters in both cases, and the FIFO entries are found by name.
+The kit's flop and latch models are rewritten for Verilator first, because
+Verilator evaluates their primitives as soon as an input changes and a flop
+would then take the new value of a flop that loads on the same edge.
+`make check-gate-activity-negative` and `make check-gate-activity-netlist-negative`
+tie the enable of the read-data gate of `u_bank_even_3` high in a copy of the
+design and pass only when the check fails on that group alone.
+
 The SDC sets no clock-path slew limit, so no own check of slew at every tree
 pin is needed; the sign-off's clock check holds clock pins to 60 ps at TT.
