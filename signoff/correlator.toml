@@ -84,3 +84,8 @@ from = ["ring_rst_n"]
 to = ["u_reset_ring.u_sync.stage_first", "u_config_sync.u_sync_ring_port.stage_first"]
 modes = ["func"]
 reason = "ring reset, asserted and released through its synchronizer on ring_clk, and synchronized on clk so that the core takes configurations only while the ring reset is released"
+
+# Power on the workload at TT, 272 mW at most against release 1.0's 285.8 mW
+[[goal]]
+figure = "power_mw"
+max = 272

@@ -58,6 +58,13 @@ dict for {bank entry} $banks {
   dict set registers $bank [bank_registers [lindex $entry 0]]
 }
 
+# Add each bank's clock gates and their enable flops
+foreach inst [$top getInsts] {
+  if {[regexp {^(u_bank_(even|odd)_[0-9]+)\.(read_open|u_gate_)} [$inst getName] -> bank]} {
+    dict lappend registers $bank $inst
+  }
+}
+
 # Report how far each bank's registers lie from its strip
 # Legalisation may shift a register about its own width across the strip's
 # edge where the rows end at a macro halo, so only those more than 2 um
@@ -105,7 +112,7 @@ set row_height [dbu_of 0.27]
 set seeded [list]
 foreach inst [$top getInsts] {
   set name [$inst getName]
-  if {[regexp {^u_readout_fifo\.entry\\?\[([0-9]+)\\?\]\\?\[([0-9]+)\\?\]} $name -> slot bit]} {
+  if {[regexp {^u_readout_fifo\.storage\\?\[([0-9]+)\\?\]\.entry\\?\[([0-9]+)\\?\]} $name -> slot bit]} {
     set level [expr {$slot + 1}]
   } elseif {[regexp {^readout_data\\?\[([0-9]+)\\?\]\$} $name -> bit]} {
     set level 0

@@ -74,7 +74,8 @@ proc tile_mean_insertion_ps {corner} {
 # The chains were tuned on placement estimates with clock wires on M5, and
 # their long wires were routed higher and came out up to 35 ps faster. Each
 # chain gains or loses a BUFx4 ahead of its last buffer for every 17 ps of
-# error, taken as the mean of its errors at SS and FF.
+# error, taken for a tile as the mean of its errors at SS and FF and for an
+# SRAM at FF, scaled to SS.
 set latency [::clock_arrival::latencies [::clock_arrival::macros]]
 foreach corner $corners {
   set times [list]
@@ -98,11 +99,16 @@ foreach macro [$top getInsts] {
     if {$tile} {
       set lead [tile_mean_insertion_ps $corner]
     } else {
-      set lead [expr {50.0 * $register_mean($corner) / $register_mean(slow)}]
+      set lead [expr {50.0 * $register_mean($corner) / $register_mean(fast)}]
     }
     lappend errors [expr {[dict get $arrival $corner] - ($register_mean($corner) - $lead)}]
   }
   set error [expr {[tcl::mathop::+ {*}$errors] / double([llength $errors])}]
+
+  # Hold an SRAM to its lead at FF, where its inputs' hold is decided
+  if {!$tile} {
+    set error [expr {[lindex $errors end] * $register_mean(slow) / $register_mean(fast)}]
+  }
   set steps [expr {max(-4, min(4, round(-$error / 17.0)))}]
   set last [[[$macro findITerm clk] getNet] getFirstOutput]
   if {$steps == 0 || $last eq "NULL"} {

@@ -1,6 +1,9 @@
 # Top global route
 
 source flow/common/setup.tcl
+source flow/correlator/banks.tcl
+source flow/correlator/path_classes.tcl
+source flow/correlator/clock_reports.tcl
 set stage_start [clock milliseconds]
 set ::clock_tree_built 1
 open_stage 4_cts
@@ -212,8 +215,12 @@ detailed_placement
 global_route -end_incremental -allow_congestion
 check_placement -verbose
 
-# Report timing on placement parasitics
+# Report the tree and timing on placement parasitics
 estimate_parasitics -placement
+report_top_clocks 5_groute
+report_sram_hold 5_groute
+report_path_classes 5_groute
+report_hold_buffers 5_groute
 report_stage 5_groute
 
 # Draw the placed top

@@ -16,7 +16,7 @@ set slice_width [expr {round(10.0 * $stitch_dbu)}]
 
 # Find the flops on each clock
 # Before the tree each clock port's net reaches the flops straight or through
-# buffers and inverters, which are followed.
+# buffers, inverters and clock gates, which are followed.
 proc clock_flops {net} {
   set flops [list]
   set frontier [list $net]
@@ -36,7 +36,7 @@ proc clock_flops {net} {
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
           lappend flops $inst
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
