@@ -299,3 +299,83 @@ whole chain (record ``clean-signoff-fourth``). ``make eco-top`` gave three
 PASS with 29 checks passed and nothing frozen changed, flat timing on the
 ECO'd levels passed with +1.0 ps of hold at FF, and ``make handoff`` wrote
 the hand-off from the ECO'd levels.
+
+Power recovery at the top
+-------------------------
+
+The plan to lower the top's power (gated bank registers and a clock tree
+designed from the floorplan, with the function, outline, pins and tile of
+release 1.0) was checked the same way. Q2 to Q6 changed the plan. Q1 did not
+hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 14 8 28 27 18
+
+   * - id
+     - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - test or run
+   * - Q1
+     - hold margin unreachable on the ECO'd tile
+     - not held
+     - Release 1.0's +1.0 ps of hold on the ECO'd levels was read as the
+       ECO'd tile's own, which the plan keeps, so +3 ps could never pass.
+     - None. The +1.0 ps is a flat-timing figure on a tile-output to
+       write-back path, which the top repairs. The ECO'd tile's own hold is
+       +3.71 ps.
+     - flat timing on the ECO'd levels in ``make signoff``
+   * - Q2
+     - power goal beyond the named measures
+     - serious
+     - Gating both bank registers saves about 8 mW of registers and 6 mW of
+       the gated subtrees, so gating alone ends near 272 mW, and the split
+       left the SRAM models' power unnamed.
+     - The goal is 272 mW. Each measure's saving is estimated from the
+       sign-off's breakdown of release 1.0 before the rebuild, and the tree
+       and the FIFO's gated storage give the margin.
+     - power breakdown before and after (``scripts/power_breakdown.py`` on
+       the top's sign-off)
+   * - Q3
+     - gate delay left unbalanced
+     - moderate
+     - A gate delays its 256 registers by its own delay, so the 4,096
+       tile-output to write-back paths lose that much hold at FF and the
+       register mean, from which the port budgets count, moves.
+     - Each gate takes the place of a spine's leaf level, and the tree tunes
+       gated and ungated registers to one target at both corners.
+     - flat timing at FF in both modes, ``make check-final-top`` (tile
+       registers from the mean), path classes at the tree and global route
+   * - Q4
+     - SRAM clock lead set at the wrong corner
+     - moderate
+     - A lead of 50 ps at SS is about 25 ps at FF, while the SRAM's hold does
+       not shrink, so the address and enable inputs miss hold at FF.
+     - The SRAM lead is held at 50 ps at FF (about 80 ps at SS), in the tree
+       and in ``5_eco``, with setup and the read path checked at SS.
+     - SRAM-input hold at FF and setup at SS in the path classes of every
+       tree trial, and the sign-off's slack
+   * - Q5
+     - no check shows that a gate closes
+     - moderate
+     - A gate whose enable is tied high gives release 1.0's function and
+       passes the bench and every gate-level run.
+     - The project's own check counts each gated group's clock pulses against
+       its SRAM's reads and writes or its FIFO entry's pushes.
+     - ``make check-gate-activity`` (CI) and
+       ``make check-gate-activity-netlist`` (``make signoff``), each with a
+       negative case
+   * - Q6
+     - framing error can load a write-back register with no write
+     - minor
+     - The early write strobe opens the write-back gate before the framing
+       check drops the write, so the registers do not load exactly when the
+       SRAM uses them.
+     - ``sram_write`` keeps the late strobe. A write-back gate may open once
+       with no write at a framing error or a core reset, and a read-data
+       gate may miss the read at the edge where a core reset clears its
+       enable.
+     - bench runs ``test=framing`` and ``test=resets`` on RTL and gates, and
+       the gate-activity check, which counts those openings

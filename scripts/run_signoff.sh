@@ -104,6 +104,7 @@ begin four_state_gates make four-state \
 begin scan_shift_top make scan-shift-top
 begin check_loop make check-loop
 begin check_final_top make check-final-top
+begin gate_activity_gates make check-gate-activity-netlist
 collect signoff_correlator_tile
 
 # Sign the ECO'd tile off beside the top's run
@@ -147,7 +148,7 @@ if [ $eco_built -eq 1 ] && [[ " ${failures[*]} " != *" top_eco "* ]]; then
     step handoff make handoff
     step check_handoff_sdc make check-handoff-sdc
 fi
-collect four_state_gates scan_shift_top check_loop check_final_top
+collect four_state_gates scan_shift_top check_loop check_final_top gate_activity_gates
 [ $eco_built -eq 1 ] && collect scan_shift_tile_eco
 
 echo "signoff: ${failures[*]:-no step} failed"

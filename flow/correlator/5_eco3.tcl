@@ -490,6 +490,46 @@ dict for {load_name iterm} $tile_loads {
 }
 puts "report: 5_eco3 tile_hold_loads [llength $tile_delays]"
 
+# Repair the last hold misses inside the top
+# The sign-off holds hold at FF to +3 ps. Every other register or SRAM input
+# under 6 ps in this timer gets BUFx2 hold buffers as above, beside its cell,
+# if it keeps 10 ps of setup after them.
+set inner_margin 6.0
+set inner_delays [list]
+foreach inst [$top getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "correlator_tile" || (![$master isBlock] && ![regexp {^(SDF|DFF)} [$master getName]])} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set load_name [$inst getName]/[[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL" ||
+        [dict exists $tile_loads $load_name]} {
+      continue
+    }
+    set pin [get_pins -quiet [string map {\\ {}} $load_name]]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    set hold [get_property $pin slack_min]
+    set setup [get_property $pin slack_max]
+    if {$hold eq "INF" || $hold >= $inner_margin} {
+      continue
+    }
+    set count [expr {int(ceil(($inner_margin - $hold) / 12.0))}]
+    if {$setup ne "INF" && $setup - 30.0 * $count < 10.0} {
+      puts [format "eco: %s hold %.1f ps needs %d hold buffers, kept for %.1f ps of setup" $load_name $hold $count $setup]
+      continue
+    }
+    set box [$inst getBBox]
+    lappend inner_delays [list [string map {\\ {}} $load_name] $count \
+      [list [expr {[$box xMin] / double($dbu) - 1.0}] [expr {[$box yMin] / double($dbu)}]]]
+    puts [format "eco: %s hold %.1f ps at FF, %d hold buffers" $load_name $hold $count]
+  }
+}
+puts "report: 5_eco3 inner_hold_loads [llength $inner_delays]"
+lappend tile_delays {*}$inner_delays
+
 # Keep the routed database when nothing moved
 # extract_parasitics has dropped the router's patches from the wires in
 # memory, so the routed database is copied rather than saved again.
