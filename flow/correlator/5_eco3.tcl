@@ -306,6 +306,41 @@ foreach inst [$top getInsts] {
 }
 puts "report: 5_eco3 drivers_resized [dict size $resized]"
 
+# Size up the clock leaves whose registers see a slow edge
+# The sign-off holds clock-pin slew to 60 ps at TT, a corner this timer does
+# not load, and a leaf of the first routed top with the designed tree read
+# 61.4 ps there. A leaf whose register pins read over 55 ps at SS takes the
+# next size up in its flavour, and its nets are routed again below.
+set leaf_sizes {BUFx8 BUFx12 BUFx16f BUFx24}
+set leaves_resized 0
+foreach inst [$top getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} {
+    continue
+  }
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  if {$worst <= 55.0} {
+    continue
+  }
+  set old [[$inst getMaster] getName]
+  regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_.*)$} $old -> size flavour
+  set index [lsearch $leaf_sizes $size]
+  if {$index < 0 || $index >= [llength $leaf_sizes] - 1} {
+    puts [format "eco: %s registers at %.1f ps slew at SS, no larger size of %s" [$inst getName] $worst $old]
+    continue
+  }
+  set new [lindex $leaf_sizes [expr {$index + 1}]]_$flavour
+  puts [format "eco: %s registers at %.1f ps slew at SS, from %s to %s" [$inst getName] $worst $old $new]
+  dict set resized [$inst getName] $new
+  incr leaves_resized
+}
+puts "report: 5_eco3 leaves_resized $leaves_resized"
+
 # Read a tile view's register window at its clk pin, in ps
 proc tile_window {corner} {
   set channel [open $::tile_abstract_dir/correlator_tile_$corner.lib]
