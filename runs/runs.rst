@@ -430,5 +430,36 @@ area without taps and fill.
      - 0
      - 0 rules beyond stock, LVS clean
      - as above
+   * - top-power-first
+     - 89cb079
+     - top
+     - release 1.0's top built again, signoff --only parasitics,power: 192.46 mW without the tiles, 285.81 mW with them
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - as above
+   * - top-power-first
+     - a2525c7
+     - top
+     - gated RTL and designed tree to GDS; signoff --only parasitics,power,slack,clocks,electrical:
+       261.04 mW with the tiles, clocks fail (clock-pin slew 61.4 ps at TT)
+     - +25.0
+     - 0
+     - +0.25
+     - 0
+     - not run
+     - 4,766 (standard cells outside macros)
+   * - top-power-first
+     - c0f0152
+     - top
+     - 5_eco3's last hold repair on the same 5_eco2 database; same checks: 261.05 mW, clocks fail (60.6 ps)
+     - +25.0
+     - 0
+     - +6.4
+     - 0
+     - not run
+     - 4,766 (standard cells outside macros)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

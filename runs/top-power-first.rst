@@ -113,3 +113,224 @@ built.
    * - all
      -
      - 23.7, to about 262 mW
+
+Function of the gated RTL
+-------------------------
+
+On the gated RTL of ad3b65f, ``signoff run --only
+lock,design,bench,coverage,mutants`` passed: the locked bench 16 of 16,
+99.4% of lines and 98.8% of branches, 28 of 30 mutants and 18 of 20 in
+control logic. The FIFO entries are plain registers, one behind each gate,
+so the sign-off's mutant analysis could model the design; with the entries
+as a memory of 16 write clocks (da099f1) it could not, and control fell to
+13 of 20. Four survivors of that draw were set aside by the sign-off's
+rule for changes that only a RAM's idle pins, unused reads or scan mode
+see, and others were drawn: 96 and 103 hold ``write_open`` high, 106 holds
+``read_open`` high, and 105 holds a tile's column reset released. The gate
+mutants survive the locked bench by construction, since a gate held open
+gives the same function. The gate-activity check's negative case ties one
+read-data gate's enable high, as mutant 106 does, and the check fails on
+it; mutants 96 and 103 were not run against the check.
+
+``make check-gate-activity`` ran all twelve bench tests on the RTL and
+passed, and its negative (the read-data gate of ``u_bank_even_3`` with its
+enable tied high) failed as it must:
+
+::
+
+    gate-activity: 16 read groups of 1 register clock, over the runs: 2775496 loads at 2775664 reads, 168 skipped in a core reset
+    gate-activity: 16 write-back groups of 1 register clock, over the runs: 2774176 writes, 240 extra openings (72 framing, 168 core reset)
+    gate-activity: PASS, 12 runs, scan_en held low in every run
+    gate-activity: workload: GATE-ACTIVITY FAIL: 1 of 48 groups: u_bank_even_3 read, BENCH PASS, 1 s
+
+The netlist run passed on a synthesized netlist of ad3b65f (9,152 register
+clocks in 48 groups, edge for edge the RTL's counts) and failed on its copy
+with one enable tied high. It has not run on a final netlist yet.
+
+The clock tree
+--------------
+
+The stock builder clustered all 10,219 sinks and balanced them with delay
+buffers and dummy loads. ``4_cts`` now builds the tree itself. A trunk of
+BUFx24 and BUFx16f buffers runs from the clock pin along the north gap to a
+hub in the channel of each tile pair. Each hub drives its two tile clock
+chains, a riser halfway down the channel, and four chains of BUFx4 delay
+stages: in the north gap, in the south gap and in the bands beyond the two
+bank rows. Every other level-one sink of a pair's region (a leaf buffer of
+ungated registers, a clock gate, or an SRAM's own clock buffer) hangs on a
+spine buffer beside its region's chain. Registers sit under BUFx8 leaves of
+at most 32 clock pins within 40 um, and each clock gate drives its group's
+leaves itself. Each spine is moved along its chain until its registers meet
+the tiles' register arrival, with the SRAM spines held 50 ps ahead at FF,
+and then trimmed by its own size. The tiles' chains are kept as short as the
+spines allow.
+
+Four trials on the placed top of the gated RTL came before the one built
+through. A trunk of BUFx12 buffers and spines at their sinks' centre put the
+hubs at 200 ps and loaded the chains with long stubs; the spines then
+converged on whatever mean they started from, 576 ps at SS. Anchoring the
+target on the tiles, spines beside their chains, chains that start with a
+BUFx12 and a riser halfway down each channel brought the target to 459 ps at
+SS, with one BUFx4 in each tile chain.
+
+::
+
+    cts: clkbuf_hub_0         output at 206.8 ps SS, 141.2 ps FF, input slew 41.1 ps
+    cts: taps round 8 target 459.4 ps SS, 296.3 ps FF, worst spine error 25.3 ps SS, 14.3 ps FF, 1 changes
+    clock: 4_cts clk slow insertion mean 452.7 ps (434.4 to 485.2) over 10135 registers
+    clock: 4_cts clk slow port registers 163, 441.1 to 480.1 ps, skew 39.0 ps, farthest 27.3 ps from the mean
+    paths: 4_cts sram_inputs    4256 endpoints, setup +506.1 ps at SS (...), hold +5.3 ps at FF (...)
+    holds: 4_cts 598 hold buffers, other_registers 398, other_logic 201
+
+First routed top
+----------------
+
+Commit a2525c7 took the gated top through every stage on the tile of
+release 1.0 (the tile's build equals release 1.0's, 11.669 mW in its own
+power run). The build took 6,527 s, against 8,457 s for release 1.0.
+``5_eco3`` found nothing to move, swap or repair, so the tiles' clocks came
+from the tree alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (flow's timer)
+     - setup at SS
+     - hold at FF
+   * - ``4_cts``
+     - +9.5 ps
+     - +5.0 ps
+   * - ``5_groute``
+     - +10.9 ps
+     - +10.0 ps
+   * - ``5_eco``
+     - +10.1 ps
+     - -5.7 ps
+   * - ``5_eco2``
+     - +36.8 ps
+     - +0.3 ps
+   * - ``6_final``
+     - +36.8 ps
+     - +0.3 ps
+
+``signoff run --only parasitics,power,slack,clocks,electrical`` on it gave
+setup +25.0 ps at SS, hold +0.25 ps at FF, no electrical miss, port
+registers within 33.9 ps of the mean at SS, and a register mean of 403.6 ps
+at SS, 312.6 ps at TT and 261.5 ps at FF on the extracted wires. It failed
+``clocks`` on four clock pins of one leaf of ``u_bank_odd_0``'s write-back
+group, 61.4 ps of slew at TT against 60 ps. The hold minimum is a scan link
+between two feeder registers whose capture leaf routed slow (53 ps at FF);
+``5_eco``'s hold repair stopped at its margin there (RSZ-0064).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - first routed top
+   * - ``power_mw`` with the tiles
+     - 285.81
+     - 261.04
+   * - ``clock_power_mw``
+     - 14.47
+     - 5.06
+   * - ``sequential_power_mw``
+     - 23.61
+     - 13.66
+   * - ``combinational_power_mw``
+     - 8.83
+     - 3.04
+   * - ``macro_power_mw`` (SRAMs)
+     - 145.55
+     - 145.93
+   * - the top's own cells
+     - 46.91
+     - 21.76
+   * - clock buffers (leaf, spine, chain, trunk, macro, builder)
+     - 1,487
+     - 667
+   * - dummy loads
+     - 950
+     - 14 (``ring_clk``'s builder)
+   * - clock gates
+     - 0
+     - 48
+   * - hold buffers
+     - 7,543
+     - 2,028
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.0 (mW)
+     - first routed top (mW)
+     - saving (mW)
+     - expected (mW)
+   * - bank read-data and write-back registers
+     - 20.68
+     - 11.87
+     - 8.81
+     - 10.3
+   * - clock tree cells and loads
+     - 14.43
+     - 5.06
+     - 9.37
+     - 8.4
+   * - hold buffers
+     - 4.06
+     - 0.58
+     - 3.48
+     - 3.0
+   * - FIFO storage and other logic
+     - 6.06
+     - 2.46
+     - 3.60
+     - 2.0
+   * - other registers and feeders
+     - 1.67
+     - 1.79
+     - -0.12
+     -
+   * - SRAM models
+     - 49.55
+     - 49.93
+     - -0.38
+     -
+
+The hold buffers left are mostly on scan links (1,121 ahead of other
+registers, nearly all at SI pins), 377 ahead of write-back registers and
+212 at SRAM inputs, against 4,622 at SRAM inputs before. The dummy loads
+left belong to the stock tree of the 100 MHz ``ring_clk``, whose builder
+balances its 116 registers with them; they draw no measurable power.
+
+Last hold repair
+----------------
+
+``5_eco3`` of c0f0152 also gives every register or SRAM input under 6 ps of
+hold at FF a BUFx2 ahead of it, and routes the nets again from their guides.
+Run from the first top's ``5_eco2`` database, it found five such inputs.
+
+::
+
+    report: 5_eco3 inner_hold_loads 5
+    report: 5_eco3 hold_buffers 5
+    report: 5_eco3 router_violations 0
+    report: 5_eco3 setup_wns_ps 35.8
+    report: 5_eco3 hold_wns_ps 6.4
+
+The same sign-off checks then gave setup +25.0 ps at SS and hold +6.4 ps at
+FF in both modes (a scan link from ``u_readout_fifo.storage[15].entry[42]``
+to ``u_bank_odd_1.read_inverted[23]``), ``power_mw`` 167.70 mW, 261.05 mW
+with the tiles, and the same four clock pins at 60.6 ps of slew at TT.
+``make check-final-top`` passed: port registers within 34.1 ps of the mean
+at SS and 14.7 ps at FF, tile registers within 27.0 ps at SS and 16.3 ps at
+FF of the register mean (403.6 and 261.5 ps).
+
+The placed top of that build is in ``runs/top-gated-placed.png``
+(``5_groute``'s picture): the bank registers in the strips between the
+SRAM pairs and the FIFO in the south band under its pins.
+
+Not run on these tops: the whole sign-off (DRC, LVS, IR drop, the bench on
+gates among its checks), flat timing, the gate-level own checks, the ECO'd
+levels and the hand-off.

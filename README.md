@@ -35,7 +35,63 @@ check (both passed on the release build afterwards) and runs the two top
 whole runs one after the other. No RTL, test, constraint, flow script or
 sign-off configuration changed after 89cb079.
 
-## Status
+To rebuild release 1.0, check out its tag (`git checkout v1.0`) in a fresh
+clone and run `SIGNOFF_RUN_FLAGS=--record make signoff`. The tile of
+release 1.0 was rebuilt so from this repository for the power work below,
+and its own power run gave 11.669 mW again.
+
+## Power recovery (release 1.1, in progress)
+
+The next release lowers the top's power with function, outline, pins and
+tile unchanged. The testbench, its SRAM model and its bench data are locked
+for this work. Power is judged by the sign-off on the workload at TT, with
+a goal of at most 272 mW in `signoff/correlator.toml` and
+`signoff/correlator_eco.toml`. The record `runs/top-power-first.rst` gives
+release 1.0's breakdown, the expected saving of each measure and the first
+routed tops. Changes so far:
+
+- Each `history_bank` gates its read-data and write-back registers behind
+  two `clock_gate` cells, with enables from flops of its own
+  (`read_open`, and `write_open` from a strobe that the sequencer gives a
+  cycle ahead). `sram_write` keeps its late strobe. Each FIFO entry has its
+  own gate. `test_enable` of every gate is `scan_en`. The history loop stays
+  at 5 cycles.
+- The top's `clk` tree is designed from the floorplan in `4_cts` (trunk,
+  hubs at the tile pairs, tapped delay chains, spines, leaves, each gate in
+  place of a spine's leaf level), with no dummy loads, the tiles aligned by
+  the tree and the SRAMs clocked 50 ps ahead at FF.
+- `5_eco3` also repairs the last hold misses inside the top and sizes up
+  clock leaves with slow register pins.
+- `make check-gate-activity` and its netlist run show that every gate
+  closes (see the own checks below).
+
+| figure | release 1.0 (89cb079) | first routed top (a2525c7) | with the hold repair (c0f0152) |
+|---|---|---|---|
+| `power_mw` with the tiles | 285.81 | 261.04 | 261.05 |
+| `clock_power_mw` | 14.47 | 5.06 | 5.06 |
+| `sequential_power_mw` | 23.61 | 13.66 | 13.66 |
+| `combinational_power_mw` | 8.83 | 3.04 | 3.04 |
+| `macro_power_mw` (SRAMs) | 145.55 | 145.93 | 145.93 |
+| clock buffers and dummy loads | 1,487 and 950 | 667 and 14 | 667 and 14 |
+| clock gates | 0 | 48 | 48 |
+| register mean at SS and FF (sign-off) | 490.5 and 330.3 ps | 403.6 and 261.5 ps | 403.6 and 261.5 ps |
+| hold buffers | 7,543 | 2,028 | 2,033 |
+| setup at SS and hold at FF (sign-off) | +19.85 and +3.22 ps | +25.0 and +0.25 ps | +25.0 and +6.4 ps |
+
+The figures of the two new tops come from `signoff run --only
+parasitics,power,slack,clocks,electrical` on builds of those commits on the
+rebuilt tile of release 1.0, and their `power_mw` adds the tiles' 93.35 mW
+from the tile's own run. Release 1.0's come from its sign-off and from the
+top of 89cb079 built again and judged the same way (192.46 mW without the
+tiles). The register means come from `check-final-top` (release 1.0) and
+the sign-off's clock check (the new tops), which agree on the new tops.
+Release 1.1 is not made yet: neither new top has had a whole sign-off run
+or `make signoff`, and both failed the sign-off's clock-pin slew on four
+pins of one leaf of `u_bank_odd_0`'s write-back group (61.4 and 60.6 ps at
+TT against 60 ps), which the leaf sizing of aff4641 addresses in
+`5_eco3`.
+
+## Status of release 1.0
 
 Only `SIGNOFF PASS` of the `signoff` command signs a level off. The figures
 below come from one `make signoff` run from a fresh clone of commit 89cb079
@@ -99,8 +155,9 @@ Earlier figures are in `runs/runs.rst`.
 | tap pipeline | two stages after the tile's input register | product register and accumulator (RTL) |
 | scan chains | four a tile, eight in the top, ring_clk alone | tile 920 and 921 flops, 66 hold buffers ahead of SI pins; shift passes at both levels |
 | four-state after reset | no output unknown | RTL and final netlists pass |
-| coverage | 90% of lines and branches | tile 100% and 100% |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% and 90% |
+| coverage | 90% of lines and branches | tile 100% and 100%; top 99.4% and 98.8% (gated RTL of ad3b65f) |
+| mutants | 85% of 30, 70% of 20 in control | tile 90% and 90%; top 93.3% and 90% (gated RTL of ad3b65f) |
+| top cells | about 18,000 | 15,583 at synthesis and 28,874 final (7,543 hold buffers); gated top 13,575 and 19,485 |
 | broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS |
 
 ## What is closed and what is open
@@ -121,15 +178,36 @@ floorplan and settings, final-database checks, history loop latency, flat
 timing, four-state simulation, reset race, scan shift, the hand-off SDC
 check and the ECO's fanout and clock-leaf checks.
 
+Closed in the power work so far: the gated RTL (bench 16 of 16, coverage
+and mutants pass on the top, the four survivors that hold a gate open set
+aside by the sign-off's own rule), the gate-activity check on the RTL with
+its negative, the designed `clk` tree through a routed top, and the power
+goal, met at 261.05 mW on the top with the hold repair (setup +25.0 ps,
+hold +6.4 ps in the sign-off's slack check).
+
 Open:
 
+- Release 1.1: no whole sign-off run of the gated top yet, no clean `make
+  signoff` and no release runs. The gate-activity check has run on a
+  synthesized netlist of the gated top, not yet on its final netlist. Flat
+  timing, the ECO'd levels and the hand-off have not been run on the gated
+  top.
+- The top's scan chains are stitched before the tree, so links between
+  leaves of different arrival need hold buffers (about 1,100 of the gated
+  top's 2,033, nearly all at SI pins).
+- The designed tree leaves its spines up to 25 ps from the tiles' register
+  arrival at SS and 15 ps at FF, because long spine wires scale less from FF
+  to SS than the tiles' own tree; the register spread at SS is 51 ps on
+  placement estimates.
 - Flat timing on the ECO'd levels passes with +1.0 ps of hold at FF, from
   `u_tile_3`'s history output into `u_bank_even_3.write_back[36]`, the floor
   that `make eco-top` repairs to; on the closed levels the same class keeps
   +3.4 ps.
-- The tile clock alignment of `5_eco3` swaps flavours only. `u_tile_1`,
-  whose chain starts on a shared tree net, ran out of buffers at +40.6 ps
-  before the route (aim 38 ps) and came to +32.8 ps on the new wires.
+- Release 1.0: the tile clock alignment of `5_eco3` swaps flavours only.
+  `u_tile_1`, whose chain starts on a shared tree net, ran out of buffers at
+  +40.6 ps before the route (aim 38 ps) and came to +32.8 ps on the new
+  wires. The designed tree places the tiles itself, and `5_eco3` swapped
+  nothing on the gated top.
 - The chains' first and last flops sit on the latest and earliest leaves
   wherever they are, so a tile's `scan_out` pins are reached by long wires;
   two `scan_in` drivers of `u_tile_7` needed the size-up of `5_eco3`.
