@@ -461,5 +461,15 @@ area without taps and fill.
      - 0
      - not run
      - 4,766 (standard cells outside macros)
+   * - top-power-first
+     - aff4641
+     - top
+     - 5_eco3's leaf sizing on the same 5_eco2 database; same checks all pass: 261.05 mW, clock-pin slew 55.8 ps at TT
+     - +25.0
+     - 0
+     - +6.4
+     - 0
+     - not run
+     - 4,766 (standard cells outside macros)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

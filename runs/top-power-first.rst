@@ -331,6 +331,34 @@ The placed top of that build is in ``runs/top-gated-placed.png``
 (``5_groute``'s picture): the bank registers in the strips between the
 SRAM pairs and the FIFO in the south band under its pins.
 
+Clock leaf sizing
+-----------------
+
+``5_eco3`` of aff4641 also sizes up every clock leaf whose register pins
+read over 55 ps of slew at SS on the extracted wires. Run again from the
+same ``5_eco2`` database, it sized one leaf (70.8 ps at SS) from BUFx8 to
+BUFx12 and again repaired the five hold loads.
+
+::
+
+    eco: clkbuf_leaf_56 registers at 70.8 ps slew at SS, from BUFx8_ASAP7_75t_L to BUFx12_ASAP7_75t_L
+    report: 5_eco3 leaves_resized 1
+    report: 5_eco3 hold_wns_ps 6.4
+
+The same five sign-off checks passed: worst clock-pin slew 55.8 ps at TT on
+the same pin (``u_bank_odd_0.write_back[252]``), setup +25.0 ps at SS, hold
++6.4 ps at FF, port registers within 34.2 ps of the mean at SS and
+``power_mw`` 167.70 mW, 261.05 mW with the tiles.
+
+::
+
+    PASS  slack        36 of 36 items passed, 1020 s
+    PASS  power        4 of 4 items passed, 1123 s
+    PASS  clocks       16 of 16 items passed, 1356 s
+    figures: power_mw=167.7 period_ns=0.941 setup_slack_ns=0.024993 hold_slack_ns=0.006418
+
+The four-state and reset-race runs pass on the gated RTL.
+
 Not run on these tops: the whole sign-off (DRC, LVS, IR drop, the bench on
 gates among its checks), flat timing, the gate-level own checks, the ECO'd
 levels and the hand-off.

@@ -65,18 +65,19 @@ routed tops. Changes so far:
 - `make check-gate-activity` and its netlist run show that every gate
   closes (see the own checks below).
 
-| figure | release 1.0 (89cb079) | first routed top (a2525c7) | with the hold repair (c0f0152) |
-|---|---|---|---|
-| `power_mw` with the tiles | 285.81 | 261.04 | 261.05 |
-| `clock_power_mw` | 14.47 | 5.06 | 5.06 |
-| `sequential_power_mw` | 23.61 | 13.66 | 13.66 |
-| `combinational_power_mw` | 8.83 | 3.04 | 3.04 |
-| `macro_power_mw` (SRAMs) | 145.55 | 145.93 | 145.93 |
-| clock buffers and dummy loads | 1,487 and 950 | 667 and 14 | 667 and 14 |
-| clock gates | 0 | 48 | 48 |
-| register mean at SS and FF (sign-off) | 490.5 and 330.3 ps | 403.6 and 261.5 ps | 403.6 and 261.5 ps |
-| hold buffers | 7,543 | 2,028 | 2,033 |
-| setup at SS and hold at FF (sign-off) | +19.85 and +3.22 ps | +25.0 and +0.25 ps | +25.0 and +6.4 ps |
+| figure | release 1.0 (89cb079) | first routed top (a2525c7) | with the hold repair (c0f0152) | with the leaf sizing (aff4641) |
+|---|---|---|---|---|
+| `power_mw` with the tiles | 285.81 | 261.04 | 261.05 | 261.05 |
+| `clock_power_mw` | 14.47 | 5.06 | 5.06 | 5.06 |
+| `sequential_power_mw` | 23.61 | 13.66 | 13.66 | 13.66 |
+| `combinational_power_mw` | 8.83 | 3.04 | 3.04 | 3.04 |
+| `macro_power_mw` (SRAMs) | 145.55 | 145.93 | 145.93 | 145.93 |
+| clock buffers and dummy loads | 1,487 and 950 | 667 and 14 | 667 and 14 | 667 and 14 |
+| clock gates | 0 | 48 | 48 | 48 |
+| register mean at SS and FF | 490.5 and 330.3 ps | 403.6 and 261.5 ps | 403.6 and 261.5 ps | 403.6 ps at SS |
+| worst clock-pin slew at TT (limit 60 ps) | not read | 61.4 ps | 60.6 ps | 55.8 ps |
+| hold buffers | 7,543 | 2,028 | 2,033 | 2,033 |
+| setup at SS and hold at FF (sign-off) | +19.85 and +3.22 ps | +25.0 and +0.25 ps | +25.0 and +6.4 ps | +25.0 and +6.4 ps |
 
 The figures of the two new tops come from `signoff run --only
 parasitics,power,slack,clocks,electrical` on builds of those commits on the
@@ -85,11 +86,12 @@ from the tile's own run. Release 1.0's come from its sign-off and from the
 top of 89cb079 built again and judged the same way (192.46 mW without the
 tiles). The register means come from `check-final-top` (release 1.0) and
 the sign-off's clock check (the new tops), which agree on the new tops.
-Release 1.1 is not made yet: neither new top has had a whole sign-off run
-or `make signoff`, and both failed the sign-off's clock-pin slew on four
-pins of one leaf of `u_bank_odd_0`'s write-back group (61.4 and 60.6 ps at
-TT against 60 ps), which the leaf sizing of aff4641 addresses in
-`5_eco3`.
+The first two failed the sign-off's clock-pin slew on four pins of one
+leaf of `u_bank_odd_0`'s write-back group (61.4 and 60.6 ps at TT against
+60 ps). On the top of aff4641, whose `5_eco3` sized that leaf up, all five
+checks run (parasitics, power, slack, clocks, electrical) passed. Release
+1.1 is not made yet: no new top has had a whole sign-off run or `make
+signoff`. The four-state and reset-race runs pass on the gated RTL.
 
 ## Status of release 1.0
 
@@ -182,8 +184,8 @@ Closed in the power work so far: the gated RTL (bench 16 of 16, coverage
 and mutants pass on the top, the four survivors that hold a gate open set
 aside by the sign-off's own rule), the gate-activity check on the RTL with
 its negative, the designed `clk` tree through a routed top, and the power
-goal, met at 261.05 mW on the top with the hold repair (setup +25.0 ps,
-hold +6.4 ps in the sign-off's slack check).
+goal, met at 261.05 mW on the top of aff4641 (setup +25.0 ps, hold +6.4 ps
+and clock-pin slew 55.8 ps at TT in the sign-off's checks).
 
 Open:
 
@@ -192,6 +194,8 @@ Open:
   synthesized netlist of the gated top, not yet on its final netlist. Flat
   timing, the ECO'd levels and the hand-off have not been run on the gated
   top.
+- Of the sign-off, only parasitics, power, slack, clocks and electrical have
+  run on the gated top.
 - The top's scan chains are stitched before the tree, so links between
   leaves of different arrival need hold buffers (about 1,100 of the gated
   top's 2,033, nearly all at SI pins).
