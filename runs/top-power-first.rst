@@ -145,7 +145,7 @@ enable tied high) failed as it must:
 
 The netlist run passed on a synthesized netlist of ad3b65f (9,152 register
 clocks in 48 groups, edge for edge the RTL's counts) and failed on its copy
-with one enable tied high. It has not run on a final netlist yet.
+with one enable tied high. Its run on a final netlist is given below.
 
 The clock tree
 --------------
@@ -357,8 +357,18 @@ the same pin (``u_bank_odd_0.write_back[252]``), setup +25.0 ps at SS, hold
     PASS  clocks       16 of 16 items passed, 1356 s
     figures: power_mw=167.7 period_ns=0.941 setup_slack_ns=0.024993 hold_slack_ns=0.006418
 
-The four-state and reset-race runs pass on the gated RTL.
+The four-state and reset-race runs pass on the gated RTL. On the final
+netlists of this top and its tile, ``make check-loop`` read 5 cycles at all
+16 banks, and ``make check-gate-activity-netlist`` passed on ``workload``,
+``framing`` and ``resets``, with the bench passing on the gates:
 
-Not run on these tops: the whole sign-off (DRC, LVS, IR drop, the bench on
-gates among its checks), flat timing, the gate-level own checks, the ECO'd
-levels and the hand-off.
+::
+
+    make_monitor: 48 groups, 9152 register clocks from the netlist build/correlator/6_final.v build/correlator_tile/6_final.v
+    gate-activity: 16 read groups of 256 register clocks, over the runs: 1257280 loads at 1257392 reads, 112 skipped in a core reset
+    gate-activity: 16 write-back groups of 256 register clocks, over the runs: 1256440 writes, 176 extra openings (64 framing, 112 core reset)
+    gate-activity: PASS, 3 runs, scan_en held low in every run
+
+Not run on these tops: the whole sign-off (DRC, LVS, IR drop and the
+sign-off's own gate-level runs among its checks), flat timing, the
+four-state and scan-shift runs on gates, the ECO'd levels and the hand-off.

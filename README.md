@@ -91,7 +91,9 @@ leaf of `u_bank_odd_0`'s write-back group (61.4 and 60.6 ps at TT against
 60 ps). On the top of aff4641, whose `5_eco3` sized that leaf up, all five
 checks run (parasitics, power, slack, clocks, electrical) passed. Release
 1.1 is not made yet: no new top has had a whole sign-off run or `make
-signoff`. The four-state and reset-race runs pass on the gated RTL.
+signoff`. The four-state and reset-race runs pass on the gated RTL, and
+on that top's final netlists the loop latency check reads 5 cycles and the
+gate-activity check passes.
 
 ## Status of release 1.0
 
@@ -190,10 +192,9 @@ and clock-pin slew 55.8 ps at TT in the sign-off's checks).
 Open:
 
 - Release 1.1: no whole sign-off run of the gated top yet, no clean `make
-  signoff` and no release runs. The gate-activity check has run on a
-  synthesized netlist of the gated top, not yet on its final netlist. Flat
-  timing, the ECO'd levels and the hand-off have not been run on the gated
-  top.
+  signoff` and no release runs. Flat timing, the gate-level four-state and
+  scan-shift runs, the ECO'd levels and the hand-off have not been run on
+  the gated top.
 - Of the sign-off, only parasitics, power, slack, clocks and electrical have
   run on the gated top.
 - The top's scan chains are stitched before the tree, so links between
