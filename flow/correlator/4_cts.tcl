@@ -671,6 +671,58 @@ dict for {key taps} $chains {
 puts "cts: removed $removed unused chain buffers"
 tune_taps trimmed 3
 
+# Drop tree buffers that drive nothing
+# The last rounds leave some chain stages past the deepest tap, and an ascent
+# or descent whose chain was dropped whole, driving nets without a load. Such
+# a net has no wire and so no parasitics, and its buffer only draws power.
+# Each round removes the buffers whose output has no load, which can leave
+# the stage before them without one.
+proc loaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+set chain_names [dict map {key taps} $chains { lmap net $taps { $net getName } }]
+set dropped [list]
+set dropped_nets [list]
+while {1} {
+  set dead [list]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || ![loaded $net]} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    lappend dropped [$inst getName]
+    set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      lappend dropped_nets [$net getName]
+      odb::dbNet_destroy $net
+    }
+  }
+}
+# Keep each chain's stages up to its first dropped one
+dict for {key names} $chain_names {
+  set kept [list]
+  foreach name $names {
+    if {$name in $dropped_nets} break
+    lappend kept [[ord::get_db_block] findNet $name]
+  }
+  dict set chains $key $kept
+}
+puts "cts: removed [llength $dropped] tree buffers without a load: [join [lsort -dictionary $dropped] { }]"
+
 # Trim each spine by the size of its buffer
 # A size step of a spine buffer moves its registers by a few ps, less than a
 # chain stage. Each spine keeps the size from BUFx4 to BUFx16f that leaves
@@ -710,6 +762,10 @@ puts "cts: $resized spine buffers resized, $created clock cells placed in all"
 foreach name {clkbuf_root clkbuf_trunk_middle clkbuf_trunk_west clkbuf_trunk_east
     clkbuf_hub_0 clkbuf_hub_1 clkbuf_hub_2 clkbuf_hub_3 clkbuf_riser_0 clkbuf_riser_1 clkbuf_riser_2 clkbuf_riser_3
     clkbuf_ascent_0 clkbuf_descent_0 clkbuf_ascent_3 clkbuf_descent_3} {
+  if {$name in $dropped} {
+    puts [format "cts: %-20s removed, without a load" $name]
+    continue
+  }
   set arrival [pin_arrival $name/Y clk]
   set slew_in [get_property [get_pins $name/A] slew_max]
   puts [format "cts: %-20s output at %.1f ps SS, %.1f ps FF, input slew %.1f ps" $name \
