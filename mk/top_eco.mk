@@ -57,9 +57,11 @@ $(TOP_ECO)/frozen.odb $(TOP_ECO)/frozen.v $(TOP_ECO)/6_final.spef &: $(TOP_ECO)/
 eco-top-copy: $(TOP_ECO)/frozen.odb
 
 # Time the closed top flat on the ECO'd tile at FF, and list the hold endpoints under the floor
-# The floor keeps a picosecond over the flat run's own zero. Flat timing is
-# expected to fail here, so only a session that did not finish stops the rule.
-TOP_ECO_HOLD_FLOOR := 1.0
+# The floor is release 1.1's target of hold at FF in flat timing on the
+# ECO'd levels (+3 ps), so that each swapped register ends above it. Flat
+# timing is expected to fail here, so only a session that did not finish
+# stops the rule.
+TOP_ECO_HOLD_FLOOR := 3.0
 TOP_ECO_FLAT := $(TOP_ECO)/flat_closed_top
 TOP_ECO_HOLD_LISTS := $(foreach mode,func shift,$(TOP_ECO_FLAT)/$(mode)_FF/hold_under.tsv)
 
