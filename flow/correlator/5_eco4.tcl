@@ -6,6 +6,67 @@
 
 source flow/common/setup.tcl
 
+# Sessions with one corner, as sign-off times them
+# The SDC counts every port budget from the register nearest the mean clock
+# arrival of the corners that are loaded, so a session with both corners
+# takes another reference register than sign-off's session of one corner.
+# On the clean build of f74f9f1 the input readout_ready read +25.5 ps of
+# setup at SS in this stage and +3.0 ps in sign-off, whose reference register
+# at SS (a write-back register behind its bank's gate) arrives 22 ps later
+# on the late path than the one taken here. A session of one corner reads the
+# wires before the SDC, as sign-off does, so that it takes sign-off's
+# reference register. With ECO_SLOW_SWAPS it swaps flavours for setup at SS
+# and writes the swaps, which the session with both corners applies and
+# checks for hold at FF; with ECO_CHECK it only reports the worst slack.
+proc open_one_corner {odb spef} {
+  set ::clock_tree_built 1
+  read_db $odb
+  set_parasitics
+  set_layers
+  read_spef $spef
+  read_sdc $::func_sdc
+  read_spef $spef
+  if {[info exists ::clock_arrival::chosen]} {
+    foreach key [lsort [array names ::clock_arrival::chosen]] {
+      puts "eco: [lindex $::corners 0] port budgets of [join [split $key ,] " from "]"
+    }
+  }
+}
+
+if {[info exists ::env(ECO_CHECK)]} {
+  open_one_corner $::env(ECO_CHECK) $::env(ECO_SPEF)
+  set side [dict get {slow max fast min} [lindex $corners 0]]
+  puts [format "eco: %s alone, worst %s slack %.1f ps" [lindex $corners 0] \
+    [dict get {max setup min hold} $side] [sta::worst_slack -$side]]
+  exit
+}
+
+if {[info exists ::env(ECO_SLOW_SWAPS)]} {
+  open_one_corner $build_dir/5_eco3.odb $::env(ECO_SPEF)
+  set_dont_use $dont_use_cells
+  set top [ord::get_db_block]
+  set masters_before [dict create]
+  foreach inst [$top getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  puts [format "eco: slow alone, setup %.1f ps at SS before" [sta::worst_slack -max]]
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SLOW_MARGIN) -sequence vt_swap
+  puts [format "eco: slow alone, setup %.1f ps at SS after" [sta::worst_slack -max]]
+  set swap_list [list]
+  foreach inst [$top getInsts] {
+    set now [[$inst getMaster] getName]
+    if {$now ne [dict get $masters_before [$inst getName]]} {
+      lappend swap_list [$inst getName] $now
+    }
+  }
+  set channel [open $::env(ECO_SLOW_SWAPS) w]
+  puts $channel $swap_list
+  close $channel
+  puts "eco: slow alone, [expr {[llength $swap_list] / 2}] swaps"
+  exit
+}
+
 # Apply the swaps to the routed database
 # extract_parasitics drops the router's patches from the wires in memory, so
 # the swaps are found in one session and saved from another that only reads
@@ -59,6 +120,33 @@ set hold_before [sta::worst_slack -min]
 set hold_floor [expr {min(3.0, $hold_before)}]
 puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF before, hold floor %.1f ps" \
   [sta::worst_slack -max] $hold_before $hold_floor]
+
+# Repair setup at SS against sign-off's port budgets
+# The session of the slow corner alone swaps up to a margin of 12 ps, the
+# specification's 10 ps and 2 ps for the difference between this
+# extraction and sign-off's; the swaps come back here, where hold at FF
+# is checked.
+proc one_corner_lines {log} {
+  foreach line [split $log \n] {
+    if {[string match eco:* $line]} {
+      puts $line
+    }
+  }
+}
+set slow_swaps $build_dir/reports/5_eco4_slow_swaps.txt
+file delete $slow_swaps
+one_corner_lines [exec env CORNERS=slow ECO_SLOW_SWAPS=$slow_swaps ECO_SPEF=$spef_file ECO_SLOW_MARGIN=12 \
+  openroad -threads 4 -exit -no_init flow/correlator/5_eco4.tcl 2>@1]
+if {![file exists $slow_swaps]} {
+  utl::error FLW 995 "eco: the session of the slow corner wrote no swaps"
+}
+set channel [open $slow_swaps]
+set slow_list [read $channel]
+close $channel
+foreach {name master} $slow_list {
+  [$top findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+puts "report: 5_eco4 slow_alone_swaps [expr {[llength $slow_list] / 2}]"
 
 # Repair setup by threshold voltage alone
 # The sign-off timer read the port path 1.1 ps worse than this timer
@@ -149,5 +237,17 @@ foreach line [split $apply_log \n] {
 }
 if {![file exists $build_dir/5_eco4.odb]} {
   utl::error FLW 994 "eco: the swapped database was not saved"
+}
+
+# Report the saved database as sign-off times it, one corner a session
+# Swaps keep every wire, so the extraction of 5_eco3 still holds.
+foreach corner {slow fast} {
+  set log [exec env CORNERS=$corner ECO_CHECK=$build_dir/5_eco4.odb ECO_SPEF=$spef_file \
+    openroad -threads 4 -exit -no_init flow/correlator/5_eco4.tcl 2>@1]
+  one_corner_lines $log
+  if {![regexp {eco: \S+ alone, worst \S+ slack (-?[0-9.]+) ps} $log -> slack]} {
+    utl::error FLW 996 "eco: the session of the $corner corner alone gave no slack"
+  }
+  puts "report: 5_eco4 [dict get {slow setup fast hold} $corner]_${corner}_alone_ps $slack"
 }
 puts [format "eco: done in %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
