@@ -379,3 +379,37 @@ hold.
        enable.
      - bench runs ``test=framing`` and ``test=resets`` on RTL and gates, and
        the gate-activity check, which counts those openings
+
+Results of Q1 to Q6 on the clean build of commit f74f9f1 (record
+``runs/clean-signoff-fifth.rst``), the first clean build of the gated top:
+
+- Q1: ``make eco-top`` repairs flat hold on the ECO'd levels to a floor of
+  3 ps. Flat timing of the closed top on the ECO'd tile read +4.2 ps at FF
+  in both modes, so no register was swapped, and flat timing on the ECO'd
+  levels read hold +4.2 ps at FF.
+- Q2: ``power_mw`` 257.67 mW with the tiles, against 285.81 mW (goal
+  272 mW). By part, from ``scripts/power_breakdown.py`` on the top's
+  sign-off: bank registers 20.68 to 11.85 mW (8.83 saved, 10.3 expected),
+  clock tree cells, gates and loads 14.43 to 4.92 mW (9.51 saved, 8.4
+  expected), hold buffers 4.06 to 0.68 mW (3.38 saved, 3.0 expected), FIFO
+  storage and other logic 6.06 to 2.47 mW (3.59 saved, 2.0 expected). The
+  eight tiles draw 3.33 mW less (93.35 to 90.02 mW), which no estimate
+  foresaw: their history inputs toggle half as often behind the gated
+  read-data registers. The SRAM models draw 0.38 mW more.
+- Q3: flat timing at FF: hold +4.0 ps in ``func`` and ``shift`` (inside
+  ``u_tile_0``); ``make check-final-top``: tile registers within 26.7 ps of
+  the top's register mean at SS and 13.6 ps at FF (limit 47 ps).
+- Q4: SRAM inputs at ``4_cts``: hold +5.3 ps at FF, setup +506.1 ps at SS;
+  at ``5_groute``: hold +10.0 ps, setup +505.9 ps; in sign-off the worst
+  hold at FF of the top is an SRAM input, +6.18 ps (``u_bank_odd_3``,
+  ``wd_in[178]``).
+- Q5: ``make check-gate-activity-netlist`` passed on the final netlists:
+  48 groups, 9,152 register clocks, ``scan_en`` low in every run.
+- Q6: the same check's ``framing`` and ``resets`` runs passed with the bench
+  passing on the gates, counting 64 extra write-back openings at framing
+  errors and 112 at core resets, and 112 read-data loads skipped in core
+  resets.
+
+The same build missed release 1.1's setup target of +10 ps at SS: +3.02 ps
+in the top's sign-off and +3.0 ps in flat timing, on ``readout_ready``. The
+cause is in the record; ``5_eco4`` of d0894f0 addresses it.

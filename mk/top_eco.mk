@@ -23,9 +23,10 @@ TOP_ECO_PYTHON := $(or $(PYTHON_EXE),python3)
 TOP_ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: eco-top eco-top-copy eco-top-swaps eco-top-gds eco-top-views eco-top-views-negative eco-top-check-gds \
-	eco-top-check-gds-negative eco-top-count eco-top-count-negative eco-top-swaps-case flat-timing-eco
+	eco-top-check-gds-negative eco-top-count eco-top-count-negative eco-top-swaps-case flat-timing-eco \
+	eco-top-unchanged eco-top-unchanged-negative
 
-eco-top: eco-top-views eco-top-check-gds
+eco-top: eco-top-views eco-top-check-gds eco-top-unchanged
 
 # Hash the named inputs of each level
 # $(1) stamp, $(2) files
@@ -91,6 +92,27 @@ $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final.def $(TOP_ECO)/6_final.v $(TOP_ECO)/re
 	@cat $(TOP_ECO)/reports/hold_swaps.resources
 
 eco-top-swaps: $(TOP_ECO)/6_final.odb
+
+# With no swap, the top on the ECO'd tile must be the closed top's database
+# This stands in for the sign-off's frozen check, which stops when its start
+# equals the final layout (row correlator_eco:frozen of signoff/pending).
+TOP_ECO_UNCHANGED = eco/$(TOP)/check_unchanged.sh
+
+eco-top-unchanged: $(TOP_ECO)/reports/hold_swaps.tsv $(TOP_ECO)/6_final.odb eco/$(TOP)/check_unchanged.sh
+	$(TOP_ECO_UNCHANGED) $(TOP_ECO)/reports/hold_swaps.tsv $(TOP_ECO_FROZEN)/6_final.odb $(TOP_ECO)/6_final.odb
+
+# The check must reject a database that differs while the table lists no swap.
+eco-top-unchanged-negative: $(TOP_ECO)/6_final.odb eco/$(TOP)/check_unchanged.sh
+	@mkdir -p $(TOP_ECO)/verif
+	@printf 'instance\twas\tnow\tslack_ps\n' > $(TOP_ECO)/verif/no_swaps.tsv
+	@if $(TOP_ECO_UNCHANGED) $(TOP_ECO)/verif/no_swaps.tsv $(TOP_ECO_FROZEN)/5_eco4.odb $(TOP_ECO)/6_final.odb \
+	    > $(TOP_ECO)/verif/unchanged_negative.log 2>&1; then \
+	  echo "eco-top-unchanged-negative: FAIL, the check passed the closed top's 5_eco4 database"; exit 1; \
+	elif ! grep -q '^unchanged: FAIL no swap, but' $(TOP_ECO)/verif/unchanged_negative.log; then \
+	  cat $(TOP_ECO)/verif/unchanged_negative.log; \
+	  echo "eco-top-unchanged-negative: FAIL, the check failed for another reason"; exit 1; \
+	else cat $(TOP_ECO)/verif/unchanged_negative.log; \
+	  echo "eco-top-unchanged-negative: PASS, the check rejected a database other than the closed top's"; fi
 
 # The stage must swap a top register and leave a tile register and an SRAM pin, naming both.
 TOP_ECO_SWAPS_CASE := $(TOP_ECO)/verif/swaps_case

@@ -471,5 +471,35 @@ area without taps and fill.
      - 0
      - not run
      - 4,766 (standard cells outside macros)
+   * - clean-signoff-fifth
+     - f74f9f1
+     - tile
+     - clean make signoff, whole run with --record: SIGNOFF PASS, 25 passed; power 11.253 mW (activity from the gated top); release run SIGNOFF PASS, 26 passed
+     - +13.25
+     - 0
+     - +3.50
+     - 0
+     - clean
+     - 3,432.5
+   * - clean-signoff-fifth
+     - f74f9f1
+     - top
+     - clean make signoff, whole run with --record: SIGNOFF PASS, 28 passed; 257.67 mW with the tiles; setup misses release 1.1's +10 ps on readout_ready
+     - +3.02
+     - 0
+     - +6.18
+     - 0
+     - clean (382 of 1,908 windows)
+     - 4,776.6 (standard cells outside macros)
+   * - clean-signoff-fifth
+     - f74f9f1 with d0894f0's 5_eco4
+     - top
+     - copy of the clean build, 5_eco4 and 6_final again; signoff --only parasitics,slack
+     - +20.35
+     - 0
+     - +6.18
+     - 0
+     - not run
+     - 4,776.6 (standard cells outside macros)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -133,7 +133,7 @@ step flat_timing make flat-timing TOP_SIGNOFF=$top_parasitics
 # takes over 20 GB at its peak, so the two top runs follow each other.
 if [ $eco_built -eq 1 ]; then
     collect signoff_correlator_tile_eco
-    step top_eco make eco-top eco-top-count TOP_ECO_FROZEN_SIGNOFF=$top_parasitics
+    step top_eco make eco-top eco-top-count eco-top-unchanged-negative TOP_ECO_FROZEN_SIGNOFF=$top_parasitics
 fi
 collect signoff_correlator
 for name in correlator_tile correlator; do

@@ -13,8 +13,8 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 ![Routed top](runs/top-layout.png)
 
 The routed top, 524.4 x 358.0 um, drawn on M2 to M6 from the GDS of the
-clean build of commit 89cb079 (record `runs/clean-signoff-fourth.rst`, drawn
-by `flow/correlator_tile/draw_gds.py`): eight tiles across the middle, their
+clean build of commit f74f9f1 (record `runs/clean-signoff-fifth.rst`, drawn
+by `flow/correlator_tile/draw_gds.py`; the floorplan is release 1.0's): eight tiles across the middle, their
 even banks north and odd banks south in pairs around shared register strips,
 the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
 south-east. The routed tile is in `runs/tile-layout.png`; its picture from
@@ -40,15 +40,15 @@ clone and run `SIGNOFF_RUN_FLAGS=--record make signoff`. The tile of
 release 1.0 was rebuilt so from this repository for the power work below,
 and its own power run gave 11.669 mW again.
 
-## Power recovery (release 1.1, in progress)
+## Release 1.1 (in progress)
 
-The next release lowers the top's power with function, outline, pins and
-tile unchanged. The testbench, its SRAM model and its bench data are locked
-for this work. Power is judged by the sign-off on the workload at TT, with
-a goal of at most 272 mW in `signoff/correlator.toml` and
+Release 1.1 lowers the top's power with function, outline, pins and tile
+unchanged. The testbench, its SRAM model and its bench data are locked for
+this work. Power is judged by the sign-off on the workload at TT, with a
+goal of at most 272 mW in `signoff/correlator.toml` and
 `signoff/correlator_eco.toml`. The record `runs/top-power-first.rst` gives
 release 1.0's breakdown, the expected saving of each measure and the first
-routed tops. Changes so far:
+routed tops; `runs/clean-signoff-fifth.rst` gives the clean run below.
 
 - Each `history_bank` gates its read-data and write-back registers behind
   two `clock_gate` cells, with enables from flops of its own
@@ -59,41 +59,80 @@ routed tops. Changes so far:
 - The top's `clk` tree is designed from the floorplan in `4_cts` (trunk,
   hubs at the tile pairs, tapped delay chains, spines, leaves, each gate in
   place of a spine's leaf level), with no dummy loads, the tiles aligned by
-  the tree and the SRAMs clocked 50 ps ahead at FF.
+  the tree and the SRAMs clocked 50 ps ahead at FF. Tree buffers left
+  without a load are removed.
 - `5_eco3` also repairs the last hold misses inside the top and sizes up
   clock leaves with slow register pins.
 - `make check-gate-activity` and its netlist run show that every gate
   closes (see the own checks below).
+- `make eco-top` repairs flat hold on the ECO'd levels to a floor of 3 ps.
 
-| figure | release 1.0 (89cb079) | first routed top (a2525c7) | with the hold repair (c0f0152) | with the leaf sizing (aff4641) |
-|---|---|---|---|---|
-| `power_mw` with the tiles | 285.81 | 261.04 | 261.05 | 261.05 |
-| `clock_power_mw` | 14.47 | 5.06 | 5.06 | 5.06 |
-| `sequential_power_mw` | 23.61 | 13.66 | 13.66 | 13.66 |
-| `combinational_power_mw` | 8.83 | 3.04 | 3.04 | 3.04 |
-| `macro_power_mw` (SRAMs) | 145.55 | 145.93 | 145.93 | 145.93 |
-| clock buffers and dummy loads | 1,487 and 950 | 667 and 14 | 667 and 14 | 667 and 14 |
-| clock gates | 0 | 48 | 48 | 48 |
-| register mean at SS and FF | 490.5 and 330.3 ps | 403.6 and 261.5 ps | 403.6 and 261.5 ps | 403.6 ps at SS |
-| worst clock-pin slew at TT (limit 60 ps) | not read | 61.4 ps | 60.6 ps | 55.8 ps |
-| hold buffers | 7,543 | 2,028 | 2,033 | 2,033 |
-| setup at SS and hold at FF (sign-off) | +19.85 and +3.22 ps | +25.0 and +0.25 ps | +25.0 and +6.4 ps | +25.0 and +6.4 ps |
+One `make signoff` from a fresh clone of commit f74f9f1, with
+`SIGNOFF_RUN_FLAGS=--record`, ran for 4 h 50 min and ended with 20 steps
+passed and 3 failed. It gave SIGNOFF PASS at `correlator_tile` (25 checks),
+`correlator_tile_eco` (27) and `correlator` (28), and every own check
+passed, flat timing on the closed and on the ECO'd levels among them. The
+power goal is met at 257.67 mW. `correlator_eco` gave SIGNOFF FAIL with 28
+checks passed and `frozen` stopped with the error "frozen.start is the
+final layout itself": `make eco-top` found no register under its hold floor
+(flat hold +4.2 ps at FF), so the top on the ECO'd tile is the closed top's
+database byte for byte, and the sign-off refuses to compare a layout with
+itself. The hand-off, which takes only levels with SIGNOFF PASS, and its
+SDC check then failed. Release runs from that build: SIGNOFF PASS
+`correlator_tile` (26 checks) and `correlator_tile_eco` (28); the release
+run of `correlator` had not ended at this commit, and `correlator_eco`'s was
+not run.
 
-The figures of the two new tops come from `signoff run --only
-parasitics,power,slack,clocks,electrical` on builds of those commits on the
-rebuilt tile of release 1.0, and their `power_mw` adds the tiles' 93.35 mW
-from the tile's own run. Release 1.0's come from its sign-off and from the
-top of 89cb079 built again and judged the same way (192.46 mW without the
-tiles). The register means come from `check-final-top` (release 1.0) and
-the sign-off's clock check (the new tops), which agree on the new tops.
-The first two failed the sign-off's clock-pin slew on four pins of one
-leaf of `u_bank_odd_0`'s write-back group (61.4 and 60.6 ps at TT against
-60 ps). On the top of aff4641, whose `5_eco3` sized that leaf up, all five
-checks run (parasitics, power, slack, clocks, electrical) passed. Release
-1.1 is not made yet: no new top has had a whole sign-off run or `make
-signoff`. The four-state and reset-race runs pass on the gated RTL, and
-on that top's final netlists the loop latency check reads 5 cycles and the
-gate-activity check passes.
+f74f9f1 is not release 1.1, for two reasons.
+
+- The top's setup at SS is +3.02 ps in its sign-off and +3.0 ps in flat
+  timing, against the target of +10 ps, on `readout_ready` to the FIFO's
+  read select. The flow timed that path at +25.5 ps, because a session with
+  both corners takes another reference register for the port budgets than
+  sign-off's session of one corner (record `runs/clean-signoff-fifth.rst`).
+  Commit d0894f0 makes `5_eco4` find its setup swaps in a session of the
+  slow corner alone; on a copy of this build it swapped two cells, and
+  sign-off's slack check then read +20.35 ps at SS and +6.18 ps at FF.
+- `correlator_eco` cannot pass `frozen` while the top's ECO swaps nothing.
+  This is listed as a `tool:` row of `signoff/pending`
+  (`correlator_eco:frozen`), and `make eco-top-unchanged` stands in: it
+  passes only when the swap table is empty and the two databases are equal
+  (shown failing on a database that differs). With the row, the top on the
+  ECO'd tile reads SIGNOFF OPEN, not PASS, so it is not signed off and the
+  hand-off from the ECO'd levels is refused until the sign-off accepts an
+  unchanged layout or the top's ECO has a swap to make.
+
+Release 1.1 needs one more clean `make signoff` of a commit with both
+changes.
+
+| figure | release 1.0 (89cb079) | candidate f74f9f1 |
+|---|---|---|
+| `power_mw` with the tiles | 285.81 | 257.67 |
+| `clock_power_mw` | 14.47 | 4.92 |
+| `sequential_power_mw` | 23.61 | 13.64 |
+| `combinational_power_mw` | 8.83 | 3.14 |
+| SRAMs (16, in `macro_power_mw`) | 145.55 | 145.94 |
+| tiles (8, in `macro_power_mw`) | 93.35 (11.669 each) | 90.02 (11.253 each) |
+| bank read-data and write-back registers | 20.68 | 11.85 |
+| clock buffers and dummy loads | 1,487 and 950 | 643 and 14 |
+| clock gates | 0 | 48 |
+| register mean of `clk` at SS and FF | 490.5 and 330.3 ps | 402.2 and 261.2 ps |
+| worst clock-pin slew at TT (limit 60 ps) | not read | 57.3 ps |
+| hold buffers (SRAM inputs, write-back, other registers, other logic) | 7,543 (4,622, 1,142, 1,055, 815) | 2,240 (350, 433, 1,139, 326) |
+| setup at SS and hold at FF, top sign-off | +19.85 and +3.22 ps | +3.02 and +6.18 ps |
+| setup at SS and hold at FF, flat timing on the closed levels | +19.8 and +3.2 ps | +3.0 and +4.0 ps |
+| setup at SS and hold at FF, `correlator_eco` sign-off | +19.85 and +3.22 ps | +3.02 and +6.18 ps (the closed top's database; run FAIL on `frozen`) |
+| setup at SS and hold at FF, flat timing on the ECO'd levels | +19.8 and +1.0 ps | +3.0 and +4.2 ps |
+| tile and ECO'd tile `power_mw` | 11.669 and 12.058 | 11.253 and 11.643 |
+
+The tiles' layout, netlists and slacks are release 1.0's. Their power is
+lower because the sign-off takes each tile's input activity from the top's
+simulation, and the gated read-data registers change only after a read, so
+the tiles' `history_*_rd` inputs toggle about half as often. A hold buffer
+is counted under every class of the loads at the end of its run (eight of
+the 2,240 end on two classes); the clock buffers count leaves, spines,
+chains, trunk, the SRAMs' own clock buffers and the 22 buffers of
+`ring_clk`'s stock tree, whose 14 dummy loads are the only ones left.
 
 ## Status of release 1.0
 
@@ -136,33 +175,40 @@ Earlier figures are in `runs/runs.rst`.
 
 ## Targets and results
 
-| target | specification | result |
-|---|---|---|
-| core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +13.25 ps (SS), hold +3.50 ps (FF), 15,996 endpoints |
-| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes | setup +19.85 ps (SS), hold +3.22 ps (FF), 59,208 endpoints |
-| flat timing, top and tiles | as above, across both levels | func setup +19.8 ps at SS, hold +3.2 ps at FF; `shift` passes |
-| port registers of the top | within 5% of the period (47.05 ps) of the mean | 33.3 ps at SS (sign-off) |
-| tile clock alignment in the top | tile registers within 47 ps of the top's mean | 33.5 ps at SS, 31.9 ps at FF |
-| SRAM input hold | positive at FF with the 8 ps uncertainty | +3.7 ps at FF after the top's tree repair |
-| static IR drop, top | 2% | 0.87% VDD (6.07 mV), 0.82% VSS (5.73 mV), each tile at its own run's power |
-| static IR drop, tile | 1% | 0.40% VDD (2.8 mV), 0.49% VSS (3.45 mV) |
-| power | none | top 285.8 mW, tile 11.67 mW, on the workload at TT |
-| throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) |
-| window readout | 249 cycles with ready held high | 249 cycles |
-| tile cells | about 23,000 (ceiling 46,000) | 22,413 at synthesis, 24,692 final |
-| tile outline and utilization | 58% | 49.032 x 130.680 um, 57.0% final (3,432.5 um2 in 6,024.0 um2) |
-| die outline | about 3:2 wide, 40 x 40 um SE keep-out, at most 188,000 um2 | 524.448 x 358.020 um (1.465:1, 187,763 um2), keep-out clear |
-| channels between tiles | at most 10 um | 9.86 um |
-| SLVT share | at most 25% at each level | tile 8.5%, top 2.8% |
-| top electrical | Liberty's limits, tile inputs at most 80 ps | none over; worst tile input 69.2 ps (`u_tile_6/scan_in[1]`) |
-| history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks |
-| tap pipeline | two stages after the tile's input register | product register and accumulator (RTL) |
-| scan chains | four a tile, eight in the top, ring_clk alone | tile 920 and 921 flops, 66 hold buffers ahead of SI pins; shift passes at both levels |
-| four-state after reset | no output unknown | RTL and final netlists pass |
-| coverage | 90% of lines and branches | tile 100% and 100%; top 99.4% and 98.8% (gated RTL of ad3b65f) |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% and 90%; top 93.3% and 90% (gated RTL of ad3b65f) |
-| top cells | about 18,000 | 15,583 at synthesis and 28,874 final (7,543 hold buffers); gated top 13,575 and 19,485 |
-| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS |
+Release 1.0's results come from its clean build (commit 89cb079), the
+candidate's from the clean build of f74f9f1 (record
+`runs/clean-signoff-fifth.rst`). Release 1.1 adds the targets of at least
++10 ps of setup at SS and +3 ps of hold at FF in the top's sign-off and in
+flat timing, on the closed and on the ECO'd levels, and a power of at most
+272 mW.
+
+| target | specification | release 1.0 (89cb079) | candidate f74f9f1 |
+|---|---|---|---|
+| core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +13.25 ps (SS), hold +3.50 ps (FF), 15,996 endpoints | the same |
+| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes; release 1.1: +10 ps and +3 ps | setup +19.85 ps (SS), hold +3.22 ps (FF), 59,208 endpoints | setup +3.02 ps (SS, `readout_ready` to `u_readout_fifo.read_select[13]`), misses +10 ps; hold +6.18 ps (FF); 59,432 endpoints |
+| flat timing, top and tiles | as above, across both levels | func setup +19.8 ps at SS, hold +3.2 ps at FF; `shift` passes | func setup +3.0 ps at SS (the same path), misses +10 ps; hold +4.0 ps at FF (inside `u_tile_0`); `shift` passes |
+| port registers of the top | within 5% of the period (47.05 ps) of the mean | 33.3 ps at SS (sign-off) | 37.8 ps at SS (sign-off) |
+| tile clock alignment in the top | tile registers within 47 ps of the top's mean | 33.5 ps at SS, 31.9 ps at FF | 26.7 ps at SS, 13.6 ps at FF |
+| SRAM input hold | positive at FF with the 8 ps uncertainty | +3.7 ps at FF after the top's tree repair | +6.18 ps at FF (sign-off, `u_bank_odd_3` `wd_in[178]`) |
+| static IR drop, top | 2% | 0.87% VDD (6.07 mV), 0.82% VSS (5.73 mV), each tile at its own run's power | 0.60% VDD (4.17 mV), 0.64% VSS (4.49 mV) |
+| static IR drop, tile | 1% | 0.40% VDD (2.8 mV), 0.49% VSS (3.45 mV) | the same |
+| power | release 1.1: top at most 272 mW | top 285.8 mW, tile 11.67 mW, on the workload at TT | top 257.67 mW, tile 11.25 mW |
+| throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) | the same |
+| window readout | 249 cycles with ready held high | 249 cycles | the same |
+| tile cells | about 23,000 (ceiling 46,000) | 22,413 at synthesis, 24,692 final | the same |
+| tile outline and utilization | 58% | 49.032 x 130.680 um, 57.0% final (3,432.5 um2 in 6,024.0 um2) | the same |
+| die outline | about 3:2 wide, 40 x 40 um SE keep-out, at most 188,000 um2 | 524.448 x 358.020 um (1.465:1, 187,763 um2), keep-out clear | the same |
+| channels between tiles | at most 10 um | 9.86 um | the same |
+| SLVT share | at most 25% at each level | tile 8.5%, top 2.8% | tile 8.5%, top 2.9% |
+| top electrical | Liberty's limits, tile inputs at most 80 ps | none over; worst tile input 69.2 ps (`u_tile_6/scan_in[1]`) | none over; worst tile input 58.7 ps at TT (`u_tile_6/rst_n`) |
+| history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks | the same |
+| tap pipeline | two stages after the tile's input register | product register and accumulator (RTL) | the same |
+| scan chains | four a tile, eight in the top, ring_clk alone | tile 920 and 921 flops, 66 hold buffers ahead of SI pins; shift passes at both levels | the same tile; shift passes at both levels |
+| four-state after reset | no output unknown | RTL and final netlists pass | the same |
+| coverage | 90% of lines and branches | tile 100% and 100%; top passed, figures not recorded | tile 100% and 100%; top 99.4% and 98.8% |
+| mutants | 85% of 30, 70% of 20 in control | tile 90% and 90%; top passed, figures not recorded | tile 90% and 90%; top 93.3% and 90% |
+| top cells | about 18,000 | 15,583 at synthesis and 28,874 final (7,543 hold buffers) | 13,575 at synthesis and 19,669 final (2,240 hold buffers) |
+| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS | ECO'd tile: the same, 11.64 mW, SIGNOFF PASS; top on it: no swap needed (flat hold +4.2 ps), 260.79 mW, SIGNOFF FAIL on `frozen` alone |
 
 ## What is closed and what is open
 
@@ -182,32 +228,36 @@ floorplan and settings, final-database checks, history loop latency, flat
 timing, four-state simulation, reset race, scan shift, the hand-off SDC
 check and the ECO's fanout and clock-leaf checks.
 
-Closed in the power work so far: the gated RTL (bench 16 of 16, coverage
-and mutants pass on the top, the four survivors that hold a gate open set
-aside by the sign-off's own rule), the gate-activity check on the RTL with
-its negative, the designed `clk` tree through a routed top, and the power
-goal, met at 261.05 mW on the top of aff4641 (setup +25.0 ps, hold +6.4 ps
-and clock-pin slew 55.8 ps at TT in the sign-off's checks).
+Closed in the power work: the gated RTL (bench 16 of 16, coverage and
+mutants pass on the top, the four survivors that hold a gate open set aside
+by the sign-off's own rule), the gate-activity check on the RTL and on the
+final netlists with its negatives, the designed `clk` tree, the power goal
+(257.67 mW in the whole sign-off of the clean build of f74f9f1), and on
+that build SIGNOFF PASS at `correlator_tile`, `correlator_tile_eco` and
+`correlator`, with every own check passing.
 
 Open:
 
-- Release 1.1: no whole sign-off run of the gated top yet, no clean `make
-  signoff` and no release runs. Flat timing, the gate-level four-state and
-  scan-shift runs, the ECO'd levels and the hand-off have not been run on
-  the gated top.
-- Of the sign-off, only parasitics, power, slack, clocks and electrical have
-  run on the gated top.
+- Release 1.1: the top's setup at SS is +3.02 ps in the sign-off of
+  f74f9f1 and +3.0 ps in flat timing, against +10 ps. The fix in `5_eco4`
+  (commit d0894f0) was run on a copy of that build only (+20.35 ps in
+  sign-off's slack check); a clean `make signoff` of a commit with it, and
+  the release runs from that build, are still to come.
+- `correlator_eco:frozen` (`tool:` row of `signoff/pending`): the sign-off
+  stops on `frozen` when the top's ECO swaps nothing, so the top on the
+  ECO'd tile reads SIGNOFF OPEN and the hand-off from the ECO'd levels is
+  refused; `make eco-top-unchanged` stands in. The hand-off and
+  `doc/integration.rst` still give release 1.0's figures.
+- The flow's stages before `5_eco4` time port paths with the reference
+  register of a session with both corners, which is not sign-off's; only
+  `5_eco4` repairs against sign-off's.
 - The top's scan chains are stitched before the tree, so links between
-  leaves of different arrival need hold buffers (about 1,100 of the gated
-  top's 2,033, nearly all at SI pins).
+  leaves of different arrival need hold buffers (1,131 of the 2,240 end at
+  other registers, nearly all at SI pins).
 - The designed tree leaves its spines up to 25 ps from the tiles' register
   arrival at SS and 15 ps at FF, because long spine wires scale less from FF
-  to SS than the tiles' own tree; the register spread at SS is 51 ps on
-  placement estimates.
-- Flat timing on the ECO'd levels passes with +1.0 ps of hold at FF, from
-  `u_tile_3`'s history output into `u_bank_even_3.write_back[36]`, the floor
-  that `make eco-top` repairs to; on the closed levels the same class keeps
-  +3.4 ps.
+  to SS than the tiles' own tree; the top's port registers spread over
+  61.1 ps at SS (378.9 to 440.0 ps).
 - Release 1.0: the tile clock alignment of `5_eco3` swaps flavours only.
   `u_tile_1`, whose chain starts on a shared tree net, ran out of buffers at
   +40.6 ps before the route (aim 38 ps) and came to +32.8 ps on the new
@@ -221,7 +271,8 @@ Open:
   copy as changed; equivalence proves function instead. Strobes behind a
   gate and the tap masks were not copied.
 - Surviving mutants that no short test reaches are listed with their reasons
-  in `runs/mutants-second.rst` and `runs/clean-signoff-first.rst`. DRC is
+  in `runs/mutants-second.rst`, `runs/clean-signoff-first.rst` and, for the
+  gated top, `runs/clean-signoff-fifth.rst`. DRC is
   sampled by the sign-off (382 of 1,908 windows at the top).
 
 ## Tools
@@ -311,7 +362,9 @@ databases and netlists), `make check-handoff-sdc` (each level under its hand-off
 against the project's SDC, at SS and FF in both modes), `make flat-timing` (both levels' final netlists and
 SPEF in `sta`, at SS and FF in `func` and `shift`), `make four-state` (with
 `FOUR_STATE_NETLIST` for gates), `make reset-race`, `make scan-shift-tile`,
-`make scan-shift-top` and `make eco-fanout`.
+`make scan-shift-top`, `make eco-fanout` and `make eco-top-unchanged` (with
+no swap, the top on the ECO'd tile must be the closed top's database; it
+stands in for the sign-off's `frozen`, which stops on an unchanged layout).
 
 The gate-activity check shows that the top's 48 clock gates close, which the
 testbench cannot see because a gate held open gives the same function. A
