@@ -416,4 +416,16 @@ Steps
 
 The run took 4 h 50 min, from 17:01 to 21:51 UTC. Release runs from the
 same build, each in its own folder: ``SIGNOFF PASS correlator_tile: 26
-passed`` and ``SIGNOFF PASS correlator_tile_eco: 28 passed``.
+passed``, ``SIGNOFF PASS correlator_tile_eco: 28 passed`` and ``SIGNOFF PASS
+correlator: 29 passed`` (5,330 s at 4 jobs, beside the whole run of
+``correlator_eco``; the machine peaked near 33 GB). ``lock`` is not
+applicable in a clone. The release run of ``correlator_eco`` was not made,
+since its whole run had failed.
+
+After the run, the top's views were written (``make top-views``) and a
+hand-off from the closed levels (``correlator_tile`` and ``correlator``,
+both SIGNOFF PASS) went to a folder of its own; ``make check-handoff-sdc``
+on it passed in all eight sessions, each level's hand-off SDC within
+0.001 ps of the project's SDC. It is the first hand-off of the gated top;
+it is not the release's, and ``doc/integration.rst`` keeps release 1.0's
+figures.

@@ -79,9 +79,10 @@ final layout itself": `make eco-top` found no register under its hold floor
 database byte for byte, and the sign-off refuses to compare a layout with
 itself. The hand-off, which takes only levels with SIGNOFF PASS, and its
 SDC check then failed. Release runs from that build: SIGNOFF PASS
-`correlator_tile` (26 checks) and `correlator_tile_eco` (28); the release
-run of `correlator` had not ended at this commit, and `correlator_eco`'s was
-not run.
+`correlator_tile` (26 checks), `correlator_tile_eco` (28) and `correlator`
+(29); `correlator_eco`'s was not run. A hand-off written from the closed
+levels of the same build passed `make check-handoff-sdc` in all eight
+sessions.
 
 f74f9f1 is not release 1.1, for two reasons.
 
