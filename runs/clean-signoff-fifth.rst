@@ -418,7 +418,7 @@ The run took 4 h 50 min, from 17:01 to 21:51 UTC. Release runs from the
 same build, each in its own folder: ``SIGNOFF PASS correlator_tile: 26
 passed``, ``SIGNOFF PASS correlator_tile_eco: 28 passed`` and ``SIGNOFF PASS
 correlator: 29 passed`` (5,330 s at 4 jobs, beside the whole run of
-``correlator_eco``; the machine peaked near 33 GB). ``lock`` is not
+``correlator_eco``, with 33 GB of the machine in use at one reading). ``lock`` is not
 applicable in a clone. The release run of ``correlator_eco`` was not made,
 since its whole run had failed.
 

@@ -104,7 +104,9 @@ f74f9f1 is not release 1.1, for two reasons.
   unchanged layout or the top's ECO has a swap to make.
 
 Release 1.1 needs one more clean `make signoff` of a commit with both
-changes.
+changes, and SIGNOFF PASS at `correlator_eco`, which the `tool:` row keeps
+open for as long as the top's ECO has no swap to make and the sign-off
+refuses an unchanged layout.
 
 | figure | release 1.0 (89cb079) | candidate f74f9f1 |
 |---|---|---|
