@@ -361,8 +361,14 @@ swap table is empty and the two databases are equal, or when the table lists
 swaps, which the sign-off's ``frozen`` then judges. Run on this build's
 files, it passed, and it failed on the closed top's ``5_eco4`` database in
 place of its ``6_final``, which ``make eco-top-unchanged-negative`` gives
-it. With the row, ``signoff run --only frozen`` on this build reads
-``OPEN frozen`` and the verdict is not PASS.
+it; both make targets passed in the clone with the new files. With the row,
+``signoff run --only frozen`` on this build reads
+``OPEN frozen`` and the verdict is not PASS. A whole run of
+``signoff/correlator_eco.toml`` on the same build with the row (without
+``--record``, in its own folder) ended::
+
+    SIGNOFF OPEN correlator_eco (not signed off): 29 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults
+
 
 Steps
 -----
