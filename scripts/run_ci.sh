@@ -71,6 +71,7 @@ step top_eco_lock top_eco_lock
 step cases python3 model/make_cases.py --check
 step gate_activity make check-gate-activity
 step gate_activity_negative make check-gate-activity-negative
+step survivors make check-survivors check-survivors-negative
 
 bench correlator_tile > build/ci/signoff_correlator_tile.log 2>&1 &
 tile_job=$!

@@ -369,6 +369,24 @@ SPEF in `sta`, at SS and FF in `func` and `shift`), `make four-state` (with
 no swap, the top on the ECO'd tile must be the closed top's database; it
 stands in for the sign-off's `frozen`, which stops on an unchanged layout).
 
+The four mutants that survived the locked bench at the top each have a
+directed test of their own in `tests/survivors` (`make check-survivors`,
+about 12 s, run by CI). `make check-survivors-negative` copies the RTL with
+each mutant in turn and fails unless the test written for it fails:
+
+| mutant | test | level | what it drives |
+|---|---|---|---|
+| accumulator `shadow[29]` stuck at 0 | `accumulator_range` | `tap_accumulator` | one window of 541,200 rows at full-scale increments, shadow copies checked every 4,096 rows, and a window of 2^29 rows from a preloaded sum |
+| header frame count bit 14 stuck at 0 | `long_window_header` | `window_control` | windows of 1, 16,383 and 16,384 frames of 512 rows, every header field checked |
+| `window_closed` cleared after a window's last row | `window_gap` | `window_control` | six idle rows with no framing error between a window's last row and the next frame |
+| `config_length` loaded outside the take | `length_handshake` | `config_sync` | 24 ring writes, the new length allowed only at the edge where the core acknowledges |
+
+Each test reaches its behaviour at the module's own inputs, not at the top's
+ports. The window-gap case cannot be reached from the ports: after row 511
+the history sequencer gives either a frame start or a missing frame start,
+and the real condition already clears `window_closed` on the second, so that
+mutant behaves like the RTL at the top.
+
 The gate-activity check shows that the top's 48 clock gates close, which the
 testbench cannot see because a gate held open gives the same function. A
 monitor bound into the testbench counts the pulses at the clock pin of every
