@@ -413,3 +413,12 @@ Results of Q1 to Q6 on the clean build of commit f74f9f1 (record
 The same build missed release 1.1's setup target of +10 ps at SS: +3.02 ps
 in the top's sign-off and +3.0 ps in flat timing, on ``readout_ready``. The
 cause is in the record; ``5_eco4`` of d0894f0 addresses it.
+
+The clean build of commit aba28fc (record ``runs/clean-signoff-sixth.rst``),
+with that ``5_eco4``, gave the results above again and met the setup
+target, after two flavour swaps in ``5_eco4``: setup +20.35 ps at SS in the top's sign-off and +20.4 ps
+in flat timing, hold +6.18 ps at FF in sign-off (Q4) and +4.0 ps in flat
+timing (Q3), tile registers within 26.7 ps at SS and 13.6 ps at FF (Q3),
+257.67 mW (Q2), the gate-activity check on the final netlists passing (Q5,
+Q6), and flat hold of the closed top on the ECO'd tile +4.2 ps at FF, so
+``make eco-top`` swapped no register (Q1).

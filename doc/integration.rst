@@ -12,14 +12,18 @@ behaviour at the ports is given in Machakos-COR interface, and the structure
 and the derivation of the sizes in Machakos-COR specification.
 
 Figures in this guide name the run that made them. Unless a row says
-otherwise they come from the clean build of commit 89cb079 (``make signoff``,
-record clean-signoff-fourth): the ECO'd tile of sign-off run
-``correlator_tile_eco`` (49.032 x 130.680 um) and the top on it of sign-off
-run ``correlator_eco`` (524.448 x 358.020 um). ``correlator_eco`` is the
-closed top with its wires as they stand and three registers given the RVT
-flavour for hold, and ``make eco-top`` wrote its views against the ECO'd
-tile's views. ``make handoff`` wrote the hand-off from these two levels in
-the same ``make signoff``.
+otherwise they come from the clean build of commit aba28fc (``make signoff``,
+record clean-signoff-sixth): the closed tile of sign-off run
+``correlator_tile`` (49.032 x 130.680 um) and the closed top of sign-off run
+``correlator`` (524.448 x 358.020 um), both SIGNOFF PASS, and the hand-off
+that ``make handoff`` wrote from these two levels of the same build, with
+``HANDOFF_TILE``, ``HANDOFF_TOP`` and their sign-off folders set to them.
+The ECO'd levels of that build are not handed off: the top on the ECO'd
+tile is the closed top's database unchanged, because ``make eco-top`` found
+no register to swap, and its sign-off run ``correlator_eco`` reads SIGNOFF
+OPEN on the ``frozen`` check, which does not compare a layout with itself.
+Release 1.0's guide, with the ECO'd levels of commit 89cb079, is the file of
+that commit.
 
 Views
 -----
@@ -86,7 +90,7 @@ are estimates. The tile's clock gates are timed with sign-off's mended copy
 of the kit's sequential Liberty, whose falling arc of ``ICGx1`` has no
 condition; with the stock file the timer disables the gate's rising arc.
 Use the same copy (``liberty/`` in the sign-off folder of
-``correlator_tile_eco``) when you time the tile's netlist.
+``correlator_tile``) when you time the tile's netlist.
 
 Clocks
 ------
@@ -130,44 +134,44 @@ mean arrival over the registers is the figure of each level's sign-off run.
      - mean register arrival
    * - top, ``clk``
      - SS
-     - 381.5 to 514.2 ps
-     - 490.5 ps
+     - 294.9 to 446.6 ps
+     - 402.2 ps
    * - top, ``clk``
      - TT
-     - 309.8 to 420.3 ps
-     - 387.3 ps
+     - 232.7 to 344.8 ps
+     - 312.1 ps
    * - top, ``clk``
      - FF
-     - 269.4 to 372.7 ps
-     - 330.3 ps
+     - 196.9 to 287.0 ps
+     - 261.2 ps
    * - top, ``ring_clk``
      - SS
-     - 64.2 to 74.6 ps
-     - 82.0 ps
+     - 63.4 to 72.6 ps
+     - 80.6 ps
    * - top, ``ring_clk``
      - TT
-     - 48.5 to 57.3 ps
-     - 60.2 ps
+     - 47.8 to 55.2 ps
+     - 59.2 ps
    * - top, ``ring_clk``
      - FF
-     - 39.6 to 47.8 ps
-     - 48.5 ps
+     - 39.1 to 45.6 ps
+     - 47.6 ps
    * - tile, ``clk``
      - SS
-     - 166.2 to 205.4 ps
-     - 213.2 ps
+     - 165.1 to 206.2 ps
+     - 211.9 ps
    * - tile, ``clk``
      - TT
-     - 127.7 to 154.8 ps
-     - 155.7 ps
+     - 127.1 to 155.2 ps
+     - 154.8 ps
    * - tile, ``clk``
      - FF
-     - 105.1 to 125.9 ps
-     - 124.1 ps
+     - 104.8 to 125.6 ps
+     - 123.4 ps
 
 The view figures are those of the hand-off's Liberty files, which are
 written on the flow's own extraction. The mean arrivals are those of runs
-``correlator_eco`` and ``correlator_tile_eco`` on sign-off's extraction, so
+``correlator`` and ``correlator_tile`` on sign-off's extraction, so
 the two columns do not rest on the same parasitics.
 
 Resets
@@ -212,9 +216,9 @@ and a ``-min`` delay the budget plus the early arrival. An output delay is the
 budget less that arrival.
 
 Read against the clock pin, the numbers carry the tree's insertion delay. At
-SS, for example, an input may arrive up to 960.398 ps after the ``clk`` edge
-at the pin and must hold for 464.749 ps after it, and the outputs hold for at
-least 464.749 ps. A chip tree that clocks its interface registers later by
+SS, for example, an input may arrive up to 835.625 ps after the ``clk`` edge
+at the pin and must hold for 358.559 ps after it, and the outputs hold for at
+least 358.559 ps. A chip tree that clocks its interface registers later by
 the insertion delay, as the top does for the tiles, brings the budgets back
 to those of the first column.
 
@@ -234,57 +238,57 @@ SI pin whatever ``scan_en`` holds.
    * - ``sensor_count``, ``sensor_frame_start`` (in)
      - ``clk``
      - 425, 0
-     - 960.398, 464.749
-     - 769.959, 301.219
+     - 835.625, 358.559
+     - 692.979, 234.544
    * - ``window_start``, ``window_stop`` (in)
      - ``clk``
      - 375, 0
-     - 910.398, 464.749
-     - 719.959, 301.219
+     - 785.625, 358.559
+     - 642.979, 234.544
    * - ``readout_ready`` (in)
      - ``clk``
      - 470, 0
-     - 1005.398, 464.749
-     - 814.959, 301.219
+     - 880.625, 358.559
+     - 737.979, 234.544
    * - ``readout_data``, ``readout_valid`` (out)
      - ``clk``
      - 470, 0
-     - -65.398, -464.749
-     - 125.041, -301.219
+     - 59.375, -358.559
+     - 202.021, -234.544
    * - ``scan_in`` except bit 7 (in)
      - ``clk``
      - 188, 0
-     - 723.398, 464.749
-     - 532.959, 301.219
+     - 598.625, 358.559
+     - 455.979, 234.544
    * - ``scan_out`` except bit 7 (out)
      - ``clk``
      - 188, 0
-     - -347.398, -464.749
-     - -156.959, -301.219
+     - -222.625, -358.559
+     - -79.979, -234.544
    * - ``ring_in_valid``, ``ring_in_data`` (in)
      - ``ring_clk``
      - 4000, 0
-     - 4088.200, 74.127
-     - 4051.188, 43.681
+     - 4086.032, 72.184
+     - 4050.533, 43.051
    * - ``ring_out_valid``, ``ring_out_data`` (out)
      - ``ring_clk``
      - 4000, 0
-     - 3911.800, -74.127
-     - 3948.812, -43.681
+     - 3913.968, -72.184
+     - 3949.467, -43.051
    * - ``scan_in[7]`` (in)
      - ``ring_clk``
      - 2000, 0
-     - 2088.200, 74.127
-     - 2051.188, 43.681
+     - 2086.032, 72.184
+     - 2050.533, 43.051
    * - ``scan_out[7]`` (out)
      - ``ring_clk``
      - 2000, 0
-     - 1911.800, -74.127
-     - 1948.812, -43.681
+     - 1913.968, -72.184
+     - 1949.467, -43.051
 
 In ``shift`` every port has a budget of 4000 ps in and out against its
 chain's clock, and the numbers of the table move by the same arrivals
-(``clk`` inputs 4535.398 at SS and 4344.959 at FF).
+(``clk`` inputs 4442.710 at SS and 4276.992 at FF).
 
 The tile's ports are registered on both sides in the top, and its SDC splits
 each path between the two levels (Machakos-COR specification, sections
@@ -301,28 +305,28 @@ the top's place.
    * - ``history_even_rd``, ``history_odd_rd``, ``count``, ``control_*``,
        ``rst_n`` (in)
      - 300, 0
-     - 524.084, 193.025
-     - 428.964, 112.012
+     - 523.144, 192.207
+     - 428.440, 111.584
    * - ``column_in_*`` (in)
      - 270, 0
-     - 494.084, 193.025
-     - 398.964, 112.012
+     - 493.144, 192.207
+     - 398.440, 111.584
    * - ``scan_in`` (in)
      - 488, 0
-     - 712.084, 193.025
-     - 616.964, 112.012
+     - 711.144, 192.207
+     - 616.440, 111.584
    * - ``history_even_wr``, ``history_odd_wr`` (out)
      - 300, 0
-     - 75.916, -193.025
-     - 171.036, -112.012
+     - 76.856, -192.207
+     - 171.560, -111.584
    * - ``column_out_*`` (out)
      - 670, 0
-     - 445.916, -193.025
-     - 541.036, -112.012
+     - 446.856, -192.207
+     - 541.560, -111.584
    * - ``scan_out`` (out)
      - 488, 0
-     - 263.916, -193.025
-     - 359.036, -112.012
+     - 264.856, -192.207
+     - 359.560, -111.584
 
 The tile's views take setup at an input slew of 80 ps (400 ps at the history
 inputs) and hold at none, and each input pin carries that slew as its
@@ -334,10 +338,12 @@ in a fresh ``sta`` session under the hand-off SDC with the netlist and
 Liberty alone, and fails if the worst setup or hold slack of the level or of
 any port differs by more than 0.1 ps. ``make check-handoff-sdc-negative``
 shows it failing on a tile SDC that has lost the setup budget of
-``count[0]``. On the hand-off of commit 89cb079 the check passed in all
-eight sessions, with the hand-off SDC within 0.002 ps of the project's SDC
-at every port. It was run after that ``make signoff`` on the same build;
-``make signoff`` runs it after the hand-off from commit 5d00d4f on.
+``count[0]``. On the hand-off of the closed levels of commit f74f9f1, whose
+views and SDC files give the same figures as aba28fc's, the check passed in
+all eight sessions, each level's hand-off SDC within 0.001 ps of the
+project's SDC. ``make signoff`` runs it only after a hand-off of the ECO'd
+levels, so for a hand-off of the closed levels you run it with the same
+settings as the hand-off.
 
 Pins
 ----
@@ -445,25 +451,25 @@ these figures.
      - ``VSS``
      - run
    * - top, from its M9 pins
-     - 6.07 mV, 0.87% of 0.7 V
-     - 5.73 mV, 0.82% of 0.7 V
-     - ``correlator_eco``
+     - 4.17 mV, 0.60% of 0.7 V
+     - 4.49 mV, 0.64% of 0.7 V
+     - ``correlator``
    * - tile, from its M6 pins
-     - 2.76 mV, 0.39%
-     - 3.44 mV, 0.49%
-     - ``correlator_tile_eco``
+     - 2.52 mV, 0.36%
+     - 2.77 mV, 0.40%
+     - ``correlator_tile``
    * - both levels' worst points added
-     - 8.8 mV
-     - 9.2 mV
+     - 6.7 mV
+     - 7.3 mV
      - both
    * - left of 18.9 mV
-     - 10.1 mV
-     - 9.7 mV
+     - 12.2 mV
+     - 11.6 mV
      -
 
 If the chip holds the macro's supply to the same 3% from its own supply, its
 grid may drop the last row of the table up to the M9 pins. The top drew
-288.9 mW on the workload in run ``correlator_eco``.
+257.7 mW on the workload in run ``correlator``.
 
 Keep-out
 --------
@@ -491,39 +497,37 @@ an odd number of flops delivers its input inverted at ``scan_out``.
      - clock
      - flops
      - at ``scan_out``
-   * - 0, 1, 2, 4, 5
-     - top chains 0, 1, 2, 4, 5
+   * - 0
+     - top chain 0
      - ``clk``
-     - 1,443 each
+     - 1,447
      - inverted
-   * - 3, 6
-     - top chains 3 and 6
+   * - 1 to 6
+     - top chains 1 to 6
      - ``clk``
-     - 1,444 each
+     - 1,448 each
      - not inverted
    * - 7
      - top chain 7
      - ``ring_clk``
      - 116
      - not inverted
-   * - 8+4k, 9+4k, 10+4k
-     - tile k, chains 0, 1 and 2
+   * - 8+4k, 10+4k
+     - tile k, chains 0 and 2
      - ``clk``
-     - 955 each
-     - inverted
-   * - 11+4k
-     - tile k, chain 3
-     - ``clk``
-     - 958
+     - 920 each
      - not inverted
+   * - 9+4k, 11+4k
+     - tile k, chains 1 and 3
+     - ``clk``
+     - 921 each
+     - inverted
 
-The top's chains are those of the scan shift simulation of the closed top in
-the same build (``make scan-shift-top``). ``correlator_eco`` keeps them,
-because the RVT swaps change no chain. The tile's lengths are the counts of
-the tile ECO (``make eco``), which stitches the chains again after its clock
-tree. The scan shift simulation of the ECO'd tile (``make
-scan-shift-tile-eco``, run on the same build after that ``make signoff``)
-gives the same lengths and polarities.
+The lengths and polarities are those of the scan shift simulations of the
+closed top and the closed tile in the same build (``make scan-shift-top``
+and ``make scan-shift-tile``). The ECO'd tile, which this hand-off does not
+carry, stitches its chains again after its clock tree, to 955, 955, 955 and
+958 flops.
 
 .. list-table::
    :header-rows: 1

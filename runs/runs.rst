@@ -501,5 +501,25 @@ area without taps and fill.
      - 0
      - not run
      - 4,776.6 (standard cells outside macros)
+   * - clean-signoff-sixth
+     - aba28fc
+     - tile
+     - clean make signoff, whole run with --record: SIGNOFF PASS, 25 passed; release run SIGNOFF PASS, 26 passed
+     - +13.25
+     - 0
+     - +3.50
+     - 0
+     - clean
+     - 3,432.5
+   * - clean-signoff-sixth
+     - aba28fc
+     - top
+     - clean make signoff, whole run with --record: SIGNOFF PASS, 28 passed; 257.67 mW with the tiles; setup meets release 1.1's +10 ps
+     - +20.35
+     - 0
+     - +6.18
+     - 0
+     - clean (382 of 1,908 windows)
+     - 4,776.6 (standard cells outside macros)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -10,7 +10,7 @@ correlator,hold_slack_ns,0.00618
 correlator,max_delays_ns,10.941
 correlator,period_ns,0.941
 correlator,power_mw,257.67
-correlator,setup_slack_ns,0.003023
+correlator,setup_slack_ns,0.020351
 correlator,synth_cells,13575
 correlator,timed_endpoints,59432
 correlator,wire_length_um,757547

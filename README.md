@@ -14,7 +14,8 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 
 The routed top, 524.4 x 358.0 um, drawn on M2 to M6 from the GDS of the
 clean build of commit f74f9f1 (record `runs/clean-signoff-fifth.rst`, drawn
-by `flow/correlator_tile/draw_gds.py`; the floorplan is release 1.0's): eight tiles across the middle, their
+by `flow/correlator_tile/draw_gds.py`; the floorplan is release 1.0's, and
+the build of aba28fc differs from it only in the flavour of two cells): eight tiles across the middle, their
 even banks north and odd banks south in pairs around shared register strips,
 the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
 south-east. The routed tile is in `runs/tile-layout.png`; its picture from
@@ -48,7 +49,8 @@ this work. Power is judged by the sign-off on the workload at TT, with a
 goal of at most 272 mW in `signoff/correlator.toml` and
 `signoff/correlator_eco.toml`. The record `runs/top-power-first.rst` gives
 release 1.0's breakdown, the expected saving of each measure and the first
-routed tops; `runs/clean-signoff-fifth.rst` gives the clean run below.
+routed tops; `runs/clean-signoff-fifth.rst` and
+`runs/clean-signoff-sixth.rst` give the two clean runs of the gated top.
 
 - Each `history_bank` gates its read-data and write-back registers behind
   two `clock_gate` cells, with enables from flops of its own
@@ -66,49 +68,42 @@ routed tops; `runs/clean-signoff-fifth.rst` gives the clean run below.
 - `make check-gate-activity` and its netlist run show that every gate
   closes (see the own checks below).
 - `make eco-top` repairs flat hold on the ECO'd levels to a floor of 3 ps.
+- `5_eco4` finds its setup swaps in a session of the slow corner alone,
+  as the sign-off times it, and reports the saved top one corner a
+  session.
 
-One `make signoff` from a fresh clone of commit f74f9f1, with
-`SIGNOFF_RUN_FLAGS=--record`, ran for 4 h 50 min and ended with 20 steps
-passed and 3 failed. It gave SIGNOFF PASS at `correlator_tile` (25 checks),
-`correlator_tile_eco` (27) and `correlator` (28), and every own check
-passed, flat timing on the closed and on the ECO'd levels among them. The
-power goal is met at 257.67 mW. `correlator_eco` gave SIGNOFF FAIL with 28
-checks passed and `frozen` stopped with the error "frozen.start is the
-final layout itself": `make eco-top` found no register under its hold floor
-(flat hold +4.2 ps at FF), so the top on the ECO'd tile is the closed top's
-database byte for byte, and the sign-off refuses to compare a layout with
-itself. The hand-off, which takes only levels with SIGNOFF PASS, and its
-SDC check then failed. Release runs from that build: SIGNOFF PASS
-`correlator_tile` (26 checks), `correlator_tile_eco` (28) and `correlator`
-(29); `correlator_eco`'s was not run. A hand-off written from the closed
-levels of the same build passed `make check-handoff-sdc` in all eight
-sessions.
+The release candidate is commit aba28fc. One `make signoff` from a fresh
+clone of it, with `SIGNOFF_RUN_FLAGS=--record`, gave SIGNOFF PASS at
+`correlator_tile` (25 checks), `correlator_tile_eco` (27) and `correlator`
+(28), and every own check on the closed levels passed, flat timing among
+them (record `runs/clean-signoff-sixth.rst`). The power goal is met at
+257.67 mW, and the top's setup at SS is +20.35 ps in its sign-off and
++20.4 ps in flat timing, against the target of +10 ps: `5_eco4` now finds
+its setup swaps in a session of the slow corner alone, which takes the same
+reference register for the port budgets as the sign-off, and swapped two
+cells to SLVT. Release runs from that build: SIGNOFF PASS
+`correlator_tile` (26 checks) and `correlator_tile_eco` (28); the release
+run of `correlator` was still running at this commit.
 
-f74f9f1 is not release 1.1, for two reasons.
+aba28fc is not yet release 1.1, because `correlator_eco` cannot pass.
+`make eco-top` found no register under its hold floor (flat hold +4.2 ps at
+FF on the ECO'd levels), so the top on the ECO'd tile is the closed top's
+database byte for byte, and the sign-off's `frozen` check stops with
+"frozen.start is the final layout itself". It is listed as a `tool:` row
+of `signoff/pending` (`correlator_eco:frozen`), and `make
+eco-top-unchanged` stands in: it passes only when the swap table is empty
+and the two databases are equal, and it is shown failing on a database that
+differs. The row was tried again on sign-off 1.6d before this run, with the
+same result. With the row, the top on the ECO'd tile reads SIGNOFF OPEN,
+not PASS, so `make signoff` reports the ECO'd top's run, the hand-off from
+the ECO'd levels and its SDC check as failed. The whole run of
+`correlator_eco` on this build passed every check it had reached and read
+`OPEN frozen` on the row; it was still running at this commit. A hand-off of
+the closed levels of the same build (`correlator_tile` and `correlator`,
+both SIGNOFF PASS) was written after the run, and `doc/integration.rst`
+gives its figures; its SDC check was running at this commit.
 
-- The top's setup at SS is +3.02 ps in its sign-off and +3.0 ps in flat
-  timing, against the target of +10 ps, on `readout_ready` to the FIFO's
-  read select. The flow timed that path at +25.5 ps, because a session with
-  both corners takes another reference register for the port budgets than
-  sign-off's session of one corner (record `runs/clean-signoff-fifth.rst`).
-  Commit d0894f0 makes `5_eco4` find its setup swaps in a session of the
-  slow corner alone; on a copy of this build it swapped two cells, and
-  sign-off's slack check then read +20.35 ps at SS and +6.18 ps at FF.
-- `correlator_eco` cannot pass `frozen` while the top's ECO swaps nothing.
-  This is listed as a `tool:` row of `signoff/pending`
-  (`correlator_eco:frozen`), and `make eco-top-unchanged` stands in: it
-  passes only when the swap table is empty and the two databases are equal
-  (shown failing on a database that differs). With the row, the top on the
-  ECO'd tile reads SIGNOFF OPEN, not PASS, so it is not signed off and the
-  hand-off from the ECO'd levels is refused until the sign-off accepts an
-  unchanged layout or the top's ECO has a swap to make.
-
-Release 1.1 needs one more clean `make signoff` of a commit with both
-changes, and SIGNOFF PASS at `correlator_eco`, which the `tool:` row keeps
-open for as long as the top's ECO has no swap to make and the sign-off
-refuses an unchanged layout.
-
-| figure | release 1.0 (89cb079) | candidate f74f9f1 |
+| figure | release 1.0 (89cb079) | candidate aba28fc |
 |---|---|---|
 | `power_mw` with the tiles | 285.81 | 257.67 |
 | `clock_power_mw` | 14.47 | 4.92 |
@@ -122,10 +117,10 @@ refuses an unchanged layout.
 | register mean of `clk` at SS and FF | 490.5 and 330.3 ps | 402.2 and 261.2 ps |
 | worst clock-pin slew at TT (limit 60 ps) | not read | 57.3 ps |
 | hold buffers (SRAM inputs, write-back, other registers, other logic) | 7,543 (4,622, 1,142, 1,055, 815) | 2,240 (350, 433, 1,139, 326) |
-| setup at SS and hold at FF, top sign-off | +19.85 and +3.22 ps | +3.02 and +6.18 ps |
-| setup at SS and hold at FF, flat timing on the closed levels | +19.8 and +3.2 ps | +3.0 and +4.0 ps |
-| setup at SS and hold at FF, `correlator_eco` sign-off | +19.85 and +3.22 ps | +3.02 and +6.18 ps (the closed top's database; run FAIL on `frozen`) |
-| setup at SS and hold at FF, flat timing on the ECO'd levels | +19.8 and +1.0 ps | +3.0 and +4.2 ps |
+| setup at SS and hold at FF, top sign-off | +19.85 and +3.22 ps | +20.35 and +6.18 ps |
+| setup at SS and hold at FF, flat timing on the closed levels | +19.8 and +3.2 ps | +20.4 and +4.0 ps |
+| setup at SS and hold at FF, `correlator_eco` sign-off | +19.85 and +3.22 ps | the closed top's database; run not finished at this commit |
+| setup at SS and hold at FF, flat timing on the ECO'd levels | +19.8 and +1.0 ps | hold +4.2 ps at FF (`make eco-top`'s flat run); `make flat-timing-eco` not yet run at this commit |
 | tile and ECO'd tile `power_mw` | 11.669 and 12.058 | 11.253 and 11.643 |
 
 The tiles' layout, netlists and slacks are release 1.0's. Their power is
@@ -135,7 +130,9 @@ the tiles' `history_*_rd` inputs toggle about half as often. A hold buffer
 is counted under every class of the loads at the end of its run (eight of
 the 2,240 end on two classes); the clock buffers count leaves, spines,
 chains, trunk, the SRAMs' own clock buffers and the 22 buffers of
-`ring_clk`'s stock tree, whose 14 dummy loads are the only ones left.
+`ring_clk`'s stock tree, whose 14 dummy loads are the only ones left. The
+first clean build of the gated top, commit f74f9f1, gave the same figures
+but setup +3.02 ps at SS (record `runs/clean-signoff-fifth.rst`).
 
 ## Status of release 1.0
 
@@ -179,17 +176,17 @@ Earlier figures are in `runs/runs.rst`.
 ## Targets and results
 
 Release 1.0's results come from its clean build (commit 89cb079), the
-candidate's from the clean build of f74f9f1 (record
-`runs/clean-signoff-fifth.rst`). Release 1.1 adds the targets of at least
+candidate's from the clean build of aba28fc (record
+`runs/clean-signoff-sixth.rst`). Release 1.1 adds the targets of at least
 +10 ps of setup at SS and +3 ps of hold at FF in the top's sign-off and in
 flat timing, on the closed and on the ECO'd levels, and a power of at most
 272 mW.
 
-| target | specification | release 1.0 (89cb079) | candidate f74f9f1 |
+| target | specification | release 1.0 (89cb079) | candidate aba28fc |
 |---|---|---|---|
 | core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +13.25 ps (SS), hold +3.50 ps (FF), 15,996 endpoints | the same |
-| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes; release 1.1: +10 ps and +3 ps | setup +19.85 ps (SS), hold +3.22 ps (FF), 59,208 endpoints | setup +3.02 ps (SS, `readout_ready` to `u_readout_fifo.read_select[13]`), misses +10 ps; hold +6.18 ps (FF); 59,432 endpoints |
-| flat timing, top and tiles | as above, across both levels | func setup +19.8 ps at SS, hold +3.2 ps at FF; `shift` passes | func setup +3.0 ps at SS (the same path), misses +10 ps; hold +4.0 ps at FF (inside `u_tile_0`); `shift` passes |
+| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes; release 1.1: +10 ps and +3 ps | setup +19.85 ps (SS), hold +3.22 ps (FF), 59,208 endpoints | setup +20.35 ps (SS, `readout_ready` to `u_readout_fifo.read_select[13]`); hold +6.18 ps (FF); 59,432 endpoints |
+| flat timing, top and tiles | as above, across both levels | func setup +19.8 ps at SS, hold +3.2 ps at FF; `shift` passes | func setup +20.4 ps at SS; hold +4.0 ps at FF (inside `u_tile_0`); `shift` passes |
 | port registers of the top | within 5% of the period (47.05 ps) of the mean | 33.3 ps at SS (sign-off) | 37.8 ps at SS (sign-off) |
 | tile clock alignment in the top | tile registers within 47 ps of the top's mean | 33.5 ps at SS, 31.9 ps at FF | 26.7 ps at SS, 13.6 ps at FF |
 | SRAM input hold | positive at FF with the 8 ps uncertainty | +3.7 ps at FF after the top's tree repair | +6.18 ps at FF (sign-off, `u_bank_odd_3` `wd_in[178]`) |
@@ -211,7 +208,7 @@ flat timing, on the closed and on the ECO'd levels, and a power of at most
 | coverage | 90% of lines and branches | tile 100% and 100%; top passed, figures not recorded | tile 100% and 100%; top 99.4% and 98.8% |
 | mutants | 85% of 30, 70% of 20 in control | tile 90% and 90%; top passed, figures not recorded | tile 90% and 90%; top 93.3% and 90% |
 | top cells | about 18,000 | 15,583 at synthesis and 28,874 final (7,543 hold buffers) | 13,575 at synthesis and 19,669 final (2,240 hold buffers) |
-| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS | ECO'd tile: the same, 11.64 mW, SIGNOFF PASS; top on it: no swap needed (flat hold +4.2 ps), 260.79 mW, SIGNOFF FAIL on `frozen` alone |
+| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS | ECO'd tile: the same, 11.64 mW, SIGNOFF PASS; top on it: no swap needed (flat hold +4.2 ps), SIGNOFF OPEN at best on the `tool:` row |
 
 ## What is closed and what is open
 
@@ -235,22 +232,22 @@ Closed in the power work: the gated RTL (bench 16 of 16, coverage and
 mutants pass on the top, the four survivors that hold a gate open set aside
 by the sign-off's own rule), the gate-activity check on the RTL and on the
 final netlists with its negatives, the designed `clk` tree, the power goal
-(257.67 mW in the whole sign-off of the clean build of f74f9f1), and on
-that build SIGNOFF PASS at `correlator_tile`, `correlator_tile_eco` and
-`correlator`, with every own check passing.
+(257.67 mW in the whole sign-off of the clean build of aba28fc), release
+1.1's setup target of +10 ps at SS (+20.35 ps in the top's sign-off, +20.4
+ps in flat timing), and on that build SIGNOFF PASS at `correlator_tile`,
+`correlator_tile_eco` and `correlator` in the whole runs and the release
+runs, with every own check on the closed levels passing. Each of the top's
+four surviving mutants has a directed test of its own.
 
 Open:
 
-- Release 1.1: the top's setup at SS is +3.02 ps in the sign-off of
-  f74f9f1 and +3.0 ps in flat timing, against +10 ps. The fix in `5_eco4`
-  (commit d0894f0) was run on a copy of that build only (+20.35 ps in
-  sign-off's slack check); a clean `make signoff` of a commit with it, and
-  the release runs from that build, are still to come.
-- `correlator_eco:frozen` (`tool:` row of `signoff/pending`): the sign-off
-  stops on `frozen` when the top's ECO swaps nothing, so the top on the
-  ECO'd tile reads SIGNOFF OPEN and the hand-off from the ECO'd levels is
-  refused; `make eco-top-unchanged` stands in. The hand-off and
-  `doc/integration.rst` still give release 1.0's figures.
+- Release 1.1 waits on `correlator_eco:frozen` (`tool:` row of
+  `signoff/pending`): the sign-off stops on `frozen` when the top's ECO
+  swaps nothing, so the top on the ECO'd tile reads SIGNOFF OPEN, its
+  release run cannot pass, and the hand-off from the ECO'd levels and its
+  SDC check fail in `make signoff`; `make eco-top-unchanged` stands in.
+  `doc/integration.rst` gives the hand-off of the closed levels of the
+  candidate's build.
 - The flow's stages before `5_eco4` time port paths with the reference
   register of a session with both corners, which is not sign-off's; only
   `5_eco4` repairs against sign-off's.
@@ -275,8 +272,11 @@ Open:
   gate and the tap masks were not copied.
 - Surviving mutants that no short test reaches are listed with their reasons
   in `runs/mutants-second.rst`, `runs/clean-signoff-first.rst` and, for the
-  gated top, `runs/clean-signoff-fifth.rst`. DRC is
-  sampled by the sign-off (382 of 1,908 windows at the top).
+  gated top, `runs/clean-signoff-fifth.rst`. The top's four survivors are
+  still survivors of the sign-off's draw, since the locked bench cannot
+  change. Their own directed tests reach the behaviour at a module's inputs
+  only, and the `window_closed` mutant cannot be seen at the top's ports at
+  all. DRC is sampled by the sign-off (382 of 1,908 windows at the top).
 
 ## Tools
 
