@@ -338,10 +338,9 @@ in a fresh ``sta`` session under the hand-off SDC with the netlist and
 Liberty alone, and fails if the worst setup or hold slack of the level or of
 any port differs by more than 0.1 ps. ``make check-handoff-sdc-negative``
 shows it failing on a tile SDC that has lost the setup budget of
-``count[0]``. On the hand-off of the closed levels of commit f74f9f1, whose
-views and SDC files give the same figures as aba28fc's, the check passed in
-all eight sessions, each level's hand-off SDC within 0.001 ps of the
-project's SDC. ``make signoff`` runs it only after a hand-off of the ECO'd
+``count[0]``. On the hand-off of the closed levels of commit aba28fc the
+check passed in all eight sessions, with the hand-off SDC within 0.002 ps of
+the project's SDC at every port. ``make signoff`` runs it only after a hand-off of the ECO'd
 levels, so for a hand-off of the closed levels you run it with the same
 settings as the hand-off.
 

@@ -270,5 +270,9 @@ levels went to a folder of its own::
 ``scripts/integration_figures.py`` read its views and SDC and the two
 runs' reports for ``doc/integration.rst``. Every figure equals the one of
 the closed-level hand-off of f74f9f1's build; the two flavour swaps of
-``5_eco4`` move no clock arrival. ``make check-handoff-sdc`` on it was
-running at this record's commit.
+``5_eco4`` move no clock arrival. ``make check-handoff-sdc`` on it, with
+the same settings, passed in all eight sessions::
+
+    handoff-sdc-check: correlator_tile shift fast handoff largest difference 0.0020 ps over 1200 figures
+    handoff-sdc-check: correlator shift fast handoff largest difference 0.0010 ps over 237 figures
+    handoff-sdc-check: pass, 8 sessions, logs in build/handoff_closed_check

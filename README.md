@@ -100,8 +100,9 @@ the ECO'd levels and its SDC check as failed. The whole run of
 `correlator_eco` on this build passed every check it had reached and read
 `OPEN frozen` on the row; it was still running at this commit. A hand-off of
 the closed levels of the same build (`correlator_tile` and `correlator`,
-both SIGNOFF PASS) was written after the run, and `doc/integration.rst`
-gives its figures; its SDC check was running at this commit.
+both SIGNOFF PASS) was written after the run, and its SDC check (`make
+check-handoff-sdc`) passed in all eight sessions; `doc/integration.rst`
+gives its figures.
 
 | figure | release 1.0 (89cb079) | candidate aba28fc |
 |---|---|---|
@@ -169,9 +170,10 @@ Earlier figures are in `runs/runs.rst`.
   levels passed. The scan shift of the ECO'd tile and the hand-off SDC
   check, which that commit's `make signoff` did not run, passed on the same
   build afterwards.
-- `doc/integration.rst` gives the figures of this build's ECO'd levels and
-  hand-off.
-- The RTL is frozen at 5abbe8a.
+- `doc/integration.rst` of commit 89cb079 gives the figures of this
+  build's ECO'd levels and hand-off; the file now gives the hand-off of
+  release 1.1's candidate.
+- The RTL of release 1.0 is frozen at 5abbe8a.
 
 ## Targets and results
 
