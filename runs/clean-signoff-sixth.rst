@@ -251,8 +251,10 @@ not applicable in a clone.
      - SIGNOFF PASS, 28 passed
      - 03:21 UTC, after the ECO'd tile's whole run, at 2 jobs
    * - ``correlator``
-     - running at this record's commit
-     - 03:21 UTC, at 4 jobs, beside the top's whole runs
+     - ended by the kernel for memory at 03:55 UTC, after 11 checks had
+       passed (its Python process held 21 GB); started again at 05:11 UTC
+     - 03:21 UTC, at 4 jobs, beside the top's whole run, ``make eco-top``
+       and the closed top's views
    * - ``correlator_eco``
      - not run: its whole run cannot pass while the ``tool:`` row stands
      -
