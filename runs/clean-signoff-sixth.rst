@@ -175,9 +175,25 @@ as on f74f9f1's build::
 
     OPEN  frozen       0 of 1 items passed, 113 s
 
-It was still running at this record's commit. With the row it can end
-SIGNOFF OPEN at best, and ``make signoff`` then reports the run, the
-hand-off from the ECO'd levels and its SDC check as failed.
+It ended in 5,374 s::
+
+    figures: ... power_mw=260.79 period_ns=0.941 setup_slack_ns=0.020351 hold_slack_ns=0.00618 ...
+    SIGNOFF OPEN correlator_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults, record
+
+Every other check passed, with the ECO'd tiles at 11.64 mW each. Flat timing
+on the ECO'd levels (``make flat-timing-eco``) passed:
+
+::
+
+    mode   corner      setup       hold  result
+    func   SS           20.4       19.7  pass
+    func   FF          192.1        4.2  pass
+    shift  SS         5073.4       19.7  pass
+    shift  FF         5378.0        4.2  pass
+
+``make handoff`` then refused the top on the ECO'd tile (``handoff: FAIL
+build/signoff/correlator_eco ended OPEN, not PASS``), and ``make
+check-handoff-sdc`` failed in all eight sessions on the missing files.
 
 Steps
 -----
@@ -202,14 +218,14 @@ Steps
      - 1,019 s
    * - tile ECO (``make eco``), ECO'd tile's scan shift
      - passed
-     - 5,003 s, passed
+     - 5,003 s, 70 s
    * - whole run ``correlator_tile_eco``
      - SIGNOFF PASS, 27 passed
      - 1,154 s
    * - four-state on the final netlists, top scan shift, ``check-loop``,
        ``check-final-top``, gate activity on the final netlists
      - passed
-     - passed (times at the end of the run)
+     - 1,002 s, 482 s, 9 s, 264 s, 989 s
    * - top parasitics, flat timing
      - passed
      - 1,113 s, 496 s
@@ -220,11 +236,19 @@ Steps
      - SIGNOFF PASS, 28 passed
      - 4,974 s
    * - whole run ``correlator_eco``
-     - running at this record's commit
+     - SIGNOFF OPEN, 28 passed, ``frozen`` open on the ``tool:`` row;
+       counted as failed
+     - 5,374 s
+   * - flat timing on the ECO'd levels
+     - passed
+     - 433 s
+   * - hand-off, hand-off SDC check
+     - failed (top on the ECO'd tile not signed off)
      -
-   * - flat timing on the ECO'd levels, hand-off, hand-off SDC check
-     - not yet run at this record's commit
-     -
+
+The run took 6 h 32 min, from 23:47 to 06:19 UTC, and ended with 20 steps
+passed and 3 failed (``signoff_correlator_eco``, ``handoff``,
+``check_handoff_sdc``).
 
 ``check-final-top`` gave port registers within 37.8 ps of the mean at SS
 and 18.9 ps at FF, and tile registers within 26.7 ps at SS and 13.6 ps at

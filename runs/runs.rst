@@ -521,5 +521,15 @@ area without taps and fill.
      - 0
      - clean (382 of 1,908 windows)
      - 4,776.6 (standard cells outside macros)
+   * - clean-signoff-sixth
+     - aba28fc
+     - top on the ECO'd tile
+     - clean make signoff, whole run with --record: SIGNOFF OPEN, 28 passed, frozen open on the tool: row (database equal to the closed top's); 260.79 mW
+     - +20.35
+     - 0
+     - +6.18
+     - 0
+     - clean (382 of 1,908 windows)
+     - 4,776.6 (standard cells outside macros)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -25,7 +25,7 @@ correlator_eco,hold_slack_ns,0.00618
 correlator_eco,max_delays_ns,10.941
 correlator_eco,period_ns,0.941
 correlator_eco,power_mw,260.789
-correlator_eco,setup_slack_ns,0.003023
+correlator_eco,setup_slack_ns,0.020351
 correlator_eco,synth_cells,13575
 correlator_eco,timed_endpoints,59432
 correlator_eco,wire_length_um,757547

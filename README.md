@@ -98,9 +98,12 @@ and the two databases are equal, and it is shown failing on a database that
 differs. The row was tried again on sign-off 1.6d before this run, with the
 same result. With the row, the top on the ECO'd tile reads SIGNOFF OPEN,
 not PASS, so `make signoff` reports the ECO'd top's run, the hand-off from
-the ECO'd levels and its SDC check as failed. The whole run of
-`correlator_eco` on this build passed every check it had reached and read
-`OPEN frozen` on the row; it was still running at this commit. A hand-off of
+the ECO'd levels and its SDC check as failed. So it did on this build: the
+whole run ended `SIGNOFF OPEN correlator_eco: 28 passed; open: frozen`
+(setup +20.35 ps, hold +6.18 ps, 260.79 mW with the ECO'd tiles), flat
+timing on the ECO'd levels passed (setup +20.4 ps at SS, hold +4.2 ps at
+FF), and `make signoff` ended after 6 h 32 min with 20 steps passed and 3
+failed (`signoff_correlator_eco`, `handoff`, `check_handoff_sdc`). A hand-off of
 the closed levels of the same build (`correlator_tile` and `correlator`,
 both SIGNOFF PASS) was written after the run, and its SDC check (`make
 check-handoff-sdc`) passed in all eight sessions; `doc/integration.rst`
@@ -122,8 +125,8 @@ gives its figures.
 | hold buffers (SRAM inputs, write-back, other registers, other logic) | 7,543 (4,622, 1,142, 1,055, 815) | 2,240 (350, 433, 1,139, 326) |
 | setup at SS and hold at FF, top sign-off | +19.85 and +3.22 ps | +20.35 and +6.18 ps |
 | setup at SS and hold at FF, flat timing on the closed levels | +19.8 and +3.2 ps | +20.4 and +4.0 ps |
-| setup at SS and hold at FF, `correlator_eco` sign-off | +19.85 and +3.22 ps | the closed top's database; run not finished at this commit |
-| setup at SS and hold at FF, flat timing on the ECO'd levels | +19.8 and +1.0 ps | hold +4.2 ps at FF (`make eco-top`'s flat run); `make flat-timing-eco` not yet run at this commit |
+| setup at SS and hold at FF, `correlator_eco` sign-off | +19.85 and +3.22 ps | +20.35 and +6.18 ps (the closed top's database; run OPEN on `frozen`) |
+| setup at SS and hold at FF, flat timing on the ECO'd levels | +19.8 and +1.0 ps | +20.4 and +4.2 ps |
 | tile and ECO'd tile `power_mw` | 11.669 and 12.058 | 11.253 and 11.643 |
 
 The tiles' layout, netlists and slacks are release 1.0's. Their power is
@@ -212,7 +215,7 @@ flat timing, on the closed and on the ECO'd levels, and a power of at most
 | coverage | 90% of lines and branches | tile 100% and 100%; top passed, figures not recorded | tile 100% and 100%; top 99.4% and 98.8% |
 | mutants | 85% of 30, 70% of 20 in control | tile 90% and 90%; top passed, figures not recorded | tile 90% and 90%; top 93.3% and 90% |
 | top cells | about 18,000 | 15,583 at synthesis and 28,874 final (7,543 hold buffers) | 13,575 at synthesis and 19,669 final (2,240 hold buffers) |
-| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS | ECO'd tile: the same, 11.64 mW, SIGNOFF PASS; top on it: no swap needed (flat hold +4.2 ps), SIGNOFF OPEN at best on the `tool:` row |
+| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS | ECO'd tile: the same, 11.64 mW, SIGNOFF PASS; top on it: no swap needed (flat hold +4.2 ps), 260.79 mW, SIGNOFF OPEN on `frozen` alone (`tool:` row) |
 
 ## What is closed and what is open
 
