@@ -168,14 +168,13 @@ closed top's database:
     unchanged: PASS no swap, build/correlator_eco/6_final.odb equals build/correlator/6_final.odb (SHA-256 a1bf2f2c...)
     eco-top-unchanged-negative: PASS, the check rejected a database other than the closed top's
 
-The whole run of ``correlator_eco`` started at 04:46 UTC. It passed
-``size``, ``structure``, ``design``, ``equiv``, ``bench``, ``placement``,
-``coverage`` and ``crossings`` and stopped ``frozen`` on the ``tool:`` row,
-as on f74f9f1's build::
+The whole run of ``correlator_eco`` started at 04:46 UTC, and ``frozen``
+stopped on the unchanged layout as on f74f9f1's build, open on the
+``tool:`` row::
 
     OPEN  frozen       0 of 1 items passed, 113 s
 
-It ended in 5,374 s::
+The run ended in 5,374 s::
 
     figures: ... power_mw=260.79 period_ns=0.941 setup_slack_ns=0.020351 hold_slack_ns=0.00618 ...
     SIGNOFF OPEN correlator_eco (not signed off): 28 passed; open: frozen; not applicable: lock, antenna, rebuilt, faults, record
