@@ -274,10 +274,12 @@ not applicable in a clone.
      - SIGNOFF PASS, 28 passed
      - 03:21 UTC, after the ECO'd tile's whole run, at 2 jobs
    * - ``correlator``
-     - ended by the kernel for memory at 03:55 UTC, after 11 checks had
-       passed (its Python process held 21 GB); started again at 05:11 UTC
-     - 03:21 UTC, at 4 jobs, beside the top's whole run, ``make eco-top``
-       and the closed top's views
+     - first run ended by the kernel for memory at 03:55 UTC, after 11
+       checks had passed (its Python process held 21 GB); second run
+       SIGNOFF PASS, 29 passed, setup +20.35 ps, 257.67 mW
+     - first 03:21 UTC, at 4 jobs, beside the top's whole run, ``make
+       eco-top`` and the closed top's views; second 05:11 UTC, at 4 jobs,
+       beside the whole run of ``correlator_eco`` (6,700 s)
    * - ``correlator_eco``
      - not run: its whole run cannot pass while the ``tool:`` row stands
      -

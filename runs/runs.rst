@@ -514,7 +514,7 @@ area without taps and fill.
    * - clean-signoff-sixth
      - aba28fc
      - top
-     - clean make signoff, whole run with --record: SIGNOFF PASS, 28 passed; 257.67 mW with the tiles; setup meets release 1.1's +10 ps
+     - clean make signoff, whole run with --record: SIGNOFF PASS, 28 passed; 257.67 mW with the tiles; setup meets release 1.1's +10 ps; release run SIGNOFF PASS, 29 passed
      - +20.35
      - 0
      - +6.18

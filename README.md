@@ -82,10 +82,9 @@ them (record `runs/clean-signoff-sixth.rst`). The power goal is met at
 its setup swaps in a session of the slow corner alone, which takes the same
 reference register for the port budgets as the sign-off, and swapped two
 cells to SLVT. Release runs from that build: SIGNOFF PASS
-`correlator_tile` (26 checks) and `correlator_tile_eco` (28). The first
-release run of `correlator`, beside the top's two whole runs, was ended by
-the kernel for memory after 11 checks had passed; a second one was started
-on the same build after them.
+`correlator_tile` (26 checks), `correlator_tile_eco` (28) and `correlator`
+(29, in a second release run, after the first was ended by the kernel for
+memory beside the top's two whole runs).
 
 aba28fc is not yet release 1.1, because `correlator_eco` cannot pass.
 `make eco-top` found no register under its hold floor (flat hold +4.2 ps at
