@@ -279,7 +279,7 @@ not applicable in a clone.
        SIGNOFF PASS, 29 passed, setup +20.35 ps, 257.67 mW
      - first 03:21 UTC, at 4 jobs, beside the top's whole run, ``make
        eco-top`` and the closed top's views; second 05:11 UTC, at 4 jobs,
-       beside the whole run of ``correlator_eco`` (6,700 s)
+       beside the whole run of ``correlator_eco`` (about 6,600 s)
    * - ``correlator_eco``
      - not run: its whole run cannot pass while the ``tool:`` row stands
      -
