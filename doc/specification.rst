@@ -367,6 +367,19 @@ in ``shift`` because it runs from an early leaf to a late one then seldom
 appears. Links longer than 30 um get a buffer beside their driver, so the
 chain's wire does not slow the flip-flop's functional loads.
 
+The top's chains 0 to 6 are also stitched a second time, once the ``clk``
+tree is built. The ``clk`` flip-flops are cut into the same seven bands of
+equal count from north to south, and each band is crossed from west to east
+leaf by leaf: the next leaf is taken from those whose centre lies within
+60 um of the westernmost leaf not yet on the chain, so that the chain still
+ends near its ``scan_out`` pin on the east edge, and of those it is the
+latest leaf that arrives at FF at most 3 ps after the leaf just left. Where
+every leaf of that window arrives later, the latest of the window starts a
+new descent. Within a leaf the flip-flops follow the nearest neighbour, and
+no chain ends on a synchronizer's first stage. Chain 7 keeps its first
+stitch, since the ``ring_clk`` tree is the stock builder's. Links longer
+than 30 um get a buffer beside their driver, as in the tile.
+
 =================== ================= ========================================
 top ports           chain             registers
 =================== ================= ========================================

@@ -531,5 +531,15 @@ area without taps and fill.
      - 0
      - clean (382 of 1,908 windows)
      - 4,776.6 (standard cells outside macros)
+   * - top-scan-restitch
+     - (flow after aba28fc, trial on aba28fc's build)
+     - top
+     - 4_cts to 6_final again with the scan restitch; whole run SIGNOFF PASS, 29 passed, no --record; 257.51 mW; 1,487 hold buffers
+     - +29.89
+     - 0
+     - +5.59
+     - 0
+     - clean (sampled)
+     - n/a
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -799,6 +799,9 @@ estimate_parasitics -placement
 report_top_clocks 4_cts_tapped
 report_path_classes 4_cts_tapped
 
+# Stitch the clk chains again by leaf
+source flow/correlator/scan_restitch.tcl
+
 # Repair slew, capacitance and fanout
 repair_design
 

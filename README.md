@@ -94,8 +94,10 @@ database byte for byte, and the sign-off's `frozen` check stops with
 of `signoff/pending` (`correlator_eco:frozen`), and `make
 eco-top-unchanged` stands in: it passes only when the swap table is empty
 and the two databases are equal, and it is shown failing on a database that
-differs. The row was tried again on sign-off 1.6d before this run, with the
-same result. With the row, the top on the ECO'd tile reads SIGNOFF OPEN,
+differs. The row was tried again on sign-off 1.6d before this run, and
+once more on the candidate's build in a later session (`signoff run
+signoff/correlator_eco.toml --only frozen` in its own folder), with the
+same result both times. With the row, the top on the ECO'd tile reads SIGNOFF OPEN,
 not PASS, so `make signoff` reports the ECO'd top's run, the hand-off from
 the ECO'd levels and its SDC check as failed. So it did on this build: the
 whole run ended `SIGNOFF OPEN correlator_eco: 28 passed; open: frozen`
@@ -257,9 +259,17 @@ Open:
 - The flow's stages before `5_eco4` time port paths with the reference
   register of a session with both corners, which is not sign-off's; only
   `5_eco4` repairs against sign-off's.
-- The top's scan chains are stitched before the tree, so links between
-  leaves of different arrival need hold buffers (1,131 of the 2,240 end at
-  other registers, nearly all at SI pins).
+- The top's scan chains were stitched before the tree, so links between
+  leaves of different arrival needed hold buffers (1,139 of aba28fc's 2,240
+  end at other registers, nearly all at SI pins). The flow after aba28fc
+  stitches chains 0 to 6 again by clock leaf in `4_cts`
+  (`flow/correlator/scan_restitch.tcl`). A trial from a copy of aba28fc's
+  build (`4_cts` onwards, record `runs/top-scan-restitch.rst`) gave 1,487
+  hold buffers (266 at other registers), SIGNOFF PASS `correlator` with 29
+  checks (setup +29.89 ps, hold +5.59 ps, 257.51 mW), and passing own checks
+  on the closed levels. That trial is not a clean run; the ECO'd top's whole
+  run and flat timing on the ECO'd levels were not made on it, so the
+  release candidate's figures above remain aba28fc's.
 - The designed tree leaves its spines up to 25 ps from the tiles' register
   arrival at SS and 15 ps at FF, because long spine wires scale less from FF
   to SS than the tiles' own tree; the top's port registers spread over
