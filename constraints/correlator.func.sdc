@@ -13,9 +13,12 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] environment.sdc]
 
-# Typical-only SRAM
+# Typical-only SRAM: its arcs and its setup and hold checks are derated by 10%,
+# so that the library's 50 ps checks are timed as 55 ps.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeram7_256x256]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeram7_256x256]
 
 # Budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

@@ -146,10 +146,15 @@ module window_control (
 
         active_row = row_valid & running_next & ~waiting_next;
 
-        // Stop marks the frame of this row as the last
+        // Stop marks the frame of this row as the last, and ends at once an
+        // acquisition that waits for a frame start
         if (stop_row) begin
             pending_next = 1'b0;
-            if (running_next) begin
+            if (running_next & waiting_next) begin
+                running_next = 1'b0;
+                waiting_next = 1'b0;
+                last_next = 1'b0;
+            end else if (running_next) begin
                 last_next = 1'b1;
             end
         end
