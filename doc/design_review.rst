@@ -133,9 +133,10 @@ the power of the tile's own run.
    * - S3
      - first window after a core reset can take the wrong length
      - moderate
-     - The configuration arrives 35 to 45 ``clk`` cycles after the reset ends
-       (two to three ``ring_clk`` cycles to see the end, then the transfer),
-       and a ``window_start`` and a frame start can come sooner.
+     - The configuration arrives about 65 to 80 ``clk`` cycles after the first
+       edge at which inputs are honoured (31 cycles to the core's first status,
+       three to four ``ring_clk`` cycles for the ring to see it, then the
+       transfer), and a ``window_start`` and a frame start can come sooner.
      - A ``window_start`` stays pending until the core holds a configuration.
      - bench run ``test=resets`` (``window_start`` in the first cycle after a
        core reset) and ``test=r4``

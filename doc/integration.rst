@@ -84,12 +84,13 @@ three SPEF files of a level hold the same values.
      - 0 C
      - hold
 
-The kit's ``fakeram7_256x256`` has a typical view only. Every SDC derates it
-by 10% at each corner (0.90 early, 1.10 late), and figures that rest on it
-are estimates. The tile's clock gates are timed with sign-off's mended copy
-of the kit's sequential Liberty, whose falling arc of ``ICGx1`` has no
-condition; with the stock file the timer disables the gate's rising arc.
-Use the same copy (``liberty/`` in the sign-off folder of
+The kit's ``fakeram7_256x256`` has a typical view only. Every SDC derates its
+arcs by 10% at each corner (0.90 early, 1.10 late) and its setup and hold
+checks by 10% (1.10 early and late), so the 50 ps checks are timed as 55 ps.
+Figures that rest on the SRAM are estimates. The tile's clock gates are timed
+with sign-off's mended copy of the kit's sequential Liberty, whose falling arc
+of ``ICGx1`` has no condition; with the stock file the timer disables the
+gate's rising arc. Use the same copy (``liberty/`` in the sign-off folder of
 ``correlator_tile``) when you time the tile's netlist.
 
 Clocks
@@ -223,9 +224,12 @@ the insertion delay, as the top does for the tiles, brings the budgets back
 to those of the first column.
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
-5 fF. Inputs other than the clocks keep their setup and hold checks, and the
-scan ports keep theirs in ``func`` too, because ASAP7's ``SDFH`` checks its
-SI pin whatever ``scan_en`` holds.
+5 fF. The top's timing views take setup at an input slew of 80 ps and hold at
+none, and every input but ``clk`` and ``ring_clk`` carries 80 ps as its
+``max_transition``, so the chip must keep the slew of each such input at or
+under 80 ps. Inputs other than the clocks keep their setup and hold checks,
+and the scan ports keep theirs in ``func`` too, because ASAP7's ``SDFH``
+checks its SI pin whatever ``scan_en`` holds.
 
 .. list-table:: Top ports in ``func``, delays in ps
    :header-rows: 1
@@ -585,5 +589,5 @@ and its rules are in Machakos-COR interface, section Register ring.
 
 A write that ends 16 or more ``ring_clk`` cycles before a window's first
 frame start applies to that window. After a core reset the configuration
-reaches the core about 35 to 45 ``clk`` cycles later, and a pending
-``window_start`` waits for it.
+reaches the core about 65 to 80 ``clk`` cycles after the first edge at which
+the core honours its inputs, and a pending ``window_start`` waits for it.

@@ -156,8 +156,10 @@ frame numbering runs on across windows, so later windows see every lag filled.
 in this order within one edge:
 
 #. ``window_stop``: during an acquisition, the frame of the row sampled at the
-   same edge becomes the last frame of the acquisition. If a start is pending,
-   it is cancelled. Otherwise it has no effect.
+   same edge becomes the last frame of the acquisition. While the block waits
+   for the row 0 that follows a missing frame start, the acquisition counts as
+   running, so a ``window_stop`` ends it at once (status bit 1 falls). If a
+   start is pending, it is cancelled. Otherwise it has no effect.
 #. ``window_start``: if no acquisition runs, or the running one has its last
    frame set, a start becomes pending. Otherwise it has no effect.
 
@@ -180,8 +182,7 @@ discarded. It is not read out and takes no sequence number. The acquisition
 restarts with frame 0 at the row 0 that resynchronizes the block, unless its
 last frame was set, in which case it ends. A pending start then begins at that
 same row 0, and its first header has bit 61 clear, because bit 61 marks only
-the restart of a running acquisition. While the block waits for that row 0 the
-acquisition counts as running, so a ``window_stop`` ends it.
+the restart of a running acquisition.
 
 Correlation
 -----------
@@ -259,7 +260,9 @@ window is 249 words.
    * - 63
      - 1
    * - 62
-     - stopped: the window was closed by ``window_stop``
+     - stopped: set when ``window_stop`` ended the window before it reached
+       its length, clear when the stop falls in the frame that completes the
+       length
    * - 61
      - restarted: the window's acquisition began at a framing-error restart
    * - 60
@@ -312,9 +315,10 @@ in the same cycle. With ``readout_ready`` held high, the words of one window
 leave on consecutive cycles.
 
 The correlator itself never stalls. If a window ends before every word of the
-previous window has entered the readout FIFO (16 words deep), the new window
-is skipped: its sums are lost, the shadows keep the window being read, the
-overrun count increments and the next header has bit 60 set. Bit 63 is set in
+previous window has entered the readout FIFO (16 words and the port's output
+register, 17 in all), the new window is skipped: its sums are lost, the
+shadows keep the window being read, the overrun count increments and the next
+header has bit 60 set. Bit 63 is set in
 every header and clear in every result word, so after a cut readout you can
 find the next header.
 
@@ -334,7 +338,8 @@ exactly five flits:
    * - 0
      - bit 7 = 0, bits 6 to 0 = hop count
    * - 1
-     - bit 7 = 1 for a write, 0 for a read; bits 3 to 0 = register
+     - bit 7 = 1 for a write, 0 for a read, bits 6 to 4 ignored, bits 3 to 0
+       alone name the register
    * - 2, 3, 4
      - data bits 7 to 0, 15 to 8 and 23 to 16
 
@@ -346,8 +351,10 @@ carry the register's contents in place of the request's data. For a write,
 they carry the request's data, and the register takes it in the cycle after
 the packet ends, provided the packet had exactly five flits. The node acts on
 no packet of another length, but passes it on with flit 0 changed by the same
-rules. Writes to read-only or unused registers are ignored, and reads of
-unused registers return 0.
+rules. In a read addressed to the node, flits 2 to 4, where present, still
+carry the register as for a read, and every other flit passes unchanged.
+Writes to read-only or unused registers are ignored, and reads of unused
+registers return 0.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -371,8 +378,9 @@ unused registers return 0.
      - control
      - read, write
      - 0
-     - 0 = clear status: clears the framing-error bit and the overrun count
-       in the core once, reads 0
+     - 0 = clear status, which clears the framing-error bit and the overrun
+       count in the core once. Bits 23 to 1 are ignored, and the whole
+       register reads 0
    * - 3
      - status
      - read
@@ -385,10 +393,13 @@ The window length and control registers pass to the core as one
 configuration transfer. A transfer starts after a write to either register,
 after a ring reset, and whenever the status shows that the core holds no
 configuration. The core's status passes to the ring continuously, so the
-status register is at most about 10 ``ring_clk`` cycles old. A write packet
-that ends 16 or more ``ring_clk`` cycles before a window's first frame start
-applies to that window. One that ends later applies to that window or the
-next one.
+status register is at most about 10 ``ring_clk`` cycles old. A reset of either
+side interrupts the status transfer, so until about 10 ``ring_clk`` cycles
+after a ring reset ends, or about 80 ``clk`` cycles after a core reset ends,
+the status register can read its reset value or the status from before the
+reset. A write packet that ends 16 or more ``ring_clk`` cycles before a
+window's first frame start applies to that window. One that ends later
+applies to that window or the next one.
 
 Resets
 ------
@@ -548,6 +559,9 @@ Accesses that meet
      - the frame start passes and the start stays pending
    * - a window end while the previous window is still being read
      - overrun, as under Readout
+   * - a status clear that takes effect at the edge of a framing error or an
+       overrun
+     - the new event is kept (framing-error bit set, overrun count 1)
    * - an early frame start in the last frame of a window
      - the window is discarded
    * - a missing frame start after row 511 of a window's last frame

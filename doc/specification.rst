@@ -225,8 +225,9 @@ the request being issued. A stalled port therefore cannot lose a word. With
 ``readout_ready`` held high a slot freed at edge t is counted at that edge,
 its refill is issued at edge t + 1, written at edge t + 12 and can leave at
 edge t + 13. Each slot is out of use for 13 cycles per word, so one word per
-cycle needs at least 13 slots. The 16-word FIFO (counting its output register)
-covers this with 3 to spare (Machakos-COR design review, R3).
+cycle needs at least 13 slots. The FIFO's 16 entries, not counting the port's
+output register, cover the 13 needed with 3 to spare (Machakos-COR design
+review, R3).
 
 A window is 1 + 8 x 31 = 249 words. At one word per cycle it has entered the
 FIFO about 249 + 12 = 261 cycles after the copy, well inside the 512-cycle
@@ -262,12 +263,14 @@ to three edges of the receiving clock, so one handshake takes about 6
 without pause, which keeps the status register at most about 10 ``ring_clk``
 cycles old.
 
-After a core reset the core's first status transfer reports no configuration.
-The ring learns of it two to three ``ring_clk`` cycles after the reset ends,
-and the configuration transfer then takes about one more ``ring_clk`` cycle
-and a few ``clk`` cycles. The configuration therefore arrives about 35 to 45
-``clk`` cycles after the core reset ends, which is why a pending start waits
-for it.
+After a core reset the core holds off its first status transfer for 31
+``clk`` cycles, so that the held status bus stays still while the ring can
+still capture on a request from before the reset. That first status reports
+no configuration. The ring learns of it three to four ``ring_clk`` cycles
+later, and the configuration transfer then takes one more ``ring_clk`` cycle
+and three ``clk`` cycles. The configuration therefore arrives about 65 to 80
+``clk`` cycles after the first edge at which the core honours its inputs,
+which is why a pending start waits for it.
 
 =================== ======================== ============================ ==================
 crossing            direction                scheme                       bound
