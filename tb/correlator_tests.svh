@@ -421,6 +421,8 @@
   // Framing errors while idle and in acquisitions
   task automatic test_framing();
     int a;
+    int earlier;
+    int reads;
 
     watchdog_ns = 100000.0;
     pattern_seed = seed * 31 + 3;
@@ -491,6 +493,41 @@
     ring_write(2, 24'h000001);
     wait_ns(WRITE_NS + STATUS_NS + 100.0);
     check_status("after the last clear", 24'h000004, 24'h000007);
+
+    phase("window_stop 20 rows after a missing frame start, two-frame windows");
+    set_length(2);
+    earlier = windows_checked;
+
+    // Start at row 100, miss the frame start after acquisition frame 3
+    start_frame = stream_frame + 1;
+    start_row = 100;
+    wait_running();
+    a = acq_stream_frame;
+    frame_rows_override[a + 3] = ROWS + 1500;
+    stop_frame = a + 3;
+    stop_row = ROWS + 20;
+
+    // Start again while the sensor still sends no frame start
+    start_frame = a + 3;
+    start_row = ROWS + 1100;
+
+    // Read the status from 300 cycles after the stop until the frame start
+    wait_stream(a + 3, ROWS + 20 + 300);
+    reads = 0;
+    while (stream_frame == a + 3 && stream_row < ROWS + 1350) begin
+      check_status("in the wait after the stop", {8'(m_last_seq), 16'h0005}, 24'hFF0007);
+      reads++;
+    end
+    note($sformatf("%0d status reads between the stop and the frame start", reads));
+
+    // Take the pending start at the next frame start
+    wait_running();
+    if (acq_stream_frame != a + 4)
+      fail($sformatf("acquisition after the stop began in stream frame %0d, expected %0d", acq_stream_frame, a + 4));
+    wait_acquisition(1, pick(50, 400));
+    stop_now();
+    wait_idle();
+    expect_checked(earlier, 3, "stop in the wait and the start after it");
   endtask
 
   // Windows skipped while the port stalls
