@@ -8,6 +8,7 @@ log_dir=build/signoff_logs
 jobs=${SIGNOFF_JOBS:-8}
 tile_jobs=${SIGNOFF_TILE_JOBS:-4}
 run_flags=${SIGNOFF_RUN_FLAGS:-}
+top_side_by_side=${SIGNOFF_TOP_SIDE_BY_SIDE:-0}
 top_parasitics=build/signoff/correlator_parasitics
 passed=0
 failed=0
@@ -130,17 +131,25 @@ step flat_timing make flat-timing TOP_SIGNOFF=$top_parasitics
 # Build the top on the ECO'd tile beside the top's own run
 # The top's ECO times the closed top flat on the ECO'd tile, and the top's
 # run needs the ECO'd tile's run for its levels check. A top's whole run
-# takes over 20 GB at its peak, so the two top runs follow each other.
+# takes over 20 GB at its peak, so the two top runs follow each other unless
+# SIGNOFF_TOP_SIDE_BY_SIDE=1 is given on a machine with 48 GB or more.
 if [ $eco_built -eq 1 ]; then
     collect signoff_correlator_tile_eco
     step top_eco make eco-top eco-top-count eco-top-unchanged-negative TOP_ECO_FROZEN_SIGNOFF=$top_parasitics
+    if [ "$top_side_by_side" = 1 ] && [[ " ${failures[*]} " != *" top_eco "* ]]; then
+        begin signoff_correlator_eco whole_run correlator_eco $jobs
+    fi
 fi
 collect signoff_correlator
 for name in correlator_tile correlator; do
     grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
 done
 if [ $eco_built -eq 1 ] && [[ " ${failures[*]} " != *" top_eco "* ]]; then
-    step signoff_correlator_eco whole_run correlator_eco $jobs
+    if [ "$top_side_by_side" = 1 ]; then
+        collect signoff_correlator_eco
+    else
+        step signoff_correlator_eco whole_run correlator_eco $jobs
+    fi
     for name in correlator_tile_eco correlator_eco; do
         grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
     done

@@ -329,7 +329,9 @@ for the top on the ECO'd tile, so that flat timing and `make eco-top
 eco-top-count` go on beside the top's own whole run. The whole run of
 `signoff/correlator_eco.toml`, flat timing on the ECO'd tile (`make
 flat-timing-eco`), the hand-off from the ECO'd levels and its SDC check
-(`make check-handoff-sdc`) follow the top's run, because a top's whole run takes over 20 GB of memory at its peak. It
+(`make check-handoff-sdc`) follow the top's run, because a top's whole run takes over 20 GB of memory at its peak.
+With `SIGNOFF_TOP_SIDE_BY_SIDE=1`, on a machine of 48 GB, the ECO'd top's
+whole run starts once `make eco-top` has passed, beside the top's own. It
 fails unless every step passes. The top runs take 8 cores (`SIGNOFF_JOBS`),
 the tile's 4 (`SIGNOFF_TILE_JOBS`), and `SIGNOFF_RUN_FLAGS` passes flags such
 as `--record` or `--release` to every whole run. The top's build needs about 22 GB of memory at its peak in
