@@ -21,6 +21,29 @@ the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
 south-east. The routed tile is in `runs/tile-layout.png`; its picture from
 this build is identical to the one of 7b61014.
 
+## Repair after aba28fc (in progress)
+
+Three faults of the release 1.1 candidate (aba28fc) are mended, and the top
+is laid out and signed off again from the mended sources.
+
+- A `window_stop` while the block waits for the row 0 that follows a
+  missing frame start ends the acquisition at once, so status bit 1 falls
+  from the next status transfer (`rtl/window_control.v`). The bench's
+  `framing` run reads the status after such a stop and fails on the
+  RTL of aba28fc.
+- Both mode SDCs of the top derate the SRAM's setup and hold checks by 10%
+  (`set_timing_derate -cell_check 1.10`), so the 50 ps checks are timed as
+  the specification's 55 ps. aba28fc was timed against 50 ps, so its
+  SRAM-input hold of +6.18 ps at FF stands at about +1.2 ps against 55 ps.
+- The top's timing views are taken at 80 ps of input slew for setup and at
+  none for hold, and each input but the clocks carries 80 ps as its
+  `max_transition` (`flow/correlator/abstract.tcl`).
+
+The testbench sources are no longer locked. The SRAM model, the bench data
+and the limits stay locked. A clean `make signoff` of the mended sources
+has not yet been recorded, so every figure below is of aba28fc or of
+release 1.0, built before the repair.
+
 ## Release 1.0
 
 Release 1.0 is commit 89cb079 (local tag `v1.0`). One `make signoff` from
@@ -44,7 +67,7 @@ and its own power run gave 11.669 mW again.
 ## Release 1.1 (in progress)
 
 Release 1.1 lowers the top's power with function, outline, pins and tile
-unchanged. The testbench, its SRAM model and its bench data are locked for
+unchanged. The testbench, its SRAM model and its bench data were locked for
 this work. Power is judged by the sign-off on the workload at TT, with a
 goal of at most 272 mW in `signoff/correlator.toml` and
 `signoff/correlator_eco.toml`. The record `runs/top-power-first.rst` gives
