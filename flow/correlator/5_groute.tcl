@@ -192,13 +192,22 @@ puts "groute: $line"
 close $table
 
 # Repair setup and slew on the global routes
-# Each repair is legalized and rerouted incrementally. The slew margin of
-# 20% covers the scan links between bank registers, which reached 0.44 ns
-# at SS on the first routed top against the 0.32 ns limit.
+# The routes are not updated while the repairs run, because the incremental
+# router's usage underflowed (GRT-0228, usage 65535) when repair_timing undid
+# a move. A net that a repair makes has no route and reads as ideal, so no
+# buffer is removed, and the top is routed again and repaired a second time
+# on the new routes. The slew margin of 20% covers the scan links between
+# bank registers, which reached 0.44 ns at SS on the first routed top against
+# the 0.32 ns limit.
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+global_route -allow_congestion
+puts [format "groute: routed after the first repair at %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
 
 # Repair hold with placement parasitics
 # Timed on the global routes, the register tree arrives 112 ps later than
@@ -212,7 +221,10 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 10
 detailed_placement
-global_route -end_incremental -allow_congestion
+
+# Route the repaired top globally again
+global_route -allow_congestion
+puts [format "groute: routed again at %.0f s" [expr {([clock milliseconds] - $stage_start) / 1000.0}]]
 check_placement -verbose
 
 # Report the tree and timing on placement parasitics
