@@ -1,0 +1,109 @@
+Seventh make signoff: the mended sources
+========================================
+
+This record covers the first build of the mended sources: the window stop
+in the wait for row 0 (commit 3b1e079, with its bench case in ea81f6c), the
+SRAM's setup and hold checks derated to 55 ps in both mode SDCs, and the
+top's views taken at 80 ps of input slew. ``make signoff`` ran from the
+checkout at commit b1e6eb7 with ``SIGNOFF_RUN_FLAGS=--record``,
+``SIGNOFF_TOP_SIDE_BY_SIDE=1`` and ``SIGNOFF_JOBS=7``, on an empty build
+folder, on a machine of 15 cores and 47 GB. The tile had been built and its
+views written beforehand by ``make tile abstract`` from the same sources
+(2,178 s), so the run's own tile step found nothing to do.
+
+Tile and ECO'd tile
+-------------------
+
+The tile's sources did not change, and the tile came out as in release 1.0
+and aba28fc::
+
+    SIGNOFF PASS correlator_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    figures: ... power_mw=11.253 period_ns=0.941 setup_slack_ns=0.013253 hold_slack_ns=0.003499 timed_endpoints=15996 ...
+
+The whole run took 1,009 s. ``check-final-tile`` and the tile's scan shift
+passed, as did the four-state run on the RTL and the reset race. The tile
+ECO (``make eco``, 4,192 s) passed its checks with chains of 955, 955, 955
+and 958 flops. Its whole run was started by hand after ``make signoff`` had
+stopped, with ``--record``::
+
+    SIGNOFF PASS correlator_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=11.643 period_ns=0.941 setup_slack_ns=0.019243 hold_slack_ns=0.003708 timed_endpoints=16560 ...
+
+``make scan-shift-tile-eco`` passed after it.
+
+The top's global route
+----------------------
+
+The top's ``4_cts`` gave setup +5.7 ps at SS and hold +5.1 ps at FF on
+placement estimates, with 373 hold buffers. The SRAM inputs held +10.7 ps
+at FF against the derated 55 ps checks, from the 50 ps lead of the SRAMs'
+clock at FF. The scan restitch gave chains of 1,447 and 1,448 flops with at
+most one link in a chain more than 3 ps late.
+
+``5_groute`` then stopped. Timed on the global routes, 30 endpoints in
+``u_bank_even_7`` missed setup by up to 120.5 ps, all from
+``u_history_sequencer.row_number`` across the die, where one routed segment
+took 150 ps (the same path held +10.3 ps on placement estimates).
+``repair_timing``, run inside ``global_route -start_incremental``, ended
+with::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (498, 602) usage=65535 limit=3300
+
+a wrapped usage count of the incremental router after the repair undid a
+move, as in OpenROAD issue 10254 (3D edge usage underflow while
+repair_timing restores guides). ``make signoff`` ended with the top's build
+failed and 7 steps passed.
+
+The stage now repairs on the routes of a plain ``global_route`` and routes
+the top again after each pass (commit c75eaf3). A first form of the fix,
+with one pass, removed 21 buffers, because a net that a repair makes has no
+route and reads as ideal, and left -61.5 ps with a 995 ps slew on placement
+estimates. Buffer removal is now skipped, and a second pass on the new
+routes repairs what the first misjudged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``5_groute``
+     - stopped run
+     - one pass
+     - two passes (c75eaf3)
+   * - setup on global routes before, after the repairs (ps)
+     - -120.5, stopped
+     - -120.5, +6.3
+     - -120.5, +7.0, then +6.2
+   * - buffers removed, resized, inserted by the setup repair
+     - stopped
+     - 21, 64, 19
+     - 0, 95, 2, then 0, 10, 3
+   * - setup and hold on placement estimates at the end (ps)
+     - not reached
+     - -61.5, +10.0
+     - +4.4, +10.0
+   * - hold buffers in the top
+     - not reached
+     - 455
+     - 455
+   * - SRAM-input hold at FF (ps)
+     - not reached
+     - +10.7
+     - +11.1
+   * - stage time (s)
+     - stopped at about 200
+     - 299
+     - 319
+
+The first global route had no overflow in any gcell.
+
+The top's stages after the global route
+---------------------------------------
+
+``make top`` was started again from ``5_groute`` on c75eaf3. Its stages
+after the global route have no figures in this record yet.
+
+What was not run
+----------------
+
+The top's whole runs, flat timing, the top's gate-level checks, ``make
+eco-top``, the hand-off and its SDC check were not run on the mended
+sources.

@@ -40,9 +40,19 @@ is laid out and signed off again from the mended sources.
   `max_transition` (`flow/correlator/abstract.tcl`).
 
 The testbench sources are no longer locked. The SRAM model, the bench data
-and the limits stay locked. A clean `make signoff` of the mended sources
-has not yet been recorded, so every figure below is of aba28fc or of
-release 1.0, built before the repair.
+and the limits stay locked.
+
+The first `make signoff` of the mended sources (commit b1e6eb7, record
+`runs/clean-signoff-seventh.rst`) gave SIGNOFF PASS at `correlator_tile`
+(26 checks, setup +13.25 ps, hold +3.50 ps, 11.253 mW) and, in a whole run
+made after it, at `correlator_tile_eco` (28 checks, setup +19.24 ps, hold
++3.71 ps), the same figures as aba28fc's. The top's build stopped in
+`5_groute` on an underflow of the incremental global router (GRT-0228)
+while `repair_timing` mended a setup miss of -120.5 ps on the global routes.
+Commit c75eaf3 repairs on the routes of plain global routes in two passes.
+The top's build from that commit is not finished, and the top has not been
+signed off on the mended sources, so every top figure below is of aba28fc
+or of release 1.0, built before the repair.
 
 ## Release 1.0
 
@@ -311,9 +321,10 @@ Open:
   gate and the tap masks were not copied.
 - Surviving mutants that no short test reaches are listed with their reasons
   in `runs/mutants-second.rst`, `runs/clean-signoff-first.rst` and, for the
-  gated top, `runs/clean-signoff-fifth.rst`. The top's four survivors are
-  still survivors of the sign-off's draw, since the locked bench cannot
-  change. Their own directed tests reach the behaviour at a module's inputs
+  gated top, `runs/clean-signoff-fifth.rst`. The top's four survivors
+  were survivors of the sign-off's draw on aba28fc. In the function checks
+  of commit ea81f6c the draw left three (accumulator `shadow[29]`, header
+  frame count bit 14 and `config_take`). Their own directed tests reach the behaviour at a module's inputs
   only, and the `window_closed` mutant cannot be seen at the top's ports at
   all. DRC is sampled by the sign-off (382 of 1,908 windows at the top).
 
