@@ -541,5 +541,35 @@ area without taps and fill.
      - 0
      - clean (sampled)
      - n/a
+   * - clean-signoff-seventh
+     - b1e6eb7
+     - tile
+     - make signoff of the mended sources, whole run with --record: SIGNOFF PASS, 26 passed; ECO'd tile SIGNOFF PASS, 28 passed
+     - +13.25
+     - 0
+     - +3.50
+     - 0
+     - clean
+     - 3,432.5
+   * - clean-signoff-seventh
+     - b1e6eb7
+     - top
+     - 5_groute stopped on GRT-0228 in the incremental repair; figures of 4_cts on placement estimates
+     - +5.7
+     - 0
+     - +5.1
+     - n/a
+     - n/a
+     - n/a
+   * - clean-signoff-seventh
+     - c75eaf3
+     - top
+     - 5_groute in two repair passes on plain global routes, then 5_route; figures of 5_groute on placement estimates
+     - +4.4
+     - 0
+     - +10.0
+     - 0
+     - 0 router violations
+     - n/a
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
