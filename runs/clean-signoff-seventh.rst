@@ -98,12 +98,63 @@ The first global route had no overflow in any gcell.
 The top's stages after the global route
 ---------------------------------------
 
-``make top`` was started again from ``5_groute`` on c75eaf3. Its stages
-after the global route have no figures in this record yet.
+``make top`` ran again from ``5_groute`` on c75eaf3 and reached GDS. The
+stages from ``4_place`` took 7,788 s (``5_route`` 2,067 s with 0 router
+violations, ``5_eco`` 2,125 s, ``5_eco3`` 2,089 s, peak 20.2 GB). Figures of
+the flow's timer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - hold at FF (ps)
+     - note
+   * - ``5_groute`` (placement estimates)
+     - +4.4
+     - +10.0
+     - 455 hold buffers
+   * - ``5_eco`` (extracted)
+     - +29.8
+     - +3.2
+     - 2,048 cells added, 0 router violations
+   * - ``5_eco3``
+     - +26.7
+     - +4.5
+     - 33 hold buffers, 0 router violations
+   * - ``5_eco4`` (one corner a session)
+     - +21.7 at SS alone
+     - +4.5 at FF alone
+     - 
+   * - ``6_final``
+     - +34.8
+     - +4.2
+     - 
+
+``scripts/hold_buffer_table.tcl`` on ``6_final`` counted 2,526 hold
+buffers: 1,328 at SRAM inputs, 654 at write-back registers, 262 at other
+registers and 285 at other logic (aba28fc: 2,240 with 350 at SRAM inputs;
+the trial of the scan restitch: 1,487 with 456). The SRAM inputs take the
+most, because their hold is now checked against 55 ps.
+
+``make check-final-top`` passed every item: port registers of ``clk`` within
+38.1 ps of the register mean at SS (418.6 ps) and 22.9 ps at FF (272.3 ps),
+tile registers within 31.7 ps at SS and 16.7 ps at FF, 438 SLVT cells of
+20,063 (2.18%), keep-out clear, channels 9.86 um. ``make check-loop`` read 5
+cycles at all 16 banks.
+The top's scan shift and flat timing were started on this build; their
+results are not in this record.
 
 What was not run
 ----------------
 
-The top's whole runs, flat timing, the top's gate-level checks, ``make
-eco-top``, the hand-off and its SDC check were not run on the mended
-sources.
+The top's whole runs of ``correlator`` and ``correlator_eco``, ``make
+eco-top``, the four-state and gate-activity runs on the top's final
+netlists, flat timing on the ECO'd levels, the top's views (the first at 80
+ps of input slew), the hand-off and its SDC check were not run on this
+build. The top's views were written once from ``5_groute.odb`` with
+placement estimates in place of extraction, in a scratch copy of
+``flow/correlator/abstract.tcl``, only to see that 120 signal inputs get
+``max_transition : 80``; that view was not used. ``signoff run --early``
+on ``5_groute.odb`` passed ``constrained``, ``sdc`` and ``exceptions``
+with the derated SRAM checks.

@@ -12,10 +12,10 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 
 ![Routed top](runs/top-layout.png)
 
-The routed top, 524.4 x 358.0 um, drawn on M2 to M6 from the GDS of the
-clean build of commit f74f9f1 (record `runs/clean-signoff-fifth.rst`, drawn
-by `flow/correlator_tile/draw_gds.py`; the floorplan is release 1.0's, and
-the build of aba28fc differs from it only in the flavour of two cells): eight tiles across the middle, their
+The routed top, 524.4 x 358.0 um, drawn on M2 to M6 by
+`flow/correlator_tile/draw_gds.py` from the GDS of the build of commit
+c75eaf3 (record `runs/clean-signoff-seventh.rst`, not yet signed off; the
+floorplan is release 1.0's): eight tiles across the middle, their
 even banks north and odd banks south in pairs around shared register strips,
 the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
 south-east. The routed tile is in `runs/tile-layout.png`; its picture from
@@ -49,10 +49,20 @@ made after it, at `correlator_tile_eco` (28 checks, setup +19.24 ps, hold
 +3.71 ps), the same figures as aba28fc's. The top's build stopped in
 `5_groute` on an underflow of the incremental global router (GRT-0228)
 while `repair_timing` mended a setup miss of -120.5 ps on the global routes.
-Commit c75eaf3 repairs on the routes of plain global routes in two passes.
-The top's build from that commit is not finished, and the top has not been
-signed off on the mended sources, so every top figure below is of aba28fc
-or of release 1.0, built before the repair.
+Commit c75eaf3 repairs on plain global routes in two passes, and the top's
+build from it reached GDS with 0 router violations. In the flow's timer the
+final top has setup +21.7 ps at SS and hold +4.5 ps at FF (`5_eco4`, one
+corner a session), and it has 2,526 hold buffers, 1,328 of them at SRAM
+inputs against the 55 ps checks. `make check-final-top` and `make
+check-loop` passed on it.
+
+The top has not been signed off on the mended sources. Its whole runs
+(`correlator` and `correlator_eco`), `make eco-top`, the top's four-state
+and gate-activity runs on the final netlists, flat timing on the ECO'd
+levels, the hand-off with its SDC check, and the top's views at 80 ps were
+not run on this build, because they take about three hours more. Until
+they are, every top figure below is of aba28fc or of release 1.0, built
+before the repair, and the picture above is of the mended build.
 
 ## Release 1.0
 
@@ -282,6 +292,14 @@ four surviving mutants has a directed test of its own.
 
 Open:
 
+- The top on the mended sources is built (commit c75eaf3) but not signed
+  off. Next: `signoff run --only parasitics`, the whole runs of
+  `correlator` and, after `make eco-top`, of `correlator_eco`, the top's
+  gate-level checks, flat timing on both pairs of levels, `make
+  top-views`, the hand-off and `make check-handoff-sdc`, as `make
+  signoff` runs them. Whether the top meets hold at the SRAM inputs
+  against 55 ps in the sign-off's own timing is not known yet; the flow's
+  timer reads +4.5 ps at FF over the whole top.
 - Release 1.1 waits on `correlator_eco:frozen` (`tool:` row of
   `signoff/pending`): the sign-off stops on `frozen` when the top's ECO
   swaps nothing, so the top on the ECO'd tile reads SIGNOFF OPEN, its
