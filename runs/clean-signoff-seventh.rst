@@ -142,8 +142,23 @@ most, because their hold is now checked against 55 ps.
 tile registers within 31.7 ps at SS and 16.7 ps at FF, 438 SLVT cells of
 20,063 (2.18%), keep-out clear, channels 9.86 um. ``make check-loop`` read 5
 cycles at all 16 banks.
-The top's scan shift and flat timing were started on this build; their
-results are not in this record.
+``signoff run --only parasitics`` extracted the top in 958 s, and flat
+timing (``make flat-timing`` on that folder and the tile's sign-off) passed
+both modes at both corners::
+
+    mode   corner      setup       hold  result
+    func   SS           21.7       21.0  pass
+    func   FF          188.9        4.0  pass
+    shift  SS         5042.9       21.0  pass
+    shift  FF         5357.7        4.0  pass
+
+Setup at SS is worst from ``readout_ready`` to
+``u_readout_fifo.read_select[12]`` (+21.7 ps). Hold at FF is +4.0 ps inside
+``u_tile_6``, +7.3 ps across the tile edges and +4.2 ps in the top, at
+``u_bank_odd_7``'s SRAM input ``wd_in[120]`` against the 55 ps check.
+
+``make scan-shift-top`` flushed 40 chains with 0 wrong bits (top chains of
+1,447 and 1,448 flops, ``ring_clk`` chain of 116).
 
 What was not run
 ----------------

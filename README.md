@@ -53,8 +53,11 @@ Commit c75eaf3 repairs on plain global routes in two passes, and the top's
 build from it reached GDS with 0 router violations. In the flow's timer the
 final top has setup +21.7 ps at SS and hold +4.5 ps at FF (`5_eco4`, one
 corner a session), and it has 2,526 hold buffers, 1,328 of them at SRAM
-inputs against the 55 ps checks. `make check-final-top` and `make
-check-loop` passed on it.
+inputs against the 55 ps checks. `make check-final-top`, `make check-loop`
+and `make scan-shift-top` passed on it, and flat timing of the top with
+the tiles, on the sign-off's extraction, passed both modes at both corners
+(setup +21.7 ps at SS from `readout_ready`, hold +4.0 ps at FF inside a
+tile and +4.2 ps at an SRAM input against 55 ps).
 
 The top has not been signed off on the mended sources. Its whole runs
 (`correlator` and `correlator_eco`), `make eco-top`, the top's four-state
@@ -298,8 +301,8 @@ Open:
   gate-level checks, flat timing on both pairs of levels, `make
   top-views`, the hand-off and `make check-handoff-sdc`, as `make
   signoff` runs them. Whether the top meets hold at the SRAM inputs
-  against 55 ps in the sign-off's own timing is not known yet; the flow's
-  timer reads +4.5 ps at FF over the whole top.
+  against 55 ps in the sign-off's own timing is not known yet; flat timing
+  reads +4.2 ps at FF there.
 - Release 1.1 waits on `correlator_eco:frozen` (`tool:` row of
   `signoff/pending`): the sign-off stops on `frozen` when the top's ECO
   swaps nothing, so the top on the ECO'd tile reads SIGNOFF OPEN, its
