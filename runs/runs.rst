@@ -571,5 +571,15 @@ area without taps and fill.
      - 0
      - 0 router violations
      - n/a
+   * - clean-signoff-seventh
+     - c75eaf3
+     - top
+     - 6_final (flow's timer, 5_eco4 one corner a session); flat timing on the sign-off's extraction passes, func +21.7 and +4.0 ps; not signed off
+     - +21.7
+     - 0
+     - +4.5
+     - 0
+     - 0 router violations
+     - 4,802.5 (standard cells outside macros)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.
