@@ -153,6 +153,68 @@ puts "report: 5_eco4 slow_alone_swaps [expr {[llength $slow_list] / 2}]"
 # (-0.19 against +0.9 ps), so the margin of 8 ps of 5_eco2 holds here too.
 repair_timing -setup -setup_margin 8 -sequence vt_swap
 
+# Pins over their slew limit, as {pin limit slew} in ps
+# The timer's violator report is read, and a line that names a violation
+# but cannot be parsed stops the stage.
+proc slew_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  set found [list]
+  set flagged 0
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    incr flagged
+    if {[regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin limit slew]} {
+      # The stage's sessions report time in ps, so a limit under 1 is in another unit.
+      if {$limit < 1.0} {
+        utl::error FLW 998 "eco: slew limit $limit at $pin is not in ps"
+      }
+      lappend found [list $pin $limit $slew]
+    }
+  }
+  if {$flagged != [llength $found]} {
+    utl::error FLW 998 "eco: [expr {$flagged - [llength $found]}] slew violations could not be read"
+  }
+  return $found
+}
+
+# Repair slew by threshold voltage
+# 5_eco3's hold buffers sit at their loads, so a weak driver can be left
+# with the whole wire: on the build of c75eaf3 a write-back register
+# (SDFHx1, LVT) drove 107 um to a hold buffer at its SRAM input, 351.6 ps
+# at SS against the limit of 320 ps. The driver of each pin over its limit
+# takes the SLVT flavour, which keeps its footprint and every wire (313.1 ps
+# there, with hold at FF down from 45.7 to 36.8 ps at its other load). Hold
+# at FF is checked below with the setup swaps.
+set slew_swaps 0
+foreach violation [slew_violations] {
+  lassign $violation pin_name limit slew
+  set split [string last / $pin_name]
+  set inst [$top findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 999 "eco: slew violation at $pin_name, a pin not found in the database"
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts [format "eco: %s slew %.1f ps of %.1f, driven by a port" $pin_name $slew $limit]
+    continue
+  }
+  set driver_inst [$driver getInst]
+  set old [[$driver_inst getMaster] getName]
+  if {![regsub {_(R|L)$} $old {_SL} new] || [[ord::get_db] findMaster $new] eq "NULL"} {
+    puts [format "eco: %s slew %.1f ps of %.1f, driver %s (%s) has no faster flavour" \
+      $pin_name $slew $limit [$driver_inst getName] $old]
+    continue
+  }
+  $driver_inst swapMaster [[ord::get_db] findMaster $new]
+  incr slew_swaps
+  puts [format "eco: %s slew %.1f ps of %.1f, driver %s from %s to %s" \
+    $pin_name $slew $limit [$driver_inst getName] $old $new]
+}
+puts "report: 5_eco4 slew_swaps $slew_swaps"
+
 # Put back the old flavour on hold paths under the floor
 # For each endpoint under the floor at FF, the cells on its worst hold path
 # that this stage swapped go back to their old masters, for up to three
@@ -197,6 +259,18 @@ puts "report: 5_eco4 reverted [dict size $reverted]"
 if {[sta::worst_slack -min] < $hold_floor} {
   utl::error FLW 990 [format "eco: hold %.1f ps at FF stays under the floor of %.1f ps" \
     [sta::worst_slack -min] $hold_floor]
+}
+
+# No pin may stay over its slew limit
+# The sign-off fails a routed top with one such pin, so the build stops here.
+set left [slew_violations]
+foreach violation $left {
+  puts [format "eco: %s slew %.1f ps of %.1f after the swaps" {*}[list [lindex $violation 0] \
+    [lindex $violation 2] [lindex $violation 1]]]
+}
+puts "report: 5_eco4 slew_violations [llength $left]"
+if {[llength $left] > 0} {
+  utl::error FLW 997 "eco: [llength $left] pins stay over their slew limit"
 }
 
 # Check that only threshold voltages changed
