@@ -160,16 +160,136 @@ Setup at SS is worst from ``readout_ready`` to
 ``make scan-shift-top`` flushed 40 chains with 0 wrong bits (top chains of
 1,447 and 1,448 flops, ``ring_clk`` chain of 116).
 
-What was not run
-----------------
+The first whole run of the top
+------------------------------
 
-The top's whole runs of ``correlator`` and ``correlator_eco``, ``make
-eco-top``, the four-state and gate-activity runs on the top's final
-netlists, flat timing on the ECO'd levels, the top's views (the first at 80
-ps of input slew), the hand-off and its SDC check were not run on this
-build. The top's views were written once from ``5_groute.odb`` with
-placement estimates in place of extraction, in a scratch copy of
-``flow/correlator/abstract.tcl``, only to see that 120 signal inputs get
-``max_transition : 80``; that view was not used. ``signoff run --early``
-on ``5_groute.odb`` passed ``constrained``, ``sdc`` and ``exceptions``
-with the derated SRAM checks.
+In a later session the build folder of c75eaf3 came back, and the top's
+whole run (``signoff run signoff/correlator.toml --record``) was started on
+it, with ``make eco-top`` and the gate-level runs beside it. It failed one
+check::
+
+    FAIL  electrical   11 of 13 items passed, 2482 s
+            fail slew/func/SS: 1 pins over; worst eco3_hold_1810261/A 0.3516 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst eco3_hold_1810261/A 0.3516 ns (at most 0.32)
+
+``eco3_hold_1810261`` is a hold buffer of ``5_eco3`` at ``u_bank_odd_6``'s
+SRAM input ``wd_in[150]``. ``5_eco3`` placed it at its load, so the
+write-back register that drives it (``SDFHx1``, LVT) was left with the
+whole wire, 107 um and 22.8 fF, and its output edge reached the buffer at
+351.6 ps at SS against the kit's limit of 320 ps. The flow's own report of
+``6_final`` (``6_final_electrical.rpt``) had listed the same pin at 351.57
+ps, and no stage stopped on it. Every other check finished so far passed
+(slack, corners, parasitics, power, LVS, SDC, constrained, exceptions,
+clocks and the function checks); the run was stopped during DRC, and the
+run of ``correlator_eco`` on the same database, started beside it, was
+stopped too.
+
+A probe in ``sta`` on the sign-off's extraction gave, at that pin, 313.1 ps
+with the driver in SLVT (same footprint, no wire changed), 230.0 ps with
+``SDFHx2`` in LVT, and hold at FF of 139.2 -> 129.2 ps at the SRAM input
+and 45.7 -> 36.8 ps at the neighbouring register's SI pin with the SLVT
+driver, in both modes. Commit 3e02654 makes ``5_eco4`` read the timer's
+slew violators after its setup swaps, give each driver its SLVT flavour,
+check hold at FF with the setup swaps and stop (FLW 997) if a pin stays
+over its limit. ``make top`` ran ``5_eco4`` (205 s) and ``6_final`` (209 s)
+again::
+
+    eco: eco3_hold_1810261/A slew 351.6 ps of 320.0, driver u_bank_odd_6.write_back\[150\]$_DFF_P_ from SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+    report: 5_eco4 slew_swaps 1
+    report: 5_eco4 slew_violations 0
+    report: 5_eco4 setup_slow_alone_ps 21.7
+
+and ``6_final_electrical.rpt`` lists no violation. The stop itself (FLW
+997) was not seen to fire; its reading of the violators was seen on the
+database of c75eaf3, where it found the one pin. The layout picture of the
+new ``6_final`` is identical to the one of c75eaf3.
+
+Sign-off of the build of 3e02654
+--------------------------------
+
+The steps below ran by hand on that build, one by one, with the commands of
+``scripts/run_signoff.sh``; the tile's two whole runs above were not made
+again, since every stamp of the tile's build read unchanged. The top's
+views were written by ``make top-views`` (the first at 80 ps of input
+slew; 120 signal inputs carry ``max_transition : 80`` in each corner's
+view).
+
+``signoff run --only parasitics`` took 1,132 s. The top's whole run, with
+``--record``, took 4,580 s beside the other steps::
+
+    SIGNOFF PASS correlator: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... synth_cells=13554 ... cell_area_um2=4802.5 wire_length_um=7.583e+05 power_mw=257.75 period_ns=0.941 setup_slack_ns=0.021678 hold_slack_ns=0.004201 timed_endpoints=59432 ...
+
+Setup is worst at SS from ``readout_ready`` to
+``u_readout_fifo.read_select[12]`` (+21.68 ps), hold at FF at
+``u_bank_odd_7``'s SRAM input ``wd_in[120]`` (+4.20 ps, against the derated
+55 ps). Electrical: 0 pins over, worst slew at SS 313.1 ps at the input of
+``eco3_hold_1810261`` (limit 320 ps), worst tile input 43.2 ps at TT
+(``u_tile_4/scan_in[2]``). Static drop 0.637% (4.46 mV) on VDD and 0.627%
+(4.39 mV) on VSS; 0 router violations, 0 of 28,978 nets open; DRC ran on
+382 of 1,908 windows with 0 violations; coverage 99.4% of lines and 98.8%
+of branches; mutants 93.3% (28 of 30) and 95% in control (19 of 20), with
+survivors ``shadow[29]``, header bit 14 and ``config_take``.
+
+Own checks on this build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make four-state`` on both final netlists
+     - pass, 7,184 cycles, 852 words with 4 headers, 1,184 s of simulation
+   * - ``make check-gate-activity-netlist``
+     - pass, 3 runs, 48 groups
+   * - ``make check-final-top``
+     - pass; port registers of ``clk`` within 38.1 ps of the mean at SS,
+       tile registers within 31.7 ps at SS and 16.7 ps at FF, 439 SLVT
+       cells of 20,063 (2.19%)
+   * - ``make check-loop``
+     - pass, 5 cycles at all 16 banks
+   * - ``make scan-shift-top``
+     - pass, 40 chains, 0 wrong bits
+   * - ``make flat-timing`` (499 s)
+     - pass; func setup +21.7 ps at SS, hold +4.0 ps at FF
+   * - ``make eco-top eco-top-count eco-top-unchanged-negative`` (752 s)
+     - pass; flat hold of the closed top on the ECO'd tile +4.2 ps at FF,
+       0 endpoints under the floor of 3 ps, no swap,
+       ``eco-top-unchanged`` passes (databases equal by SHA-256), its
+       negative rejects ``5_eco4.odb``
+   * - ``make flat-timing-eco``
+     - pass; func setup +21.7 ps at SS, hold +4.2 ps at FF
+   * - ``scripts/hold_buffer_table.tcl`` on ``6_final``
+     - 2,526 hold buffers (1,328 at SRAM inputs, 654 write-back, 262 other
+       registers, 285 other logic)
+
+``make eco-top`` and ``make flat-timing-eco`` read the extraction of the
+``--only parasitics`` run, which is of the same database as the ECO'd top.
+``signoff run signoff/correlator_eco.toml --only frozen`` (own folder, on
+the ECO'd top of the c75eaf3 build, which is the same database) ended
+``OPEN frozen: error run: frozen.start is the final layout itself``, so the
+``tool:`` row ``correlator_eco:frozen`` stays.
+
+The whole run of the top on the ECO'd tile, with ``--record``, took 4,420
+s beside the top's::
+
+    SIGNOFF OPEN correlator_eco (not signed off): 29 passed; open: frozen; not applicable: antenna, rebuilt, faults, record
+    figures: ... power_mw=260.87 period_ns=0.941 setup_slack_ns=0.021678 hold_slack_ns=0.004201 timed_endpoints=59432 ...
+
+Its ``frozen`` check stopped as before (``frozen.start is the final layout
+itself``), under the ``tool:`` row.
+
+``make top-views`` wrote the closed top's views (88, 60 and 61 s a corner)
+and ``make eco-top`` the ECO'd top's; each view gives 120 signal inputs
+``max_transition : 80``, and ``readout_ready`` takes a setup constraint of
+-52.0 ps (rise) at SS in the ECO'd top's slow view. ``make handoff`` with
+``HANDOFF_TILE``, ``HANDOFF_TOP`` and their sign-off folders set to the
+closed levels wrote the hand-off, whose SDC files carry the four SRAM
+derate lines (``-cell_delay`` and ``-cell_check``, early and late), and
+``make check-handoff-sdc`` with the same settings passed all eight
+sessions, the hand-off SDC within 0.002 ps of the project's at every port.
+``scripts/integration_figures.py`` on that hand-off gave the integration
+guide's figures.
+
+CI (``.ci/run``) passed 10 of 10 steps on a fresh clone of 3e02654 with an
+empty HOME, in 895 s.

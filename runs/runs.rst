@@ -581,5 +581,25 @@ area without taps and fill.
      - 0
      - 0 router violations
      - 4,802.5 (standard cells outside macros)
+   * - clean-signoff-seventh
+     - c75eaf3
+     - top
+     - whole sign-off run: FAIL electrical, one pin at 351.6 ps of slew against 320 ps at SS (stopped during DRC)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not reached
+     - 4,802.5 (standard cells outside macros)
+   * - clean-signoff-seventh
+     - 3e02654
+     - top
+     - 5_eco4 and 6_final again; SIGNOFF PASS correlator (29 checks), 257.75 mW; flat timing passes on both pairs of levels
+     - +21.68
+     - 0
+     - +4.20
+     - 0
+     - 0 (382 of 1,908 windows), 0 router violations
+     - 4,802.5 (standard cells outside macros)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

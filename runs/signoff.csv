@@ -1,34 +1,34 @@
 name,figure,value
 correlator,bench_frame_rate_khz,2075
 correlator,bench_readout_cycles_per_window,249
-correlator,cell_area_um2,4776.64
+correlator,cell_area_um2,4802.52
 correlator,core_area_um2,185861
 correlator,die_area_um2,187763
 correlator,excepted_endpoints,188
 correlator,exceptions,19
-correlator,hold_slack_ns,0.00618
+correlator,hold_slack_ns,0.004201
 correlator,max_delays_ns,10.941
 correlator,period_ns,0.941
-correlator,power_mw,257.67
-correlator,setup_slack_ns,0.020351
-correlator,synth_cells,13575
+correlator,power_mw,257.754
+correlator,setup_slack_ns,0.021678
+correlator,synth_cells,13554
 correlator,timed_endpoints,59432
-correlator,wire_length_um,757547
+correlator,wire_length_um,758297
 correlator_eco,bench_frame_rate_khz,2075
 correlator_eco,bench_readout_cycles_per_window,249
-correlator_eco,cell_area_um2,4776.64
+correlator_eco,cell_area_um2,4802.52
 correlator_eco,core_area_um2,185861
 correlator_eco,die_area_um2,187763
 correlator_eco,excepted_endpoints,188
 correlator_eco,exceptions,19
-correlator_eco,hold_slack_ns,0.00618
+correlator_eco,hold_slack_ns,0.004201
 correlator_eco,max_delays_ns,10.941
 correlator_eco,period_ns,0.941
-correlator_eco,power_mw,260.789
-correlator_eco,setup_slack_ns,0.020351
-correlator_eco,synth_cells,13575
+correlator_eco,power_mw,260.873
+correlator_eco,setup_slack_ns,0.021678
+correlator_eco,synth_cells,13554
 correlator_eco,timed_endpoints,59432
-correlator_eco,wire_length_um,757547
+correlator_eco,wire_length_um,758297
 correlator_tile,bench_frame_rate_khz,2075
 correlator_tile,bench_readout_cycles_per_window,249
 correlator_tile,cell_area_um2,3432.51
