@@ -423,3 +423,14 @@ timing (Q3), tile registers within 26.7 ps at SS and 13.6 ps at FF (Q3),
 257.67 mW (Q2), the gate-activity check on the final netlists passing (Q5,
 Q6), and flat hold of the closed top on the ECO'd tile +4.2 ps at FF, so
 ``make eco-top`` swapped no register (Q1).
+Those builds timed the SRAM's checks at 50 ps.
+
+The build of commit 3e02654 (record ``runs/clean-signoff-seventh.rst``),
+with the SRAM's setup and hold checks derated to 55 ps, gave hold +4.20 ps
+at FF in the top's sign-off at an SRAM input (``u_bank_odd_7``,
+``wd_in[120]``) with 1,328 hold buffers at SRAM inputs (Q4), setup +21.68
+ps at SS, flat hold +4.0 ps at FF (inside ``u_tile_6``) and tile registers
+within 31.7 ps at SS and 16.7 ps at FF (Q3), 257.75 mW (Q2), the
+gate-activity check on the final netlists passing (Q5, Q6), and flat hold
+of the closed top on the ECO'd tile +4.2 ps at FF, so ``make eco-top``
+swapped no register (Q1).

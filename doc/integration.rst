@@ -12,11 +12,11 @@ behaviour at the ports is given in Machakos-COR interface, and the structure
 and the derivation of the sizes in Machakos-COR specification.
 
 Figures in this guide name the run that made them. Unless a row says
-otherwise they come from the clean build of commit aba28fc (``make signoff``,
-record clean-signoff-sixth): the closed tile of sign-off run
-``correlator_tile`` (49.032 x 130.680 um) and the closed top of sign-off run
-``correlator`` (524.448 x 358.020 um), both SIGNOFF PASS, and the hand-off
-that ``make handoff`` wrote from these two levels of the same build, with
+otherwise they come from the build of commit 3e02654 (record
+clean-signoff-seventh): the closed tile of sign-off run ``correlator_tile``
+(49.032 x 130.680 um) and the closed top of sign-off run ``correlator``
+(524.448 x 358.020 um), both SIGNOFF PASS, and the hand-off that ``make
+handoff`` wrote from these two levels of the same build, with
 ``HANDOFF_TILE``, ``HANDOFF_TOP`` and their sign-off folders set to them.
 The ECO'd levels of that build are not handed off: the top on the ECO'd
 tile is the closed top's database unchanged, because ``make eco-top`` found
@@ -135,28 +135,28 @@ mean arrival over the registers is the figure of each level's sign-off run.
      - mean register arrival
    * - top, ``clk``
      - SS
-     - 294.9 to 446.6 ps
-     - 402.2 ps
+     - 319.3 to 457.3 ps
+     - 418.6 ps
    * - top, ``clk``
      - TT
-     - 232.7 to 344.8 ps
-     - 312.1 ps
+     - 253.1 to 354.5 ps
+     - 325.4 ps
    * - top, ``clk``
      - FF
-     - 196.9 to 287.0 ps
-     - 261.2 ps
+     - 214.3 to 296.4 ps
+     - 272.3 ps
    * - top, ``ring_clk``
      - SS
-     - 63.4 to 72.6 ps
+     - 62.7 to 74.5 ps
      - 80.6 ps
    * - top, ``ring_clk``
      - TT
-     - 47.8 to 55.2 ps
-     - 59.2 ps
+     - 47.3 to 57.4 ps
+     - 59.5 ps
    * - top, ``ring_clk``
      - FF
-     - 39.1 to 45.6 ps
-     - 47.6 ps
+     - 38.8 to 48.1 ps
+     - 48.1 ps
    * - tile, ``clk``
      - SS
      - 165.1 to 206.2 ps
@@ -217,9 +217,9 @@ and a ``-min`` delay the budget plus the early arrival. An output delay is the
 budget less that arrival.
 
 Read against the clock pin, the numbers carry the tree's insertion delay. At
-SS, for example, an input may arrive up to 835.625 ps after the ``clk`` edge
-at the pin and must hold for 358.559 ps after it, and the outputs hold for at
-least 358.559 ps. A chip tree that clocks its interface registers later by
+SS, for example, an input may arrive up to 855.383 ps after the ``clk`` edge
+at the pin and must hold for 374.962 ps after it, and the outputs hold for at
+least 374.962 ps. A chip tree that clocks its interface registers later by
 the insertion delay, as the top does for the tiles, brings the budgets back
 to those of the first column.
 
@@ -242,57 +242,57 @@ checks its SI pin whatever ``scan_en`` holds.
    * - ``sensor_count``, ``sensor_frame_start`` (in)
      - ``clk``
      - 425, 0
-     - 835.625, 358.559
-     - 692.979, 234.544
+     - 855.383, 374.962
+     - 701.948, 241.660
    * - ``window_start``, ``window_stop`` (in)
      - ``clk``
      - 375, 0
-     - 785.625, 358.559
-     - 642.979, 234.544
+     - 805.383, 374.962
+     - 651.948, 241.660
    * - ``readout_ready`` (in)
      - ``clk``
      - 470, 0
-     - 880.625, 358.559
-     - 737.979, 234.544
+     - 900.383, 374.962
+     - 746.948, 241.660
    * - ``readout_data``, ``readout_valid`` (out)
      - ``clk``
      - 470, 0
-     - 59.375, -358.559
-     - 202.021, -234.544
+     - 39.617, -374.962
+     - 193.052, -241.660
    * - ``scan_in`` except bit 7 (in)
      - ``clk``
      - 188, 0
-     - 598.625, 358.559
-     - 455.979, 234.544
+     - 618.383, 374.962
+     - 464.948, 241.660
    * - ``scan_out`` except bit 7 (out)
      - ``clk``
      - 188, 0
-     - -222.625, -358.559
-     - -79.979, -234.544
+     - -242.383, -374.962
+     - -88.948, -241.660
    * - ``ring_in_valid``, ``ring_in_data`` (in)
      - ``ring_clk``
      - 4000, 0
-     - 4086.032, 72.184
-     - 4050.533, 43.051
+     - 4085.560, 71.628
+     - 4049.773, 42.354
    * - ``ring_out_valid``, ``ring_out_data`` (out)
      - ``ring_clk``
      - 4000, 0
-     - 3913.968, -72.184
-     - 3949.467, -43.051
+     - 3914.440, -71.628
+     - 3950.227, -42.354
    * - ``scan_in[7]`` (in)
      - ``ring_clk``
      - 2000, 0
-     - 2086.032, 72.184
-     - 2050.533, 43.051
+     - 2085.560, 71.628
+     - 2049.773, 42.354
    * - ``scan_out[7]`` (out)
      - ``ring_clk``
      - 2000, 0
-     - 1913.968, -72.184
-     - 1949.467, -43.051
+     - 1914.440, -71.628
+     - 1950.227, -42.354
 
 In ``shift`` every port has a budget of 4000 ps in and out against its
 chain's clock, and the numbers of the table move by the same arrivals
-(``clk`` inputs 4442.710 at SS and 4276.992 at FF).
+(``clk`` inputs 4465.734 at SS and 4302.230 at FF).
 
 The tile's ports are registered on both sides in the top, and its SDC splits
 each path between the two levels (Machakos-COR specification, sections
@@ -342,11 +342,11 @@ in a fresh ``sta`` session under the hand-off SDC with the netlist and
 Liberty alone, and fails if the worst setup or hold slack of the level or of
 any port differs by more than 0.1 ps. ``make check-handoff-sdc-negative``
 shows it failing on a tile SDC that has lost the setup budget of
-``count[0]``. On the hand-off of the closed levels of commit aba28fc the
+``count[0]``. On the hand-off of the closed levels of commit 3e02654 the
 check passed in all eight sessions, with the hand-off SDC within 0.002 ps of
-the project's SDC at every port. ``make signoff`` runs it only after a hand-off of the ECO'd
-levels, so for a hand-off of the closed levels you run it with the same
-settings as the hand-off.
+the project's SDC at every port. ``make signoff`` runs it only after a
+hand-off of the ECO'd levels, so for a hand-off of the closed levels you run
+it with the same settings as the hand-off.
 
 Pins
 ----
@@ -454,25 +454,25 @@ these figures.
      - ``VSS``
      - run
    * - top, from its M9 pins
-     - 4.17 mV, 0.60% of 0.7 V
-     - 4.49 mV, 0.64% of 0.7 V
+     - 4.46 mV, 0.64% of 0.7 V
+     - 4.39 mV, 0.63% of 0.7 V
      - ``correlator``
    * - tile, from its M6 pins
      - 2.52 mV, 0.36%
      - 2.77 mV, 0.40%
      - ``correlator_tile``
    * - both levels' worst points added
-     - 6.7 mV
-     - 7.3 mV
+     - 7.0 mV
+     - 7.2 mV
      - both
    * - left of 18.9 mV
-     - 12.2 mV
-     - 11.6 mV
+     - 11.9 mV
+     - 11.7 mV
      -
 
 If the chip holds the macro's supply to the same 3% from its own supply, its
 grid may drop the last row of the table up to the M9 pins. The top drew
-257.7 mW on the workload in run ``correlator``.
+257.75 mW on the workload in run ``correlator``.
 
 Keep-out
 --------

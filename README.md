@@ -14,58 +14,68 @@ the readout FIFO and the register ring on its own 100 MHz clock.
 
 The routed top, 524.4 x 358.0 um, drawn on M2 to M6 by
 `flow/correlator_tile/draw_gds.py` from the GDS of the build of commit
-c75eaf3 (record `runs/clean-signoff-seventh.rst`, not yet signed off; the
-floorplan is release 1.0's): eight tiles across the middle, their
-even banks north and odd banks south in pairs around shared register strips,
-the readout FIFO in the south-west and the 40 x 40 um keep-out empty in the
-south-east. The routed tile is in `runs/tile-layout.png`; its picture from
-this build is identical to the one of 7b61014.
+3e02654 (record `runs/clean-signoff-seventh.rst`; the floorplan is release
+1.0's): eight tiles across the middle, their even banks north and odd banks
+south in pairs around shared register strips, the readout FIFO in the
+south-west and the 40 x 40 um keep-out empty in the south-east. The routed
+tile is in `runs/tile-layout.png`.
 
-## Repair after aba28fc (in progress)
+## Release 1.1 candidate
 
-Three faults of the release 1.1 candidate (aba28fc) are mended, and the top
-is laid out and signed off again from the mended sources.
+The release 1.1 candidate is the build of commit 3e02654 (record
+`runs/clean-signoff-seventh.rst`). Besides the power work below, its sources
+hold these rules:
 
 - A `window_stop` while the block waits for the row 0 that follows a
   missing frame start ends the acquisition at once, so status bit 1 falls
   from the next status transfer (`rtl/window_control.v`). The bench's
-  `framing` run reads the status after such a stop and fails on the
-  RTL of aba28fc.
+  `framing` run reads the status after such a stop.
 - Both mode SDCs of the top derate the SRAM's setup and hold checks by 10%
   (`set_timing_derate -cell_check 1.10`), so the 50 ps checks are timed as
-  the specification's 55 ps. aba28fc was timed against 50 ps, so its
-  SRAM-input hold of +6.18 ps at FF stands at about +1.2 ps against 55 ps.
+  the specification's 55 ps, in every SDC written from them too.
 - The top's timing views are taken at 80 ps of input slew for setup and at
   none for hold, and each input but the clocks carries 80 ps as its
   `max_transition` (`flow/correlator/abstract.tcl`).
+- `5_eco4` gives the driver of any pin over its slew limit its SLVT
+  flavour, and the build stops if a pin stays over.
 
-The testbench sources are no longer locked. The SRAM model, the bench data
-and the limits stay locked.
+The testbench sources are not locked. The SRAM model, the bench data and
+the limits are.
 
-The first `make signoff` of the mended sources (commit b1e6eb7, record
-`runs/clean-signoff-seventh.rst`) gave SIGNOFF PASS at `correlator_tile`
-(26 checks, setup +13.25 ps, hold +3.50 ps, 11.253 mW) and, in a whole run
-made after it, at `correlator_tile_eco` (28 checks, setup +19.24 ps, hold
-+3.71 ps), the same figures as aba28fc's. The top's build stopped in
-`5_groute` on an underflow of the incremental global router (GRT-0228)
-while `repair_timing` mended a setup miss of -120.5 ps on the global routes.
-Commit c75eaf3 repairs on plain global routes in two passes, and the top's
-build from it reached GDS with 0 router violations. In the flow's timer the
-final top has setup +21.7 ps at SS and hold +4.5 ps at FF (`5_eco4`, one
-corner a session), and it has 2,526 hold buffers, 1,328 of them at SRAM
-inputs against the 55 ps checks. `make check-final-top`, `make check-loop`
-and `make scan-shift-top` passed on it, and flat timing of the top with
-the tiles, on the sign-off's extraction, passed both modes at both corners
-(setup +21.7 ps at SS from `readout_ready`, hold +4.0 ps at FF inside a
-tile and +4.2 ps at an SRAM input against 55 ps).
+Sign-off of this build, each a whole `signoff run` with `--record`:
 
-The top has not been signed off on the mended sources. Its whole runs
-(`correlator` and `correlator_eco`), `make eco-top`, the top's four-state
-and gate-activity runs on the final netlists, flat timing on the ECO'd
-levels, the hand-off with its SDC check, and the top's views at 80 ps were
-not run on this build, because they take about three hours more. Until
-they are, every top figure below is of aba28fc or of release 1.0, built
-before the repair, and the picture above is of the mended build.
+- `correlator_tile`: SIGNOFF PASS, 26 checks passed (setup +13.25 ps at SS,
+  hold +3.50 ps at FF, 11.253 mW).
+- `correlator_tile_eco`: SIGNOFF PASS, 28 checks passed (setup +19.24 ps,
+  hold +3.71 ps, 11.643 mW).
+- `correlator`: SIGNOFF PASS, 29 checks passed: setup +21.68 ps at SS
+  (`readout_ready` to `u_readout_fifo.read_select[12]`), hold +4.20 ps at
+  FF (`u_bank_odd_7`'s SRAM input `wd_in[120]`, against the derated 55 ps),
+  257.75 mW, static drop 0.64% on VDD and 0.63% on VSS.
+- `correlator_eco`: SIGNOFF OPEN, 29 checks passed and `frozen` open on
+  its `tool:` row (below): setup +21.68 ps, hold +4.20 ps, 260.87 mW with
+  the ECO'd tiles. `make eco-top` found no register under its floor, so
+  this top is the closed top's database.
+
+The two tile runs were made on the tile built from commit b1e6eb7. No tile
+source, tile constraint or tile flow script changed after it, and every
+stamp of the tile's build read unchanged at 3e02654.
+
+Own checks, all passing: four-state on the RTL, reset race, and the
+tile's final-database check and scan shift of the tile and of the ECO'd
+tile, run by `make signoff` on b1e6eb7, whose RTL and tile are this
+build's; and on this build four-state on the final netlists, gate activity
+on the final netlists, scan shift of the top (40 chains, 0 wrong bits),
+history loop latency (5 cycles at all 16 banks), the top's final-database
+check, flat timing of the top with its tiles on the closed levels (setup
++21.7 ps at SS, hold +4.0 ps at FF) and on the ECO'd levels (setup +21.7
+ps, hold +4.2 ps), `make eco-top` (no register under its floor) with
+`eco-top-unchanged` standing in for the `frozen` check, `make top-views`
+(120 signal inputs with `max_transition : 80` in each view), and the
+hand-off of the closed levels with `make check-handoff-sdc` (8 sessions,
+the hand-off SDC within 0.002 ps of the project's at every port). CI
+passed 10 of 10 steps on a fresh clone of 3e02654 with an empty HOME, in
+895 s.
 
 ## Release 1.0
 
@@ -118,74 +128,47 @@ routed tops; `runs/clean-signoff-fifth.rst` and
   as the sign-off times it, and reports the saved top one corner a
   session.
 
-The release candidate is commit aba28fc. One `make signoff` from a fresh
-clone of it, with `SIGNOFF_RUN_FLAGS=--record`, gave SIGNOFF PASS at
-`correlator_tile` (25 checks), `correlator_tile_eco` (27) and `correlator`
-(28), and every own check on the closed levels passed, flat timing among
-them (record `runs/clean-signoff-sixth.rst`). The power goal is met at
-257.67 mW, and the top's setup at SS is +20.35 ps in its sign-off and
-+20.4 ps in flat timing, against the target of +10 ps: `5_eco4` now finds
-its setup swaps in a session of the slow corner alone, which takes the same
-reference register for the port budgets as the sign-off, and swapped two
-cells to SLVT. Release runs from that build: SIGNOFF PASS
-`correlator_tile` (26 checks), `correlator_tile_eco` (28) and `correlator`
-(29, in a second release run, after the first was ended by the kernel for
-memory beside the top's two whole runs).
+The top on the ECO'd tile cannot pass while `make eco-top` swaps no
+register: the top on the ECO'd tile is then the closed top's database byte
+for byte, and the sign-off's `frozen` check stops with "frozen.start is the
+final layout itself". It is listed as a `tool:` row of `signoff/pending`
+(`correlator_eco:frozen`), and `make eco-top-unchanged` stands in: it passes
+only when the swap table is empty and the two databases are equal, and it is
+shown failing on a database that differs. The row was tried again on
+sign-off 1.6d on the candidate's build (`signoff run
+signoff/correlator_eco.toml --only frozen` in its own folder) with the same
+result. The hand-off is therefore written from the closed levels
+(`correlator_tile` and `correlator`, both SIGNOFF PASS), and
+`doc/integration.rst` gives its figures.
 
-aba28fc is not yet release 1.1, because `correlator_eco` cannot pass.
-`make eco-top` found no register under its hold floor (flat hold +4.2 ps at
-FF on the ECO'd levels), so the top on the ECO'd tile is the closed top's
-database byte for byte, and the sign-off's `frozen` check stops with
-"frozen.start is the final layout itself". It is listed as a `tool:` row
-of `signoff/pending` (`correlator_eco:frozen`), and `make
-eco-top-unchanged` stands in: it passes only when the swap table is empty
-and the two databases are equal, and it is shown failing on a database that
-differs. The row was tried again on sign-off 1.6d before this run, and
-once more on the candidate's build in a later session (`signoff run
-signoff/correlator_eco.toml --only frozen` in its own folder), with the
-same result both times. With the row, the top on the ECO'd tile reads SIGNOFF OPEN,
-not PASS, so `make signoff` reports the ECO'd top's run, the hand-off from
-the ECO'd levels and its SDC check as failed. So it did on this build: the
-whole run ended `SIGNOFF OPEN correlator_eco: 28 passed; open: frozen`
-(setup +20.35 ps, hold +6.18 ps, 260.79 mW with the ECO'd tiles), flat
-timing on the ECO'd levels passed (setup +20.4 ps at SS, hold +4.2 ps at
-FF), and `make signoff` ended after 6 h 32 min with 20 steps passed and 3
-failed (`signoff_correlator_eco`, `handoff`, `check_handoff_sdc`). A hand-off of
-the closed levels of the same build (`correlator_tile` and `correlator`,
-both SIGNOFF PASS) was written after the run, and its SDC check (`make
-check-handoff-sdc`) passed in all eight sessions; `doc/integration.rst`
-gives its figures.
-
-| figure | release 1.0 (89cb079) | candidate aba28fc |
+| figure | release 1.0 (89cb079) | candidate (3e02654) |
 |---|---|---|
-| `power_mw` with the tiles | 285.81 | 257.67 |
-| `clock_power_mw` | 14.47 | 4.92 |
-| `sequential_power_mw` | 23.61 | 13.64 |
-| `combinational_power_mw` | 8.83 | 3.14 |
-| SRAMs (16, in `macro_power_mw`) | 145.55 | 145.94 |
+| `power_mw` with the tiles | 285.81 | 257.75 |
+| `clock_power_mw` | 14.47 | 4.82 |
+| `sequential_power_mw` | 23.61 | 13.38 |
+| `combinational_power_mw` | 8.83 | 3.57 |
+| SRAMs (16, in `macro_power_mw`) | 145.55 | 145.97 |
 | tiles (8, in `macro_power_mw`) | 93.35 (11.669 each) | 90.02 (11.253 each) |
-| bank read-data and write-back registers | 20.68 | 11.85 |
-| clock buffers and dummy loads | 1,487 and 950 | 643 and 14 |
+| bank read-data and write-back registers | 20.68 | 11.59 |
 | clock gates | 0 | 48 |
-| register mean of `clk` at SS and FF | 490.5 and 330.3 ps | 402.2 and 261.2 ps |
-| worst clock-pin slew at TT (limit 60 ps) | not read | 57.3 ps |
-| hold buffers (SRAM inputs, write-back, other registers, other logic) | 7,543 (4,622, 1,142, 1,055, 815) | 2,240 (350, 433, 1,139, 326) |
-| setup at SS and hold at FF, top sign-off | +19.85 and +3.22 ps | +20.35 and +6.18 ps |
-| setup at SS and hold at FF, flat timing on the closed levels | +19.8 and +3.2 ps | +20.4 and +4.0 ps |
-| setup at SS and hold at FF, `correlator_eco` sign-off | +19.85 and +3.22 ps | +20.35 and +6.18 ps (the closed top's database; run OPEN on `frozen`) |
-| setup at SS and hold at FF, flat timing on the ECO'd levels | +19.8 and +1.0 ps | +20.4 and +4.2 ps |
+| register mean of `clk` at SS and FF | 490.5 and 330.3 ps | 418.6 and 272.3 ps |
+| worst clock-pin slew at TT (limit 60 ps) | not read | 41.8 ps |
+| hold buffers (SRAM inputs, write-back, other registers, other logic) | 7,543 (4,622, 1,142, 1,055, 815) | 2,526 (1,328, 654, 262, 285) |
+| setup at SS and hold at FF, top sign-off | +19.85 and +3.22 ps | +21.68 and +4.20 ps |
+| setup at SS and hold at FF, flat timing on the closed levels | +19.8 and +3.2 ps | +21.7 and +4.0 ps |
+| setup at SS and hold at FF, `correlator_eco` sign-off | +19.85 and +3.22 ps | +21.68 and +4.20 ps (the closed top's database; run OPEN on `frozen`) |
+| setup at SS and hold at FF, flat timing on the ECO'd levels | +19.8 and +1.0 ps | +21.7 and +4.2 ps |
 | tile and ECO'd tile `power_mw` | 11.669 and 12.058 | 11.253 and 11.643 |
 
 The tiles' layout, netlists and slacks are release 1.0's. Their power is
 lower because the sign-off takes each tile's input activity from the top's
 simulation, and the gated read-data registers change only after a read, so
 the tiles' `history_*_rd` inputs toggle about half as often. A hold buffer
-is counted under every class of the loads at the end of its run (eight of
-the 2,240 end on two classes); the clock buffers count leaves, spines,
-chains, trunk, the SRAMs' own clock buffers and the 22 buffers of
-`ring_clk`'s stock tree, whose 14 dummy loads are the only ones left. The
-first clean build of the gated top, commit f74f9f1, gave the same figures
-but setup +3.02 ps at SS (record `runs/clean-signoff-fifth.rst`).
+is counted under every class of the loads at the end of its run (three of
+the 2,526 end on two classes). The SRAMs take most of the candidate's hold
+buffers because their hold is checked against the derated 55 ps. The part
+figures come from `scripts/power_breakdown.py` and
+`scripts/hold_buffer_table.tcl` on the run and database of the candidate.
 
 ## Status of release 1.0
 
@@ -230,39 +213,39 @@ Earlier figures are in `runs/runs.rst`.
 ## Targets and results
 
 Release 1.0's results come from its clean build (commit 89cb079), the
-candidate's from the clean build of aba28fc (record
-`runs/clean-signoff-sixth.rst`). Release 1.1 adds the targets of at least
+candidate's from the build of commit 3e02654 (record
+`runs/clean-signoff-seventh.rst`). Release 1.1 adds the targets of at least
 +10 ps of setup at SS and +3 ps of hold at FF in the top's sign-off and in
 flat timing, on the closed and on the ECO'd levels, and a power of at most
 272 mW.
 
-| target | specification | release 1.0 (89cb079) | candidate aba28fc |
+| target | specification | release 1.0 (89cb079) | candidate (3e02654) |
 |---|---|---|---|
 | core clock, tile | 0.941 ns at SS, hold at FF, both modes | setup +13.25 ps (SS), hold +3.50 ps (FF), 15,996 endpoints | the same |
-| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes; release 1.1: +10 ps and +3 ps | setup +19.85 ps (SS), hold +3.22 ps (FF), 59,208 endpoints | setup +20.35 ps (SS, `readout_ready` to `u_readout_fifo.read_select[13]`); hold +6.18 ps (FF); 59,432 endpoints |
-| flat timing, top and tiles | as above, across both levels | func setup +19.8 ps at SS, hold +3.2 ps at FF; `shift` passes | func setup +20.4 ps at SS; hold +4.0 ps at FF (inside `u_tile_0`); `shift` passes |
-| port registers of the top | within 5% of the period (47.05 ps) of the mean | 33.3 ps at SS (sign-off) | 37.8 ps at SS (sign-off) |
-| tile clock alignment in the top | tile registers within 47 ps of the top's mean | 33.5 ps at SS, 31.9 ps at FF | 26.7 ps at SS, 13.6 ps at FF |
-| SRAM input hold | positive at FF with the 8 ps uncertainty | +3.7 ps at FF after the top's tree repair | +6.18 ps at FF (sign-off, `u_bank_odd_3` `wd_in[178]`) |
-| static IR drop, top | 2% | 0.87% VDD (6.07 mV), 0.82% VSS (5.73 mV), each tile at its own run's power | 0.60% VDD (4.17 mV), 0.64% VSS (4.49 mV) |
-| static IR drop, tile | 1% | 0.40% VDD (2.8 mV), 0.49% VSS (3.45 mV) | the same |
-| power | release 1.1: top at most 272 mW | top 285.8 mW, tile 11.67 mW, on the workload at TT | top 257.67 mW, tile 11.25 mW |
+| core clock, top (sign-off) | 0.941 ns at SS, hold at FF, both modes; release 1.1: +10 ps and +3 ps | setup +19.85 ps (SS), hold +3.22 ps (FF), 59,208 endpoints | setup +21.68 ps (SS, `readout_ready` to `u_readout_fifo.read_select[12]`); hold +4.20 ps (FF); 59,432 endpoints |
+| flat timing, top and tiles | as above, across both levels | func setup +19.8 ps at SS, hold +3.2 ps at FF; `shift` passes | func setup +21.7 ps at SS; hold +4.0 ps at FF (inside `u_tile_6`); `shift` passes |
+| port registers of the top | within 5% of the period (47.05 ps) of the mean | 33.3 ps at SS (sign-off) | 38.1 ps at SS (sign-off) |
+| tile clock alignment in the top | tile registers within 47 ps of the top's mean | 33.5 ps at SS, 31.9 ps at FF | 31.7 ps at SS, 16.7 ps at FF |
+| SRAM input hold | positive at FF with the 8 ps uncertainty, against the derated 55 ps | +3.7 ps at FF after the top's tree repair, timed against 50 ps | +4.20 ps at FF against 55 ps (sign-off, `u_bank_odd_7` `wd_in[120]`) |
+| static IR drop, top | 2% | 0.87% VDD (6.07 mV), 0.82% VSS (5.73 mV), each tile at its own run's power | 0.64% VDD (4.46 mV), 0.63% VSS (4.39 mV) |
+| static IR drop, tile | 1% | 0.40% VDD (2.8 mV), 0.49% VSS (3.45 mV) | 0.36% VDD (2.52 mV), 0.40% VSS (2.77 mV) |
+| power | release 1.1: top at most 272 mW | top 285.8 mW, tile 11.67 mW, on the workload at TT | top 257.75 mW, tile 11.25 mW |
 | throughput | at least 2,075 kHz | 2,075 kHz (`bench_frame_rate_khz`) | the same |
 | window readout | 249 cycles with ready held high | 249 cycles | the same |
 | tile cells | about 23,000 (ceiling 46,000) | 22,413 at synthesis, 24,692 final | the same |
 | tile outline and utilization | 58% | 49.032 x 130.680 um, 57.0% final (3,432.5 um2 in 6,024.0 um2) | the same |
 | die outline | about 3:2 wide, 40 x 40 um SE keep-out, at most 188,000 um2 | 524.448 x 358.020 um (1.465:1, 187,763 um2), keep-out clear | the same |
 | channels between tiles | at most 10 um | 9.86 um | the same |
-| SLVT share | at most 25% at each level | tile 8.5%, top 2.8% | tile 8.5%, top 2.9% |
-| top electrical | Liberty's limits, tile inputs at most 80 ps | none over; worst tile input 69.2 ps (`u_tile_6/scan_in[1]`) | none over; worst tile input 58.7 ps at TT (`u_tile_6/rst_n`) |
+| SLVT share | at most 25% at each level | tile 8.5%, top 2.8% | tile 8.5%, top 2.2% |
+| top electrical | Liberty's limits, tile inputs at most 80 ps | none over; worst tile input 69.2 ps (`u_tile_6/scan_in[1]`) | none over; worst slew at SS 313.1 ps of 320 ps (a hold buffer's input, after `5_eco4`); worst tile input 43.2 ps at TT (`u_tile_4/scan_in[2]`) |
 | history loop latency | fixed, odd, at most 7 cycles | 5 cycles at all 16 banks | the same |
 | tap pipeline | two stages after the tile's input register | product register and accumulator (RTL) | the same |
-| scan chains | four a tile, eight in the top, ring_clk alone | tile 920 and 921 flops, 66 hold buffers ahead of SI pins; shift passes at both levels | the same tile; shift passes at both levels |
+| scan chains | four a tile, eight in the top, ring_clk alone | tile 920 and 921 flops, 66 hold buffers ahead of SI pins; shift passes at both levels | the same tile; top chains of 1,447 and 1,448 flops; shift passes at both levels |
 | four-state after reset | no output unknown | RTL and final netlists pass | the same |
 | coverage | 90% of lines and branches | tile 100% and 100%; top passed, figures not recorded | tile 100% and 100%; top 99.4% and 98.8% |
-| mutants | 85% of 30, 70% of 20 in control | tile 90% and 90%; top passed, figures not recorded | tile 90% and 90%; top 93.3% and 90% |
-| top cells | about 18,000 | 15,583 at synthesis and 28,874 final (7,543 hold buffers) | 13,575 at synthesis and 19,669 final (2,240 hold buffers) |
-| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS | ECO'd tile: the same, 11.64 mW, SIGNOFF PASS; top on it: no swap needed (flat hold +4.2 ps), 260.79 mW, SIGNOFF OPEN on `frozen` alone (`tool:` row) |
+| mutants | 85% of 30, 70% of 20 in control | tile 90% and 90%; top passed, figures not recorded | tile 90% and 90%; top 93.3% and 95% |
+| top cells | about 18,000 | 15,583 at synthesis and 28,874 final (7,543 hold buffers) | 13,554 at synthesis and 20,063 final (2,526 hold buffers) |
+| broadcast-register ECO | fanout to plan, slack no worse than the closed tile's | ECO'd tile: setup +19.24 ps, hold +3.71 ps, chains 955 to 958 flops, SIGNOFF PASS; top on it: setup +19.85 ps, hold +3.22 ps, SIGNOFF PASS | ECO'd tile: the same, 11.64 mW, SIGNOFF PASS; top on it: no swap needed (flat hold +4.2 ps), 260.87 mW, SIGNOFF OPEN on `frozen` alone (`tool:` row) |
 
 ## What is closed and what is open
 
@@ -282,52 +265,46 @@ floorplan and settings, final-database checks, history loop latency, flat
 timing, four-state simulation, reset race, scan shift, the hand-off SDC
 check and the ECO's fanout and clock-leaf checks.
 
-Closed in the power work: the gated RTL (bench 16 of 16, coverage and
-mutants pass on the top, the four survivors that hold a gate open set aside
-by the sign-off's own rule), the gate-activity check on the RTL and on the
-final netlists with its negatives, the designed `clk` tree, the power goal
-(257.67 mW in the whole sign-off of the clean build of aba28fc), release
-1.1's setup target of +10 ps at SS (+20.35 ps in the top's sign-off, +20.4
-ps in flat timing), and on that build SIGNOFF PASS at `correlator_tile`,
-`correlator_tile_eco` and `correlator` in the whole runs and the release
-runs, with every own check on the closed levels passing. Each of the top's
-four surviving mutants has a directed test of its own.
+Closed in the power work and the repair: the gated RTL (bench 16 of 16,
+coverage and mutants pass on the top, the four survivors that hold a gate
+open set aside by the sign-off's own rule), the gate-activity check on the
+RTL and on the final netlists with its negatives, the designed `clk` tree,
+the power goal (257.75 mW in the candidate's sign-off), release 1.1's
+targets of +10 ps of setup at SS and +3 ps of hold at FF in the top's
+sign-off and in flat timing on both pairs of levels, the scan chains of the
+top stitched again by clock leaf in `4_cts`, the window stop in the wait
+for row 0, the SRAM's derated 55 ps checks and the top's views at 80 ps,
+and on the candidate's build SIGNOFF PASS at `correlator_tile`,
+`correlator_tile_eco` and `correlator` with every own check passing. Each
+of the top's surviving mutants has a directed test of its own.
 
 Open:
 
-- The top on the mended sources is built (commit c75eaf3) but not signed
-  off. Next: `signoff run --only parasitics`, the whole runs of
-  `correlator` and, after `make eco-top`, of `correlator_eco`, the top's
-  gate-level checks, flat timing on both pairs of levels, `make
-  top-views`, the hand-off and `make check-handoff-sdc`, as `make
-  signoff` runs them. Whether the top meets hold at the SRAM inputs
-  against 55 ps in the sign-off's own timing is not known yet; flat timing
-  reads +4.2 ps at FF there.
 - Release 1.1 waits on `correlator_eco:frozen` (`tool:` row of
   `signoff/pending`): the sign-off stops on `frozen` when the top's ECO
   swaps nothing, so the top on the ECO'd tile reads SIGNOFF OPEN, its
   release run cannot pass, and the hand-off from the ECO'd levels and its
   SDC check fail in `make signoff`; `make eco-top-unchanged` stands in.
   `doc/integration.rst` gives the hand-off of the closed levels of the
-  candidate's build.
+  candidate's build. No release run (`signoff run --release`) was made on
+  the candidate's build.
+- The candidate was not built by one clean `make signoff`: the build of
+  c75eaf3 was signed off after `5_eco4` and `6_final` ran again on
+  3e02654, and the top's whole runs, the ECO'd top and the own checks were
+  started by hand, one by one, with the same commands as
+  `scripts/run_signoff.sh`.
+- `5_eco4`'s stop on a pin over its slew limit (FLW 997) was not seen to
+  fire; its reading of the timer's violators was seen on the database of
+  c75eaf3. `5_eco3` places its hold buffers at their loads, which can leave
+  a weak driver with a long wire; the one such pin reads 313.1 ps against
+  320 ps after the swap.
 - The flow's stages before `5_eco4` time port paths with the reference
   register of a session with both corners, which is not sign-off's; only
   `5_eco4` repairs against sign-off's.
-- The top's scan chains were stitched before the tree, so links between
-  leaves of different arrival needed hold buffers (1,139 of aba28fc's 2,240
-  end at other registers, nearly all at SI pins). The flow after aba28fc
-  stitches chains 0 to 6 again by clock leaf in `4_cts`
-  (`flow/correlator/scan_restitch.tcl`). A trial from a copy of aba28fc's
-  build (`4_cts` onwards, record `runs/top-scan-restitch.rst`) gave 1,487
-  hold buffers (266 at other registers), SIGNOFF PASS `correlator` with 29
-  checks (setup +29.89 ps, hold +5.59 ps, 257.51 mW), and passing own checks
-  on the closed levels. That trial is not a clean run; the ECO'd top's whole
-  run and flat timing on the ECO'd levels were not made on it, so the
-  release candidate's figures above remain aba28fc's.
 - The designed tree leaves its spines up to 25 ps from the tiles' register
   arrival at SS and 15 ps at FF, because long spine wires scale less from FF
-  to SS than the tiles' own tree; the top's port registers spread over
-  61.1 ps at SS (378.9 to 440.0 ps).
+  to SS than the tiles' own tree; the top's port registers of `clk` spread
+  over 67.8 ps at SS (388.9 to 456.7 ps, at most 38.1 ps from the mean).
 - Release 1.0: the tile clock alignment of `5_eco3` swaps flavours only.
   `u_tile_1`, whose chain starts on a shared tree net, ran out of buffers at
   +40.6 ps before the route (aim 38 ps) and came to +32.8 ps on the new
@@ -343,8 +320,8 @@ Open:
 - Surviving mutants that no short test reaches are listed with their reasons
   in `runs/mutants-second.rst`, `runs/clean-signoff-first.rst` and, for the
   gated top, `runs/clean-signoff-fifth.rst`. The top's four survivors
-  were survivors of the sign-off's draw on aba28fc. In the function checks
-  of commit ea81f6c the draw left three (accumulator `shadow[29]`, header
+  were survivors of the sign-off's draw on aba28fc. In the candidate's
+  sign-off run the draw left three (accumulator `shadow[29]`, header
   frame count bit 14 and `config_take`). Their own directed tests reach the behaviour at a module's inputs
   only, and the `window_closed` mutant cannot be seen at the top's ports at
   all. DRC is sampled by the sign-off (382 of 1,908 windows at the top).
@@ -400,8 +377,8 @@ with an ECO stage that retunes the macro clock chains and repairs slew, setup
 and hold on the extracted wires, a threshold-voltage ECO, a clock ECO that
 moves late port registers to earlier leaves, sizes up drivers of tile
 inputs near their slew limit, aligns the tiles' clocks by the flavour of
-their chain buffers and repairs hold at the tiles' edges, and a last threshold-voltage ECO `5_eco4` on
-the final wires), `make eco` (the tile's
+their chain buffers and repairs hold at the tiles' edges, and a last threshold-voltage ECO `5_eco4` for
+setup and slew on the final wires), `make eco` (the tile's
 broadcast-register copies on a copy of its final database, with views,
 before-and-after measures and the fanout check, in `build/correlator_tile_eco`,
 signed off by `signoff/correlator_tile_eco.toml`), `make eco-top` (the routed
