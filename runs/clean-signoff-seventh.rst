@@ -293,3 +293,16 @@ guide's figures.
 
 CI (``.ci/run``) passed 10 of 10 steps on a fresh clone of 3e02654 with an
 empty HOME, in 895 s.
+
+Release runs
+------------
+
+``signoff run --release`` on the same build, each in its own folder, the
+top with 8 jobs beside the two tiles with 3 each::
+
+    SIGNOFF PASS correlator_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS correlator_tile_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS correlator: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+in 1,671 s, 1,643 s and 4,266 s. No release run of ``correlator_eco`` was
+made, since its ``frozen`` row is open.

@@ -57,7 +57,12 @@ Sign-off of this build, each a whole `signoff run` with `--record`:
   the ECO'd tiles. `make eco-top` found no register under its floor, so
   this top is the closed top's database.
 
-The two tile runs were made on the tile built from commit b1e6eb7. No tile
+Release runs (`signoff run --release`, each in its own folder) on the same
+build: SIGNOFF PASS `correlator_tile` (27 checks), `correlator_tile_eco`
+(29) and `correlator` (30). `correlator_eco` cannot pass a release run
+while its `frozen` row is open.
+
+The two tile whole runs were made on the tile built from commit b1e6eb7. No tile
 source, tile constraint or tile flow script changed after it, and every
 stamp of the tile's build read unchanged at 3e02654.
 
@@ -286,8 +291,7 @@ Open:
   release run cannot pass, and the hand-off from the ECO'd levels and its
   SDC check fail in `make signoff`; `make eco-top-unchanged` stands in.
   `doc/integration.rst` gives the hand-off of the closed levels of the
-  candidate's build. No release run (`signoff run --release`) was made on
-  the candidate's build.
+  candidate's build.
 - The candidate was not built by one clean `make signoff`: the build of
   c75eaf3 was signed off after `5_eco4` and `6_final` ran again on
   3e02654, and the top's whole runs, the ECO'd top and the own checks were
@@ -347,7 +351,7 @@ and `--only lock,design` on both ECO configurations, takes the tile
 through synthesis and placement, runs `signoff run --early` on the placed
 tile and on the top's synthesized netlist, and runs the floorplan check with
 its negative cases. It closes with a count of passed and failed steps and
-takes about 10 minutes.
+takes about 15 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs a
 whole `signoff run` of the tile beside the top's build and then of the top,
