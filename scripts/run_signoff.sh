@@ -106,6 +106,7 @@ begin scan_shift_top make scan-shift-top
 begin check_loop make check-loop
 begin check_final_top make check-final-top
 begin gate_activity_gates make check-gate-activity-netlist
+begin top_views make top-views
 collect signoff_correlator_tile
 
 # Sign the ECO'd tile off beside the top's run
@@ -154,8 +155,19 @@ if [ $eco_built -eq 1 ] && [[ " ${failures[*]} " != *" top_eco "* ]]; then
         grep -E '^(FAIL|OPEN|SIGNOFF)' $log_dir/signoff_$name.out
     done
     step flat_timing_eco make flat-timing-eco
-    step handoff make handoff
-    step check_handoff_sdc make check-handoff-sdc
+    # Hand off the ECO'd levels when their top passed its run, else the
+    # closed levels, whose views make top-views wrote
+    collect top_views
+    handoff_levels=()
+    if [[ " ${failures[*]} " == *" signoff_correlator_eco "* ]]; then
+        handoff_levels=(HANDOFF_TILE=build/correlator_tile HANDOFF_TOP=build/correlator
+            HANDOFF_TILE_SIGNOFF=build/signoff/correlator_tile HANDOFF_TOP_SIGNOFF=build/signoff/correlator)
+        echo "signoff: the top on the ECO'd tile did not pass, the hand-off takes the closed levels"
+    fi
+    step handoff make handoff "${handoff_levels[@]}"
+    step check_handoff_sdc make check-handoff-sdc "${handoff_levels[@]}"
+else
+    collect top_views
 fi
 collect four_state_gates scan_shift_top check_loop check_final_top gate_activity_gates
 [ $eco_built -eq 1 ] && collect scan_shift_tile_eco
