@@ -135,7 +135,7 @@ the power of the tile's own run.
      - moderate
      - The configuration arrives about 65 to 80 ``clk`` cycles after the first
        edge at which inputs are honoured (31 cycles to the core's first status,
-       three to four ``ring_clk`` cycles for the ring to see it, then the
+       two to three ``ring_clk`` cycles for the ring to see it, then the
        transfer), and a ``window_start`` and a frame start can come sooner.
      - A ``window_start`` stays pending until the core holds a configuration.
      - bench run ``test=resets`` (``window_start`` in the first cycle after a

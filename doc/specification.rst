@@ -266,7 +266,7 @@ cycles old.
 After a core reset the core holds off its first status transfer for 31
 ``clk`` cycles, so that the held status bus stays still while the ring can
 still capture on a request from before the reset. That first status reports
-no configuration. The ring learns of it three to four ``ring_clk`` cycles
+no configuration. The ring learns of it two to three ``ring_clk`` cycles
 later, and the configuration transfer then takes one more ``ring_clk`` cycle
 and three ``clk`` cycles. The configuration therefore arrives about 65 to 80
 ``clk`` cycles after the first edge at which the core honours its inputs,
