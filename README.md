@@ -297,11 +297,12 @@ Open:
   3e02654, and the top's whole runs, the ECO'd top and the own checks were
   started by hand, one by one, with the same commands as
   `scripts/run_signoff.sh`.
-- `5_eco4`'s stop on a pin over its slew limit (FLW 997) was not seen to
-  fire; its reading of the timer's violators was seen on the database of
-  c75eaf3. `5_eco3` places its hold buffers at their loads, which can leave
-  a weak driver with a long wire; the one such pin reads 313.1 ps against
-  320 ps after the swap.
+- `5_eco3` places its hold buffers at their loads, which can leave a weak
+  driver with a long wire; the one such pin reads 313.1 ps against 320 ps
+  after `5_eco4`'s swap. `5_eco4` stops with FLW 997 when a pin stays over
+  its limit (seen on a bad input: `make eco4-slew-negative` on the build of
+  c75eaf3 stopped on `output6637/Y` at 1,446.7 ps, a BUFx24 SLVT with no
+  faster flavour).
 - The flow's stages before `5_eco4` time port paths with the reference
   register of a session with both corners, which is not sign-off's; only
   `5_eco4` repairs against sign-off's.
@@ -422,6 +423,10 @@ SPEF in `sta`, at SS and FF in `func` and `shift`), `make four-state` (with
 `make scan-shift-top`, `make eco-fanout` and `make eco-top-unchanged` (with
 no swap, the top on the ECO'd tile must be the closed top's database; it
 stands in for the sign-off's `frozen`, which stops on an unchanged layout).
+`make eco4-slew-negative` runs the top's `5_eco4` on the routed `5_eco3`
+database under the project's SDC with 2 pF on `readout_data[0]`, and passes
+only if the stage stops with FLW 997 on the pin left over its slew limit
+after the swaps.
 
 The four mutants that survived the locked bench at the top each have a
 directed test of their own in `tests/survivors` (`make check-survivors`,
