@@ -288,8 +288,8 @@ Open:
 - Release 1.1 waits on `correlator_eco:frozen` (`tool:` row of
   `signoff/pending`): the sign-off stops on `frozen` when the top's ECO
   swaps nothing, so the top on the ECO'd tile reads SIGNOFF OPEN, its
-  release run cannot pass, and the hand-off from the ECO'd levels and its
-  SDC check fail in `make signoff`; `make eco-top-unchanged` stands in.
+  release run cannot pass, and `make signoff` hands off the closed levels;
+  `make eco-top-unchanged` stands in.
   `doc/integration.rst` gives the hand-off of the closed levels of the
   candidate's build.
 - The candidate was not built by one clean `make signoff`: the build of
@@ -365,8 +365,12 @@ is built, one `signoff run --only parasitics` extracts it for flat timing and
 for the top on the ECO'd tile, so that flat timing and `make eco-top
 eco-top-count` go on beside the top's own whole run. The whole run of
 `signoff/correlator_eco.toml`, flat timing on the ECO'd tile (`make
-flat-timing-eco`), the hand-off from the ECO'd levels and its SDC check
-(`make check-handoff-sdc`) follow the top's run, because a top's whole run takes over 20 GB of memory at its peak.
+flat-timing-eco`), the hand-off and its SDC check (`make
+check-handoff-sdc`) follow the top's run, because a top's whole run takes
+over 20 GB of memory at its peak. `make top-views` writes the closed top's
+views beside the top's gate-level checks. The hand-off takes the ECO'd
+levels when the top on the ECO'd tile passed its whole run, and the closed
+levels with their sign-off folders when it did not.
 With `SIGNOFF_TOP_SIDE_BY_SIDE=1`, on a machine of 48 GB, the ECO'd top's
 whole run starts once `make eco-top` has passed, beside the top's own. It
 fails unless every step passes. The top runs take 8 cores (`SIGNOFF_JOBS`),
