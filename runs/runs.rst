@@ -601,5 +601,15 @@ area without taps and fill.
      - 0
      - 0 (382 of 1,908 windows), 0 router violations
      - 4,802.5 (standard cells outside macros)
+   * - clean-signoff-eighth
+     - f7a75f0
+     - both
+     - clean make signoff: SIGNOFF PASS correlator_tile, correlator_tile_eco and correlator; correlator_eco run killed for memory; every stage database equal to 3e02654's
+     - +21.68
+     - 0
+     - +4.20
+     - 0
+     - 0 (382 of 1,908 windows), 0 router violations
+     - 4,802.5 (standard cells outside macros)
 
 Function runs are recorded in bench-first, mutants-first and mutants-second.

@@ -132,8 +132,9 @@ step flat_timing make flat-timing TOP_SIGNOFF=$top_parasitics
 # Build the top on the ECO'd tile beside the top's own run
 # The top's ECO times the closed top flat on the ECO'd tile, and the top's
 # run needs the ECO'd tile's run for its levels check. A top's whole run
-# takes over 20 GB at its peak, so the two top runs follow each other unless
-# SIGNOFF_TOP_SIDE_BY_SIDE=1 is given on a machine with 48 GB or more.
+# takes over 20 GB at its peak (22.7 GB seen), so the two top runs follow
+# each other unless SIGNOFF_TOP_SIDE_BY_SIDE=1 is given, which needs more
+# than 47 GB: on a machine of 47 GB the second run was killed for memory.
 if [ $eco_built -eq 1 ]; then
     collect signoff_correlator_tile_eco
     step top_eco make eco-top eco-top-count eco-top-unchanged-negative TOP_ECO_FROZEN_SIGNOFF=$top_parasitics

@@ -23,7 +23,11 @@ tile is in `runs/tile-layout.png`.
 ## Release 1.1 candidate
 
 The release 1.1 candidate is the build of commit 3e02654 (record
-`runs/clean-signoff-seventh.rst`). Besides the power work below, its sources
+`runs/clean-signoff-seventh.rst`). One `make signoff` of commit f7a75f0,
+whose design sources are 3e02654's, from a fresh clone with an empty build
+folder rebuilt it: every stage database, netlist and view compared equal
+to the candidate's by SHA-256, and the GDS files equal in content (record
+`runs/clean-signoff-eighth.rst`). Besides the power work below, its sources
 hold these rules:
 
 - A `window_stop` while the block waits for the row 0 that follows a
@@ -292,11 +296,16 @@ Open:
   `make eco-top-unchanged` stands in.
   `doc/integration.rst` gives the hand-off of the closed levels of the
   candidate's build.
-- The candidate was not built by one clean `make signoff`: the build of
-  c75eaf3 was signed off after `5_eco4` and `6_final` ran again on
-  3e02654, and the top's whole runs, the ECO'd top and the own checks were
-  started by hand, one by one, with the same commands as
-  `scripts/run_signoff.sh`.
+- The clean `make signoff` of f7a75f0 (`SIGNOFF_TOP_SIDE_BY_SIDE=1`)
+  passed every step but one: SIGNOFF PASS at `correlator_tile`,
+  `correlator_tile_eco` and `correlator`, and every own check including
+  the hand-off of the closed levels and its SDC check. The whole run of
+  `correlator_eco` beside the top's was killed for memory at 2,433 s,
+  with 13 checks passed and `frozen` OPEN on its `tool:` row; its whole
+  run on the same database stands in `runs/clean-signoff-seventh.rst`.
+  No release run was made on the clean build; the release runs of the
+  candidate read the same inputs (SHA-256) but for GDS files of equal
+  content.
 - `5_eco3` places its hold buffers at their loads, which can leave a weak
   driver with a long wire; the one such pin reads 313.1 ps against 320 ps
   after `5_eco4`'s swap. `5_eco4` stops with FLW 997 when a pin stays over
@@ -371,7 +380,8 @@ over 20 GB of memory at its peak. `make top-views` writes the closed top's
 views beside the top's gate-level checks. The hand-off takes the ECO'd
 levels when the top on the ECO'd tile passed its whole run, and the closed
 levels with their sign-off folders when it did not.
-With `SIGNOFF_TOP_SIDE_BY_SIDE=1`, on a machine of 48 GB, the ECO'd top's
+With `SIGNOFF_TOP_SIDE_BY_SIDE=1`, on a machine of more than 47 GB (on one
+of 47 GB the out-of-memory killer ended the second run), the ECO'd top's
 whole run starts once `make eco-top` has passed, beside the top's own. It
 fails unless every step passes. The top runs take 8 cores (`SIGNOFF_JOBS`),
 the tile's 4 (`SIGNOFF_TILE_JOBS`), and `SIGNOFF_RUN_FLAGS` passes flags such
