@@ -215,9 +215,9 @@ Checks
        register and an SRAM pin
      - PASS, one swap and the other two named as not mended
 
-The sign-off's partial run read::
+The sign-off's partial run read (the ``lock`` line, N/A since the clone
+held no lock to compare, is left out)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 45 s
     PASS  frozen       4 of 4 items passed, 237 s
     PASS  macros       11 of 11 items passed, 440 s
